@@ -1,0 +1,261 @@
+// ============================================================================
+// apb_slave.sv : APB4 slave and request handshake into core_clk
+// ============================================================================
+
+module apb_slave (
+  input  logic        apb_clk,
+  input  logic        apb_srst_n,
+  input  logic        core_clk,
+  input  logic        core_srst_n,
+  input  logic        scan_en,
+
+  // APB4
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [15:0] paddr,
+  input  logic [31:0] pwdata,
+  input  logic [3:0]  pstrb,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic        irq,
+
+  // core side
+  output logic        request,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [31:0] request_wdata,
+  output logic [3:0]  request_strobe,
+  input  logic        response,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error,
+  input  logic        core_irq
+);
+
+  // ==========================================================================
+  // APB side
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT,
+    APB_DONE
+  } apb_state_t;
+
+  apb_state_t  apb_state;
+  logic        core_running;
+  logic        request_toggle;
+  logic        ack_seen;
+  logic        setup_phase;
+  logic        capture;
+  logic        capture_clk;
+
+  logic        held_write;
+  logic [15:0] held_address;
+  logic [31:0] held_wdata;
+  logic [3:0]  held_strobe;
+
+  logic        acknowledge_toggle;
+  logic        result_error;
+  logic [31:0] result_rdata;
+
+  ohp_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_reset_sync (
+    .clk      (apb_clk),
+    .srst_n   (apb_srst_n),
+    .async_in (core_srst_n),
+    .sync_out (core_running)
+  );
+
+  ohp_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_ack_sync (
+    .clk      (apb_clk),
+    .srst_n   (apb_srst_n),
+    .async_in (acknowledge_toggle),
+    .sync_out (ack_seen)
+  );
+
+  assign setup_phase = (apb_state == APB_IDLE) && psel && !penable;
+  assign capture     = setup_phase && core_running;
+
+  ohp_clock_gate u_capture_gate (
+    .clk         (apb_clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  // Held stable from the setup phase to the response, so the core side
+  // samples them only after the request toggle has crossed
+  always_ff @(posedge capture_clk) begin
+    held_write   <= pwrite;
+    held_address <= paddr;
+    held_wdata   <= pwdata;
+    held_strobe  <= pstrb;
+  end
+
+  // An access while the core is in reset, or in flight when a core reset
+  // starts, ends with PSLVERR and the toggle returns to its reset value
+  always_ff @(posedge apb_clk) begin
+    if (!apb_srst_n) begin
+      apb_state      <= APB_IDLE;
+      request_toggle <= 1'b0;
+      pready         <= 1'b0;
+      pslverr        <= 1'b0;
+      prdata         <= '0;
+    end else begin
+      case (apb_state)
+        APB_IDLE: begin
+          if (!core_running) begin
+            request_toggle <= 1'b0;
+          end
+          if (setup_phase && !core_running) begin
+            apb_state <= APB_DONE;
+            pready    <= 1'b1;
+            pslverr   <= 1'b1;
+            prdata    <= '0;
+          end else if (capture) begin
+            apb_state      <= APB_WAIT;
+            request_toggle <= !request_toggle;
+          end
+        end
+        APB_WAIT: begin
+          if (!core_running) begin
+            apb_state      <= APB_DONE;
+            request_toggle <= 1'b0;
+            pready         <= 1'b1;
+            pslverr        <= 1'b1;
+            prdata         <= '0;
+          end else if (ack_seen == request_toggle) begin
+            apb_state <= APB_DONE;
+            pready    <= 1'b1;
+            pslverr   <= result_error;
+            prdata    <= result_rdata;
+          end
+        end
+        default: begin
+          apb_state <= APB_IDLE;
+          pready    <= 1'b0;
+          pslverr   <= 1'b0;
+          if (!core_running) begin
+            request_toggle <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Core side
+  // ==========================================================================
+
+  logic apb_running;
+  logic core_side_srst_n;
+  logic request_sync;
+  logic request_late;
+  logic request_taken;
+  logic pending;
+  logic discard;
+
+  ohp_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_apb_reset_sync (
+    .clk      (core_clk),
+    .srst_n   (core_srst_n),
+    .async_in (apb_srst_n),
+    .sync_out (apb_running)
+  );
+
+  assign core_side_srst_n = core_srst_n && apb_running;
+
+  ohp_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_request_sync (
+    .clk      (core_clk),
+    .srst_n   (core_side_srst_n),
+    .async_in (request_toggle),
+    .sync_out (request_sync)
+  );
+
+  // One stage more than the reset synchronizer, so an APB reset is always
+  // seen before the toggle it clears
+  always_ff @(posedge core_clk) begin
+    if (!core_side_srst_n) begin
+      request_late <= 1'b0;
+    end else begin
+      request_late <= request_sync;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_side_srst_n) begin
+      request_taken <= 1'b0;
+      request       <= 1'b0;
+    end else begin
+      request <= 1'b0;
+      if (request_late != request_taken && !pending) begin
+        request_taken <= request_late;
+        request       <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (request_late != request_taken && !pending) begin
+      request_write   <= held_write;
+      request_address <= held_address;
+      request_wdata   <= held_wdata;
+      request_strobe  <= held_strobe;
+    end
+  end
+
+  // A response to a request made before an APB reset is dropped
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      pending <= 1'b0;
+      discard <= 1'b0;
+    end else begin
+      if (request) begin
+        pending <= 1'b1;
+      end else if (response) begin
+        pending <= 1'b0;
+      end
+      if (!apb_running && pending && !response) begin
+        discard <= 1'b1;
+      end else if (response) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  // The error flag resets to 1, so a toggle cleared by a core reset reads as
+  // a failed access on the APB side
+  always_ff @(posedge core_clk) begin
+    if (!core_side_srst_n) begin
+      acknowledge_toggle <= 1'b0;
+      result_error       <= 1'b1;
+      result_rdata       <= '0;
+    end else if (response && !discard) begin
+      acknowledge_toggle <= !acknowledge_toggle;
+      result_error       <= response_error;
+      result_rdata       <= response_rdata;
+    end
+  end
+
+  // ==========================================================================
+  // Interrupt
+  // ==========================================================================
+
+  ohp_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_irq_sync (
+    .clk      (apb_clk),
+    .srst_n   (apb_srst_n),
+    .async_in (core_irq),
+    .sync_out (irq)
+  );
+
+endmodule

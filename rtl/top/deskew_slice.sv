@@ -1,0 +1,235 @@
+// ============================================================================
+// deskew_slice.sv : one lane of the deskew buffer
+// ============================================================================
+
+module deskew_slice
+  import ohp_pkg::*;
+#(
+  parameter int YOUNG_WORDS = 101
+) (
+  input  logic                 core_clk,
+  input  logic                 core_srst_n,
+  input  logic                 scan_en,
+
+  // lane receive words
+  input  logic [WORD_BITS-1:0] lane_data,
+  input  logic                 lane_valid,
+  input  logic                 lane_sof,
+  input  logic                 lane_inframe,
+
+  // alignment control
+  input  logic                 aligned,
+  input  logic                 take,
+  input  logic                 clear_records,
+  input  logic                 read_go,
+
+  // slice state
+  output logic                 inframe,
+  output logic                 young,
+  output logic                 hold_two,
+  output logic                 step_error,
+  output logic                 overrun,
+  output logic [6:0]           age_low,
+  output logic [7:0]           level,
+
+  // output stage
+  input  logic                 out_enable,
+  input  logic                 out_select_skid,
+  input  logic                 skid0_enable,
+  input  logic                 skid0_select_skid1,
+  input  logic                 skid1_enable,
+  output logic [WORD_BITS-1:0] out_data
+);
+
+  localparam logic [9:0] AGE_LIMIT = 10'(YOUNG_WORDS);
+  localparam logic [9:0] AGE_FRAME = 10'(FRAME_WORDS - 1);
+  localparam logic [9:0] AGE_MAX   = 10'h3FF;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  logic [WORD_BITS-1:0] in_data;
+  logic                 in_valid;
+  logic                 in_sof;
+
+  always_ff @(posedge core_clk) begin
+    in_data <= lane_data;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      in_valid <= 1'b0;
+      in_sof   <= 1'b0;
+      inframe  <= 1'b0;
+    end else begin
+      in_valid <= lane_valid;
+      in_sof   <= lane_sof;
+      inframe  <= lane_inframe;
+    end
+  end
+
+  // ==========================================================================
+  // Write pointer and frame-start record
+  // ==========================================================================
+
+  logic [6:0] write_pointer;
+  logic       record_valid;
+  logic [6:0] record_address;
+  logic [9:0] age;
+  logic       frame_end;
+
+  logic       record_valid_next;
+  logic [9:0] age_next;
+  logic       sof_write;
+
+  assign sof_write = in_valid && in_sof;
+
+  always_comb begin
+    age_next = age;
+    if (sof_write) begin
+      age_next = '0;
+    end else if (in_valid && age != AGE_MAX) begin
+      age_next = age + 1'b1;
+    end
+  end
+
+  always_comb begin
+    record_valid_next = record_valid;
+    if (!inframe || clear_records) begin
+      record_valid_next = 1'b0;
+    end else if (sof_write) begin
+      record_valid_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      write_pointer  <= '0;
+      record_valid   <= 1'b0;
+      record_address <= '0;
+      age            <= AGE_MAX;
+      young          <= 1'b0;
+      frame_end      <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 7'(in_valid);
+      record_valid  <= record_valid_next;
+      age           <= age_next;
+      young         <= record_valid_next && (age_next < AGE_LIMIT);
+      frame_end     <= (age_next == AGE_FRAME);
+      if (sof_write) begin
+        record_address <= write_pointer;
+      end
+    end
+  end
+
+  assign age_low = age[6:0];
+
+  // ==========================================================================
+  // Read pointer and level
+  // ==========================================================================
+
+  logic [6:0] read_pointer;
+  logic       read_enable;
+  logic [7:0] level_next;
+
+  always_comb begin
+    if (take) begin
+      level_next = {1'b0, age[6:0]} + 8'd1 + 8'(in_valid);
+    end else if (!aligned) begin
+      level_next = '0;
+    end else begin
+      level_next = level + 8'(in_valid) - 8'(read_enable);
+    end
+  end
+
+  // Each slice keeps a copy of the lockstep read enable, so the decision from
+  // eight flags fans out to eight flops and each copy drives one macro pair
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      read_pointer <= '0;
+      read_enable  <= 1'b0;
+      level        <= '0;
+      hold_two     <= 1'b0;
+      step_error   <= 1'b0;
+      overrun      <= 1'b0;
+    end else begin
+      read_pointer <= take ? record_address : read_pointer + 7'(read_enable);
+      read_enable  <= read_go;
+      level        <= level_next;
+      hold_two     <= (level_next >= 8'd2);
+      step_error   <= aligned && in_valid && (in_sof != frame_end);
+      overrun      <= aligned && in_valid && (level == 8'd128);
+    end
+  end
+
+  // ==========================================================================
+  // Macro pair
+  // ==========================================================================
+
+  logic [WORD_BITS-1:0] read_data;
+
+  ohp_deskew_ram u_ram_low (
+    .clk           (core_clk),
+    .write_enable  (in_valid),
+    .write_address (write_pointer),
+    .write_data    (in_data[63:0]),
+    .read_enable   (read_enable),
+    .read_address  (read_pointer),
+    .read_data     (read_data[63:0])
+  );
+
+  ohp_deskew_ram u_ram_high (
+    .clk           (core_clk),
+    .write_enable  (in_valid),
+    .write_address (write_pointer),
+    .write_data    (in_data[127:64]),
+    .read_enable   (read_enable),
+    .read_address  (read_pointer),
+    .read_data     (read_data[127:64])
+  );
+
+  // ==========================================================================
+  // Output register and skid
+  // ==========================================================================
+
+  logic                 out_clk;
+  logic                 skid0_clk;
+  logic                 skid1_clk;
+  logic [WORD_BITS-1:0] skid0_data;
+  logic [WORD_BITS-1:0] skid1_data;
+
+  ohp_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (out_enable),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  ohp_clock_gate u_skid0_gate (
+    .clk         (core_clk),
+    .enable      (skid0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid0_clk)
+  );
+
+  ohp_clock_gate u_skid1_gate (
+    .clk         (core_clk),
+    .enable      (skid1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid1_clk)
+  );
+
+  always_ff @(posedge skid1_clk) begin
+    skid1_data <= read_data;
+  end
+
+  always_ff @(posedge skid0_clk) begin
+    skid0_data <= skid0_select_skid1 ? skid1_data : read_data;
+  end
+
+  always_ff @(posedge out_clk) begin
+    out_data <= out_select_skid ? skid0_data : read_data;
+  end
+
+endmodule
