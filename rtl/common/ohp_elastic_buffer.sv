@@ -5,7 +5,8 @@
 module ohp_elastic_buffer #(
   parameter int WIDTH      = 130,
   parameter int DEPTH      = 8,
-  parameter int LEVEL_BITS = 5
+  parameter int LEVEL_BITS = 5,
+  parameter bit READ_VIEW_REGISTERED = 1'b1
 ) (
   input  logic                  write_clk,
   input  logic                  write_srst_n,
@@ -260,12 +261,18 @@ module ohp_elastic_buffer #(
     .gray_out (write_gray_seen)
   );
 
-  always_ff @(posedge read_clk) begin
-    if (!read_active) begin
-      write_count_seen <= '0;
-    end else begin
-      write_count_seen <= from_gray(write_gray_seen);
+  // The transmit buffer decodes the synchronizer output directly, because its
+  // read start count leaves no room for a third read edge at depth 6
+  if (READ_VIEW_REGISTERED) begin : g_view_registered
+    always_ff @(posedge read_clk) begin
+      if (!read_active) begin
+        write_count_seen <= '0;
+      end else begin
+        write_count_seen <= from_gray(write_gray_seen);
+      end
     end
+  end else begin : g_view_direct
+    assign write_count_seen = read_active ? from_gray(write_gray_seen) : '0;
   end
 
   // Overflow is flagged one cycle after the occupancy shows it, and ready is

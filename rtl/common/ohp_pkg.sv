@@ -23,9 +23,9 @@ package ohp_pkg;
   localparam int EB_PTR_BITS    = $clog2(2 * EB_DEPTH);
 
   // ---------------------------------------------------------------- transmit pacing
-  // Grant at release and read start count, derived in the specification
-  localparam int TX_GRANT       = EB_DEPTH / 2;
-  localparam int TX_START       = 4;
+  // Slots granted at release and first read count, from pointer visibility
+  localparam int TX_GRANT       = 0;
+  localparam int TX_START       = EB_DEPTH / 2 + 10;
 
   // ---------------------------------------------------------------- reset pipelines
   localparam int RESET_STAGES   = 3;
