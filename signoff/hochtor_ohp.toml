@@ -1,0 +1,60 @@
+# ============================================================================
+# hochtor_ohp.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/hochtor_ohp.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow_top/synth/hochtor_ohp.v"
+def   = "build/flow_top/results/6_final.def"
+gds   = "build/flow_top/results/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/hochtor_ohp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hochtor_ohp_shift.sdc"]
+
+# ---------------------------------------------------------------- memories
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macro_models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------- lane partition
+[[macro]]
+name = "ohp_lane"
+lef  = "build/flow_lane/views/ohp_lane.lef"
+gds  = "build/flow_lane/results/6_final.gds"
+lib  = { slow = "build/flow_lane/views/ohp_lane_slow.lib", typical = "build/flow_lane/views/ohp_lane_typical.lib", fast = "build/flow_lane/views/ohp_lane_fast.lib" }
+
+# ---------------------------------------------------------------- extra benches at the ends of the depth range
+[[extra_bench]]
+top      = "hochtor_ohp_tb"
+files    = ["tb/ohp_tb_pkg.sv", "tb/ohp_tb_clock.sv", "tb/ohp_tb_lane.sv", "tb/hochtor_ohp_tb.sv"]
+defines  = ["OHP_EB_DEPTH=6"]
+plusargs = ["+test=workload"]
+
+[[extra_bench]]
+top      = "hochtor_ohp_tb"
+files    = ["tb/ohp_tb_pkg.sv", "tb/ohp_tb_clock.sv", "tb/ohp_tb_lane.sv", "tb/hochtor_ohp_tb.sv"]
+defines  = ["OHP_EB_DEPTH=12"]
+plusargs = ["+test=workload"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement"
