@@ -159,11 +159,24 @@
       "tb/hochtor_ohp_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
+    "data": [
+      "tests/cases/otuc_vectors.hex"
+    ],
+    "seconds": 120,
+    "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lane_reset_lead",
+      "+test=bring_up",
+      "+test=tx_reset_phase",
+      "+test=tx_idle",
+      "+test=reset_each",
+      "+test=line_silent",
+      "+test=mfas_takeover",
+      "+test=ais_lck",
+      "+test=bip_fas_errors",
+      "+test=trace_tim",
+      "+test=gcc0_apb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -40,7 +40,7 @@ lef  = "build/flow_lane/views/ohp_lane.lef"
 gds  = "build/flow_lane/results/6_final.gds"
 lib  = { slow = "build/flow_lane/views/ohp_lane_slow.lib", typical = "build/flow_lane/views/ohp_lane_typical.lib", fast = "build/flow_lane/views/ohp_lane_fast.lib" }
 
-# ---------------------------------------------------------------- extra benches at the ends of the depth range
+# ---------------------------------------------------------------- extra benches at depth 6 and at the planned depth 8
 [[extra_bench]]
 top      = "hochtor_ohp_tb"
 files    = ["tb/ohp_tb_pkg.sv", "tb/ohp_tb_clock.sv", "tb/ohp_tb_lane.sv", "tb/hochtor_ohp_tb.sv"]
@@ -50,7 +50,7 @@ plusargs = ["+test=workload"]
 [[extra_bench]]
 top      = "hochtor_ohp_tb"
 files    = ["tb/ohp_tb_pkg.sv", "tb/ohp_tb_clock.sv", "tb/ohp_tb_lane.sv", "tb/hochtor_ohp_tb.sv"]
-defines  = ["OHP_EB_DEPTH=12"]
+defines  = ["OHP_EB_DEPTH=8"]
 plusargs = ["+test=workload"]
 
 # ---------------------------------------------------------------- scan
