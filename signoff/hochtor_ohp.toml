@@ -58,3 +58,9 @@ plusargs = ["+test=workload"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB slave takes an access on psel, since the master holds every signal until pready; an access whose setup cycle fell inside a reset is then still served"

@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef OHP_EB_DEPTH
-`define OHP_EB_DEPTH 8
+`define OHP_EB_DEPTH 12
 `endif
 
 package ohp_pkg;

@@ -45,6 +45,8 @@ module apb_slave (
 
   apb_state_t  apb_state;
   logic        core_running;
+  logic [1:0]  status_settle;
+  logic        status_valid;
   logic        request_toggle;
   logic        ack_seen;
   logic        setup_phase;
@@ -69,6 +71,18 @@ module apb_slave (
     .sync_out (core_running)
   );
 
+  // The core state is unknown until the synchronizer has refilled after an
+  // APB reset alone, so an access waits instead of ending with PSLVERR
+  always_ff @(posedge apb_clk) begin
+    if (!apb_srst_n) begin
+      status_settle <= '0;
+    end else begin
+      status_settle <= {status_settle[0], 1'b1};
+    end
+  end
+
+  assign status_valid = status_settle[1];
+
   ohp_sync #(
     .RESET_VALUE (1'b0)
   ) u_ack_sync (
@@ -78,7 +92,9 @@ module apb_slave (
     .sync_out (ack_seen)
   );
 
-  assign setup_phase = (apb_state == APB_IDLE) && psel && !penable;
+  // An access whose setup cycle fell inside the reset is taken in its access
+  // phase, because the master holds every signal until pready
+  assign setup_phase = (apb_state == APB_IDLE) && psel;
   assign capture     = setup_phase && core_running;
 
   ohp_clock_gate u_capture_gate (
@@ -112,7 +128,7 @@ module apb_slave (
           if (!core_running) begin
             request_toggle <= 1'b0;
           end
-          if (setup_phase && !core_running) begin
+          if (setup_phase && status_valid && !core_running) begin
             apb_state <= APB_DONE;
             pready    <= 1'b1;
             pslverr   <= 1'b1;
