@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk : layout flow settings of the top hochtor_ohp
+# ============================================================================
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = hochtor_ohp
+export DESIGN_NICKNAME = hochtor_ohp
+export PLATFORM        = asap7
+
+# ============================================================================
+# Design inputs
+# ============================================================================
+
+# Lane views come from the lane flow unless a caller points elsewhere
+export LANE_VIEWS ?= $(PROJECT_DIR)/build/flow_lane/views
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/hochtor_ohp_func.sdc
+
+# The flow drops SDC_FILE after synthesis; the clock tree hook reads this one
+export TOP_SDC = $(SDC_FILE)
+
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(LANE_VIEWS)/ohp_lane.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_VIEWS)/ohp_lane_slow.lib
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/ohp_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/ohp_lane_fast.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# L outline, 522 x 422 um with the 420 x 312 um notch at the northeast.
+# The core follows the outline, pulled in to the row and site grid.
+export DIE_AREA  = 0 0 522 0 522 110 102 110 102 422 0 422
+export CORE_AREA = 0 0 521.964 0 521.964 109.89 101.952 109.89 101.952 421.74 0 421.74
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Lanes and memories are placed before the pins, which line up with the lane
+# pins. The flow then skips its own pin placement.
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
+
+# Rows stop 0.6 um from the memories so that their pin channels keep rows
+export MACRO_ROWS_HALO_X = 0.6
+export MACRO_ROWS_HALO_Y = 0.6
+export MACRO_PLACE_HALO  = 0.6 0.6
+
+export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_lanes.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+export TNS_END_PERCENT = 100
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+# Memory clock pins leave the clock net before the tree is built and join the
+# register tree after it. Port budgets follow the built tree, so repair runs
+# in the hook after the constraints are read again.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_memory_clocks.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0

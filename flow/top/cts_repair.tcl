@@ -1,0 +1,98 @@
+# ============================================================================
+# cts_repair.tcl : memory clocks on the register tree, then repair
+# ============================================================================
+
+global memory_clock_pins
+set block [ord::get_db_block]
+
+# Clock port behind a net, through buffers only; a clock gate ends the search
+proc ungated_source { net } {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver getFirstInput] getNet]
+  }
+  return ""
+}
+
+# ============================================================================
+# Register tree leaves
+# ============================================================================
+
+# Leaves are the nets that clock flops straight from a tree buffer, with no
+# clock gate between them and the port
+array set leaf_source {}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [info exists leaf_source([$net getName])]} {
+    continue
+  }
+  set source [ungated_source $net]
+  set leaf_source([$net getName]) $source
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$source ne "" && $driver ne ""} {
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net $source $x $y]
+  }
+}
+
+# ============================================================================
+# Memory clock pins
+# ============================================================================
+
+foreach entry $memory_clock_pins {
+  lassign $entry iterm clock
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net source x y
+    if {$source ne $clock} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 51 "no $clock register tree leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+}
+utl::info FLW 52 "[llength $memory_clock_pins] memory clock pins hung on register tree leaves"
+
+# ============================================================================
+# Repair on the built tree
+# ============================================================================
+
+# Port budgets count from the mean clock arrival at the registers, which only
+# exists once the tree is built, so the constraints are read again here
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

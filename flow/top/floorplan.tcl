@@ -1,0 +1,7 @@
+# ============================================================================
+# floorplan.tcl : macro and pin placement of the top
+# ============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/macros.tcl
+source $flow_dir/pins.tcl
