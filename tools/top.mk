@@ -1,0 +1,113 @@
+# ============================================================================
+# top.mk : top synthesis, floorplan, placement and checks
+# ============================================================================
+
+TOP_BUILD   := $(abspath $(BUILD))/flow_top
+TOP_SYNTH   := $(TOP_BUILD)/synth
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/hochtor_ohp/base
+TOP_LOGS    := $(TOP_BUILD)/logs/asap7/hochtor_ohp/base
+TOP_CHECKS  := $(TOP_BUILD)/checks
+TOP_CONFIG  := $(abspath flow/top/config.mk)
+
+# Lane views of the lane flow; a caller may point at other views
+TOP_LANE_VIEWS ?= $(abspath $(BUILD))/flow_lane/views
+
+TOP_SOURCES = rtl/common/ohp_pkg.sv \
+              $(filter-out rtl/common/ohp_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+              $(sort $(wildcard rtl/top/*.sv)) \
+              $(sort $(wildcard rtl/top/tx/*.sv)) \
+              $(sort $(wildcard rtl/lane/*.sv)) \
+              $(sort $(wildcard rtl/lane/tx/*.sv))
+TOP_RESETS  = core_rst_n tx_rst_n apb_rst_n
+
+PLATFORM_LIBS    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_MACRO_LIBS   = $(PLATFORM_LIBS)/fakeregfile_128x64.lib \
+                   $(PLATFORM_LIBS)/fakeram7_64x256.lib \
+                   $(PLATFORM_LIBS)/fakeram7_256x32.lib \
+                   $(TOP_LANE_VIEWS)/ohp_lane_slow.lib
+
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# Floorplan check: the placed top, the placed lane and both settings
+TOP_LANE_PLACED = $(abspath $(BUILD))/flow_lane/results/asap7/ohp_lane/base
+PLATFORM_LEFS   = $(FLOW_HOME)/platforms/asap7/lef
+top_check_floorplan = python3 scripts/check_floorplan.py $(1) \
+  --config flow/top/config.mk --lane-config flow/lane/config.mk --lane-def $(2) \
+  --lef $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEFS)/asap7sc7p5t_28_*_1x_220121a.lef) \
+        $(PLATFORM_LEFS)/fakeregfile_128x64.lef $(PLATFORM_LEFS)/fakeram7_64x256.lef \
+        $(PLATFORM_LEFS)/fakeram7_256x32.lef $(TOP_LANE_VIEWS)/ohp_lane.lef
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(TOP_CONFIG) \
+           WORK_HOME=$(TOP_BUILD) \
+           LANE_VIEWS=$(TOP_LANE_VIEWS) \
+           OPENROAD_EXE=$(PNR) \
+           SYNTH_NETLIST_FILES=$(TOP_SYNTH)/hochtor_ohp.v \
+           DONT_USE_CELLS='$(TOP_DONT_USE)' \
+           NUM_CORES=$(THREADS) \
+           -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-ci top-clean
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The lanes stay black boxes, timed by their Liberty view
+top-synth: $(TOP_SYNTH)/hochtor_ohp.v
+
+$(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tools/synth.tcl
+	mkdir -p $(TOP_SYNTH)
+	SYNTH_TOP=hochtor_ohp SYNTH_SOURCES="$(abspath $(TOP_SOURCES))" SYNTH_RESETS="$(TOP_RESETS)" \
+	SYNTH_BLACKBOXES=ohp_lane SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	SYNTH_SDC=$(abspath constraints/hochtor_ohp_func.sdc) \
+	SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(TOP_SYNTH)/synth.log
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/hochtor_ohp.v constraints/hochtor_ohp_func.sdc
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SYNTH)/hochtor_ohp.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/hochtor_ohp_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Each stage's database is also written as DEF
+define top_def
+	ODB=$(TOP_RESULTS)/$(1).odb DEF=$(TOP_RESULTS)/$(1).def $(PNR) -exit flow/top/write_def.tcl > $(TOP_LOGS)/$(1)_def.log 2>&1
+endef
+
+top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) floorplan
+	$(call top_def,2_floorplan)
+
+# Placement ends with the flow's timing repair on the placed database
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(TOP_ORFS) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	$(call top_def,3_3_place_gp)
+	$(call top_def,3_place)
+	$(call top_def,3_6_place_repair_timing)
+	mkdir -p $(TOP_CHECKS)
+	TOP_RESULTS=$(TOP_RESULTS) TOP_STAGE=3_6_place_repair_timing TOP_OUT=$(TOP_CHECKS) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  $(PNR) -exit flow/top/report_timing.tcl 2>&1 | tee $(TOP_LOGS)/3_6_timing.log
+	TOP_RESULTS=$(TOP_RESULTS) TOP_STAGE=3_6_place_repair_timing LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  $(PNR) -exit flow/top/gray_report.tcl > $(TOP_LOGS)/3_6_gray.log 2>&1; status=$$?; \
+	  tail -3 $(TOP_LOGS)/3_6_gray.log; exit $$status
+	$(call top_check_floorplan,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_LANE_PLACED)/3_place.def)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Through detailed placement, since the keep-out items need legal cells, then
+# the floorplan check on that database
+top-ci: top-floorplan
+	$(TOP_ORFS) place
+	$(call top_def,3_place)
+	$(call top_check_floorplan,$(TOP_RESULTS)/3_place.def,$(TOP_LANE_PLACED)/3_place.def)
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports $(TOP_SYNTH)
