@@ -1,0 +1,166 @@
+.. ============================================================================
+.. design_review.rst : review findings of the hochtor-ohp plan
+.. ============================================================================
+
+=========================
+hochtor-ohp design review
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. They
+worked concrete cases through the plan and reported only faults that they could show. The first round gave twelve
+findings (R1 to R12). The revised plan was reviewed again and gave five more cases (S1 to S5). The fix of each is part
+of the specification.
+
+The findings are listed below. A finding marked "fixed in the design" is handled in the RTL, one marked "settled in
+the specification" by a size, budget or floorplan rule, and the last column names the testbench run (``+test=NAME``)
+or the flow run that must show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 14 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - R1
+     - Lane 3 leads by 99 words and is reset alone. When it regains frame, the other lanes' last frame-start records
+       are 857 words old and their rings have wrapped. The lockstep read pairs lane 3's word 0 with the others' word
+       768, with valid and sof high.
+     - serious
+     - Each record carries its age. Alignment needs all eight records younger than 101 words, and an older record
+       waits for its lane's next frame start.
+     - ``lane_reset_lead``, ``bring_up``
+     - fixed in the design
+   * - R2
+     - With a grant of EB_DEPTH/2 and credit from a free-running count, each count that passes before a lane sees half
+       full adds a word. The transmit level settles at 6 to 7 of 8 entries, and two words of jitter overflow it.
+     - serious
+     - tx_pace counts from the release of the transmit reset that the lanes get. tx_dist grants one slot per count (and
+       TX_GRANT slots at release), and all lanes start reading at count TX_START.
+     - ``tx_reset_phase`` at EB_DEPTH 6, 8 and 12
+     - fixed in the design
+   * - R3
+     - The framer holds oduc_tx_valid low for 20 cycles. Credit grows to about 15, the lanes underflow, and on
+       resumption the level reaches about 20 words in an 8-entry buffer.
+     - serious
+     - One slot per count, at most two pending. An unused slot is filled with an all-ones word to all lanes and
+       counted.
+     - ``tx_idle``
+     - fixed in the design
+   * - R4
+     - A core reset alone with lane 0's receive write pointer at 13 and read pointer at 12. The core side clears its
+       pointer and reads 13 stale words as valid. A pointer cleared asynchronously can also be captured half changed.
+     - serious
+     - Each crossing is reset as one unit from both sides, with pointers and synchronizer banks held at zero while
+       either side is in reset. APB accesses during a core reset end with PSLVERR.
+     - ``reset_each``
+     - fixed in the design
+   * - R5
+     - At depth 6 the plain reflected Gray code changes three bits at the wrap, and a capture inside the 150 ps spread
+       reads 4 stale entries. A write-side full test at depth 6 fires on a healthy lane.
+     - serious
+     - Even depths only, with a code that changes one bit at the wrap. The write side does not test full, and the
+       read side restarts on an occupancy above EB_DEPTH.
+     - extra benches at EB_DEPTH 6 and 12, Gray bus report
+     - fixed in the design
+   * - R6
+     - Three 88 um lanes in a 276 um west leg leave 12 um for four edges. A 4 um gap has about 250 horizontal tracks
+       against 390 line and transmit signals.
+     - serious
+     - 12 um channels below and above each west leg lane, with the line buses also on the M6 band of the lane below.
+       The die grows to 522 x 422 um.
+     - top global route without overflow, floorplan check of channel widths
+     - settled in the specification
+   * - R7
+     - Counted from the clock pin, a 60% external budget leaves a lane output 329 ps for a 250 ps tree and 105 ps of
+       clock-to-output. Counted from the block pin, 595 ps of insertion leaves the 400 ps ODUCn outputs 268 ps short.
+     - serious
+     - Budgets at both levels count from the mean clock arrival. Port registers lie within 30 ps of it, the lane tree
+       is at most 250 ps, the top trunk balances the lanes, and the top gets at least 55% of the period.
+     - flat timing of the hierarchy, skew and insertion reports
+     - settled in the specification
+   * - R8
+     - Each lane counts MFAS from its own reset. With the lanes at 0x5A on the framer's frame 0, the far end reads PSI
+       and the ODU trace from the wrong frame.
+     - serious
+     - Each lane loads MFAS from byte 6 of word 0 of the framer's frame and flags a value that does not follow.
+     - ``mfas_takeover``
+     - fixed in the design
+   * - R9
+     - 22,000 cells (about 3,100 um2) in an 80 x 88 um lane give 44% utilization, not 58%.
+     - minor
+     - The lane outline is a placeholder that the first synthesis sets.
+     - floorplan check of utilization
+     - settled in the specification
+   * - R10
+     - A mesh on M8 and M9 breaks the top's M1 to M7 layer limit.
+     - minor
+     - The top's grid stops at M7, and its sources are points on the M7 straps.
+     - sign-off routing layer and IR checks
+     - settled in the specification
+   * - R11
+     - The deskew stall margin is about 26 words, not 29, once the read flag threshold and synchronizer spread are
+       counted. Hold buffers on the deskew macros' inputs were missing from the top's estimate.
+     - minor
+     - Margin restated as 26 words (35 core cycles), hold buffers counted in the top's 16,000 cells.
+     - ``workload``
+     - settled in the specification
+   * - R12
+     - BEI crosses from the receive to the transmit frame rate, which differ by up to 40 ppm, so a single register
+       drops or repeats counts. The top's logic left reset apart from the lanes, and the throughput figures counted
+       the time before alignment.
+     - minor
+     - BEI passes through an error accumulator. The top leaves reset from a tap of the lanes' reset pipeline. The
+       figures count from alignment.
+     - ``bip_fas_errors``, ``reset_each``, ``workload``
+     - fixed in the design
+   * - S1
+     - A core reset alone, with the core reset synchronized into tx_clk in each lane. The synchronizers resolve in
+       different cycles and the lanes restart their transmit sides apart, so word 0 leaves them in different cycles.
+     - serious
+     - The core reset is synchronized into tx_clk once in the top and combined into the transmit reset pipeline.
+     - ``reset_each``, ``tx_reset_phase``
+     - fixed in the design
+   * - S2
+     - A reset of one domain clears flops of another running domain asynchronously, so a running side can capture a
+       half-cleared pointer or flag.
+     - serious
+     - Foreign resets are synchronized on both edges and used as synchronous clears.
+     - ``reset_each``, sign-off crossing check
+     - fixed in the design
+   * - S3
+     - A silent line (valid low, or rx_clk stopped) leaves the lane in frame with no words. The deskew waits for that
+       lane and oduc_rx_valid stops for all lanes.
+     - serious
+     - After LOS_CYCLES (64) core cycles without a word while in frame, the lane declares LOS and leaves frame, and
+       the deskew drops its record.
+     - ``line_silent``
+     - fixed in the design
+   * - S4
+     - One idle cycle from the framer fills a slot with the all-ones word, which adds a word to the frame of each lane.
+     - serious
+     - A slot is filled only when a third slot would become pending.
+     - ``tx_idle``
+     - fixed in the design
+   * - S5
+     - A grant and start count chosen from the buffer level alone can read a word before its write pointer is
+       visible on the read side.
+     - serious
+     - TX_GRANT and TX_START are derived from pointer visibility (the specification, section 8.2).
+     - ``tx_reset_phase`` at EB_DEPTH 6, 8 and 12
+     - fixed in the design
+
+Status of the covering runs
+===========================
+
+When this table was written, the RTL and the testbench were still being completed and no covering run had passed. The
+state column says where each fix lies, and the named run decides whether it holds.

@@ -1,0 +1,756 @@
+.. ============================================================================
+.. specification.rst : hochtor-ohp design specification
+.. ============================================================================
+
+=========================
+hochtor-ohp specification
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+hochtor-ohp is the section overhead processor of an OTUC8 line port in an 800G OTN framer. It terminates the OTUC
+section layer of eight OTUC instances on receive and regenerates it on transmit, and connects the eight instances to
+the ODUCn framer as one aligned 1,024-bit word per core cycle in each direction. The framer contains two of these
+blocks, one for each 800G line port. The block is built in ASAP7 for a 1.125 GHz core clock.
+
+Each instance arrives from its FEC neighbour as a 128-bit word with a valid flag, on the recovered clock of that PHY.
+The block finds the frame in each instance, checks and extracts the section overhead, deskews the eight instances by
+frame position and hands them to the ODUCn framer with valid and ready. On transmit it takes the framer's 1,024-bit
+words, inserts the section overhead of each instance (or substitutes ODUCn AIS or LCK on command) and sends each
+instance to the line on the transmit clock. Configuration, traces, alarms, counters and GCC0 are reached over a 32-bit
+APB4 port.
+
+Levels
+------
+
+The block has two levels. Eight copies of one hardened lane partition carry all per-instance logic, and the top holds
+the deskew buffer, the transmit distribution, the register access and all 19 SRAM macros. The levels and their planned
+sizes are listed below.
+
+=============  =============  =======================  ===========================================
+Level          Module         Instances                Planned cells
+=============  =============  =======================  ===========================================
+Top            hochtor_ohp    one                      16,000 of its own, 192,000 placed in all
+Lane           ohp_lane       u_lane0 to u_lane7       22,000 each
+=============  =============  =======================  ===========================================
+
+Lane k carries instance k, which is bits 128k+127 to 128k of the 1,024-bit ODUCn words.
+
+Words and frames
+----------------
+
+An OTUC frame of 4 rows of 3,824 bytes occupies 956 words of 16 bytes, so each row is 239 words and the 16 overhead
+columns of a row fill word 0 of that row (frame words 0, 239, 478 and 717). Byte 0 of a word is bits 127 to 120 and is
+the first on the line. Bytes 0 to 13 of word 0 carry the frame alignment, OTU and ODU overhead, and bytes 14 and 15
+carry the OPU overhead. The line moves one word per rx_clk or tx_clk cycle at 822.3 MHz, which is 73.1% of one word
+per core cycle. One frame lasts 1.1625 us.
+
+The overhead bytes that the block reads or writes are all in word 0 of row 0. Their positions are given in the next
+table.
+
+=========  ==========================================================================================
+Byte       Contents
+=========  ==========================================================================================
+0 to 5     FAS (F6 F6 F6 28 28 28)
+6          MFAS
+7          SM TTI byte, trace byte MFAS mod 64
+8          SM BIP-8
+9          SM status (bits 7 to 4 BEI/BIAE, bit 3 BDI, bit 2 IAE, bits 1 and 0 reserved and sent as 0)
+10, 11     GCC0
+12, 13     reserved, passed through on transmit and ignored on receive
+=========  ==========================================================================================
+
+Bytes 0 to 13 of word 0 of rows 1 to 3 are ODU overhead and are passed through in both directions.
+
+The SM BIP-8 covers every byte of the frame except bytes 0 to 13 of word 0 of each row. The BIP-8 of frame i is
+carried in byte 8 of frame i+2. A received BEI value of 0 to 8 counts that many far-end errors, the value 1011b is
+BIAE, and the values 9, 10 and 12 to 15 count as 0.
+
+Lane receive path
+=================
+
+The receive path runs on rx_clk from the south edge of the lane up to the receive elastic buffer, and on core_clk from
+the buffer to the north edge.
+
+Line input
+----------
+
+The line word and valid are registered at the south edge. The framer keeps a window of two words and compares the FAS
+pattern at all 16 byte offsets in parallel. It declares in-frame when a FAS is found again 956 words after the first
+at the same offset, and out-of-frame (OOF) after five FAS missed in a row. A 16-way byte shifter then presents aligned
+words. Only in-frame words are written into the receive elastic buffer, as 130-bit entries of the word and two flags
+that mark word 0 of the frame and word 0 of a row.
+
+The elastic buffer is a flip-flop array of EB_DEPTH entries with Gray-coded pointers crossed by two-flop
+synchronizers. EB_DEPTH is even and lies between 6 and 12. The pointers count modulo 2*EB_DEPTH in the middle
+2*EB_DEPTH codes of the reflected Gray code of the next power of two, which changes one bit at the wrap for every even
+depth. The write side cannot stall the line and does not test full. The read side flags an occupancy above EB_DEPTH as
+an overflow and restarts the buffer empty. The depth is derived in section 8.1.
+
+Core side
+---------
+
+On core_clk the lane reads the buffer whenever it holds a word. The core side enters frame at a word 0 while the
+framer reports in-frame, and leaves frame when the framer's state falls, on LOS, or on a buffer overflow. In frame it
+checks MFAS against the previous frame's, extracts the SM bytes (TTI byte, BIP-8, BEI/BIAE, BDI, IAE) and the two GCC0
+bytes of each frame, and keeps the defect states and the PM counters. When a frame's row-0 overhead has been taken,
+MFAS, TTI and GCC0 are captured into the overhead registers and OH_STATUS.rx_ready is set for the overhead engine.
+
+BIP-8 is computed in two stages so that the loop carries no 128-bit logic. The first stage reduces the 16 bytes of a
+word to 8 bits, with bytes 0 to 13 of word 0 of each row masked. The second stage accumulates those 8 bits over the
+frame. The value for frame i is compared with byte 8 of frame i+2, from the third frame after the lane enters frame.
+The number of mismatching bits is counted in BIP_ERR_CNT and added to an error accumulator. The transmit side drains
+that accumulator into BEI one frame at a time, at most 8 per frame. A single register would drop or repeat counts,
+because the receive and transmit frame rates differ by up to 40 ppm.
+
+Each word then leaves through a register at the north edge as sys_rx_data, sys_rx_valid and sys_rx_sof. sys_rx_inframe
+is high while the lane is in frame on the core side.
+
+Defects
+-------
+
+The lane keeps the defect states below. Each sets its bit in RX_STATUS while present and its sticky bit in ALARM when
+it is raised. LOF is timed in frame periods of 1,308 core cycles (1.163 us), so that it runs on a silent line.
+
+==============  =====================================================================================================
+Defect          Raised and cleared
+==============  =====================================================================================================
+OOF             raised when the core side leaves frame, cleared when it enters frame again
+LOF             raised after LOF_FRAMES frame periods out of frame (reset value 2,580, which is 3 ms), cleared
+                after as many periods in frame
+LOS             raised after LOS_CYCLES (64) core cycles in frame without a word from the buffer, cleared by the
+                next word
+dBDI            BDI bit set in 5 frames in a row, cleared by 5 frames in a row without it
+dIAE            IAE bit set in 5 frames in a row, cleared by 5 frames in a row without it
+dBIAE           BEI/BIAE equal to 1011b in 3 frames in a row, cleared by 3 frames in a row without it
+mfas_error      MFAS of the last frame not one more than the previous frame's, checked from the second frame in
+                frame
+==============  =====================================================================================================
+
+dBDI, dIAE, dBIAE and mfas_error are cleared when the lane leaves frame.
+
+LOS covers a silent line, whether valid is low or rx_clk has stopped. When LOS is raised the lane leaves frame on the
+core side, so sys_rx_inframe falls, the deskew drops the lane's frame record and the lane behaves as in OOF (LOF timer
+running, BDI sent).
+
+Lane transmit path
+==================
+
+The transmit path runs on core_clk from the input register in the top to the transmit elastic buffer, and on tx_clk
+from the buffer to the line.
+
+Pipeline
+--------
+
+The transmit path is timed from the input register in the top (cycle 0) to the buffer write. The stages are listed
+below.
+
+=======  =================================================================================================
+Cycle    Stage
+=======  =================================================================================================
+0        top input register beside the lane's ODUCn pins, in tx_dist
+1        lane input register (sys_tx_data, sys_tx_valid, sys_tx_sof)
+2        frame word count, MFAS and overhead byte select
+3        FAS, MFAS, SM and GCC0 inserted, ODUCn AIS or LCK substituted on command
+4        transmit elastic buffer write
+=======  =================================================================================================
+
+The ODUCn neighbour counts on a latency of at most 7 core cycles from cycle 0 to the buffer write, measured at the
+ports. The pipeline uses 4.
+
+Overhead generation
+-------------------
+
+The lane counts frame words from sys_tx_sof. Until the first sof it writes words to the buffer unchanged. A sof out of
+place raises tx_sof_misplaced, restarts the word count at it and makes the lane send IAE in that frame and the next
+15. A frame that starts with a sof takes its MFAS from byte 6 of that word, so the multiframe the lanes send is the
+framer's own. A frame start reached by the count alone sends the previous MFAS plus 1. From the second sof on, an MFAS
+that is not the previous one plus 1 raises tx_mfas_error.
+
+The overhead bytes of row 0 are built as follows.
+
+=========  ==================================================================================================
+Byte       Sent
+=========  ==================================================================================================
+0 to 5     FAS
+6          MFAS as above
+7          OH_TX_TTI as it stands when word 0 passes cycle 2
+8          BIP-8 of the frame sent two frames earlier, inverted while LANE_CTRL.tx_bip_invert is set
+9          BEI/BIAE, BDI, IAE, and 0 in bits 1 and 0
+10, 11     OH_TX_GCC0 as it stands when word 0 passes cycle 2
+12, 13     passed through
+=========  ==================================================================================================
+
+BEI is taken from the error accumulator, which banks the receive side's BIP-8 errors (saturating at 255) and gives at
+most 8 to each transmit frame. While the receive side saw IAE in its last frame, the lane sends BIAE (1011b) instead
+and leaves the accumulator untouched. BDI is sent while the receive side is out of frame, in LOF or in LOS, and while
+LANE_CTRL.tx_bdi_force is set. IAE is sent while LANE_CTRL.tx_iae_force is set and after a realignment as above.
+
+LANE_CTRL.tx_ais substitutes all-ones and LANE_CTRL.tx_lck substitutes 0x55 for every byte of the frame except bytes 0
+to 13 of word 0 of row 0, so the ODU overhead of rows 1 to 3 is replaced as well. tx_ais wins when both are set. The
+substitution follows LANE_CTRL word by word, starting and ending at the word where the register changes. BIP-8 is
+computed over the words as written to the buffer, after substitution.
+
+When word 0 of frame f enters cycle 3, the lane sets OH_STATUS.tx_need and shows the MFAS of frame f+1 in OH_TX_MFAS.
+The overhead engine writes the bytes for frame f+1 into OH_TX_TTI and OH_TX_GCC0 and then writes OH_ACK[1], which
+clears tx_need. If tx_need is still set when word 0 of frame f+1 enters cycle 3, and OH_ACK[1] does not arrive in that
+cycle, tx_late is set and the bytes held in OH_TX_TTI and OH_TX_GCC0 are sent as they stand.
+
+Line output
+-----------
+
+The transmit elastic buffer is the same unit as the receive buffer, written on core_clk and read on tx_clk. Its read
+side decodes the write pointer straight from the synchronizer, without the decode register, to leave room for the read
+start count (section 8.2). The lane starts reading at tx_clk count TX_START after its tx_srst_n is released and reads
+one word a cycle from then on. line_tx_valid is low until the first read. An empty buffer at a read is an underflow,
+which raises tx_underflow and holds line_tx_valid low until the next transmit reset. An occupancy above EB_DEPTH on
+the read side restarts the buffer and raises tx_loss. The line word and valid leave through a register at the south
+edge.
+
+Top units
+=========
+
+The units of the top are listed below with their clocks.
+
+============  ========  ======================================================================================
+Unit          Clock     Function
+============  ========  ======================================================================================
+reset block   all       synchronizes the top reset ports and drives the reset pipelines of the lanes
+apb_slave     apb_clk   APB4 slave with wait states and PSLVERR, request and response crossed by handshake
+reg_master    core_clk  serves APB requests and the overhead engine on the lane register ports and the memories
+oh_engine     core_clk  moves per-frame TTI and GCC0 bytes between the lanes and the memories, accepts traces
+deskew        core_clk  writes each lane's words into its macros, aligns the lanes by frame start, reads them
+tx_pace       tx_clk    counts tx_clk cycles from transmit release and crosses the count into core_clk
+tx_dist       core_clk  ODUCn transmit input register (cycle 0), slot grants, oduc_tx_ready, fill words
+============  ========  ======================================================================================
+
+Deskew
+------
+
+Each lane's words are written into a ring of 128 words held in two fakeregfile_128x64 macros (lane k in macros 2k for
+bits 63 to 0 and 2k+1 for bits 127 to 64). The write side keeps a record of the ring address of the last frame start,
+together with its age (the number of words written since).
+
+Alignment is taken when all eight records are valid and younger than 101 words. Each read pointer is then loaded with
+its lane's frame-start address and the eight lanes are read in lockstep. A lane whose record is older waits for its
+next frame start. A late or restarted lane therefore never pairs its word 0 with another lane's word from an earlier
+frame. The window is derived in section 8.3.
+
+A read is made when all lanes hold a word and the output can advance. The read enable is computed from registered
+flags that say each lane holds at least two words, and is replicated once per macro pair, because one net from eight
+flags to 16 macros and their address registers does not close in one cycle. The output is registered, with a skid
+stage so that oduc_rx_ready can stop it in any cycle.
+
+Alignment ends when a lane's sys_rx_inframe falls, when a lane's frame start does not arrive 956 words after its
+previous one, when a write would overrun a lane's ring of 128 words, when CTRL.align_enable is cleared, or when
+software writes CTRL.realign. The first three are faults and set ALARM.align_lost. Ending alignment clears all
+records, so the next alignment starts from new frame starts and never repeats a word already delivered. No word is
+read after alignment ends, and the words already in the output stage (at most three) are still delivered.
+
+Transmit distribution and pacing
+--------------------------------
+
+Transmit is paced by tx_clk, not by buffer levels. tx_pace counts tx_clk cycles from the release of its tap of the
+transmit reset pipeline, which is released in the same tx_clk cycle as the tx_srst_n of all lanes. The count crosses
+into core_clk through a Gray bank, and each new count seen in core_clk is one transfer slot.
+
+tx_dist turns each slot into one transfer and keeps at most two slots pending. No slot is granted at release (TX_GRANT
+is 0), so the first transfer follows the first count. oduc_tx_ready is high while a slot is pending, and each transfer
+takes one. When a third slot would become pending, the oldest one is used for a fill word (all ones) sent to all
+lanes, and TX_FILL_CNT and ALARM.tx_fill record it. One idle cycle from the framer therefore costs nothing, and each
+count writes one word into each lane. When no slot has arrived for three core cycles, as during a transmit reset, the
+pending slots are dropped, so that no word from before the reset reaches the restarted buffers.
+
+All lanes start reading at the same count TX_START, so all eight lanes send word 0 of a frame in the same tx_clk
+cycle. Because the buffers are outside the flow control loop, EB_DEPTH does not change throughput. TX_GRANT and
+TX_START are derived in section 8.2.
+
+Register access and overhead engine
+-----------------------------------
+
+reg_master serves two requesters, the APB slave and the overhead engine, on nine targets: the eight lane register
+ports and the top's own registers and memories. It runs one access at a time, each to completion, so a
+read-modify-write of a memory word cannot be split. When both requesters wait they take turns, and otherwise the order
+between an APB access and an engine access is free.
+
+The overhead engine visits the lanes in turn and serves a lane whose oh_req is high. It reads OH_STATUS first. For a
+set rx_ready it reads OH_RX_TTI and OH_RX_GCC0, writes the TTI byte into the candidate trace of the lane at position
+MFAS mod 64 and writes the GCC0 bytes into its extract ring. For a set tx_need it reads OH_TX_MFAS, fetches transmit
+trace byte MFAS mod 64 and the next GCC0 insert entry, and writes them to OH_TX_TTI and OH_TX_GCC0. One write of
+OH_ACK then clears rx_ready and commits the transmit bytes.
+
+The candidate byte is written by read-modify-write, and the byte read back is the one the previous multiframe left at
+that position. The engine thus compares each multiframe with the last in passing. A multiframe counts only when all 64
+positions arrive in order. When three complete and identical multiframes have arrived in a row, the engine copies the
+candidate into the accepted trace and compares the accepted trace with the expected trace. TIM is raised while
+tim_enable is set, a trace has been accepted, and the accepted trace differs from the expected trace in any of its 64
+bytes. A write to a lane's expected trace starts a new comparison for that lane.
+
+Memories
+--------
+
+All macros are on core_clk and are reached only through their wrappers. They are listed below.
+
+===============  ====================  =====  ==================================================================
+Memory           Macro                 Count  Contents
+===============  ====================  =====  ==================================================================
+Deskew buffer    fakeregfile_128x64    16     two per lane, 128 words of 128 bits, one write and one read port
+Trace memory     fakeram7_64x256       1      8 rows per lane for the transmit, expected, accepted and candidate traces
+GCC0 extract     fakeram7_256x32       1      32 words per lane, a ring of 64 entries of 16 bits
+GCC0 insert      fakeram7_256x32       1      32 words per lane, a ring of 64 entries of 16 bits
+===============  ====================  =====  ==================================================================
+
+Read data appears one cycle after the read enable. The single-port macros never read and write in the same cycle. The
+kit provides only typical Liberty views for these macros. Paths on them carry a 10% derate, and any figure that rests
+on them is an estimate. The kit provides no usable simulation model, so the project provides models behind the
+wrappers.
+
+Clocks and resets
+=================
+
+Clock domains
+-------------
+
+The four clocks are asynchronous to each other. Their ports and periods are given in the next table.
+
+=========  ====================  ===========  =======================  ===========  ===============================
+Clock      Top port              Lane port    Frequency                Period       Logic
+=========  ====================  ===========  =======================  ===========  ===============================
+core_clk   core_clk              core_clk     1.125 GHz                888.9 ps     top, core side of each lane
+rx_clk     rx_clk0 to rx_clk7    rx_clk       822.3 MHz +/-20 ppm      1,216.0 ps   lane line input, framer,
+                                                                                    receive buffer write
+tx_clk     tx_clk                tx_clk       822.3 MHz                1,216.1 ps   lane buffer read and line output,
+                                                                                    tx_pace
+apb_clk    apb_clk               none         100 MHz                  10 ns        apb_slave
+=========  ====================  ===========  =======================  ===========  ===============================
+
+Each receive clock comes from the PHY of its lane and is asynchronous to the other seven. Setup uncertainty is 3% of
+each period (26.7 ps, 36.5 ps and 300 ps) and hold uncertainty is 8 ps. Timing is signed off at SS (0.63 V, 100 C) and
+at FF, with 5% OCV and extracted parasitics.
+
+Reset distribution
+------------------
+
+Each domain has one active-low reset port, asserted asynchronously and released synchronously. The distribution is as
+follows.
+
+- core_rst_n passes through one reset synchronizer on core_clk and then through a pipeline of RESET_STAGES (3)
+  registers per lane to each lane's core_srst_n. The top's core logic is reset from a tap of the same depth, so
+  the top and all lanes leave reset in the same core cycle.
+- tx_rst_n passes through a reset synchronizer on tx_clk. The synchronized core reset is brought into tx_clk once,
+  through one two-flop synchronizer (both edges synchronous), and the two are combined. The result passes through a
+  pipeline of RESET_STAGES registers per lane to each lane's tx_srst_n, and tx_pace takes a tap of the same depth. A
+  core reset therefore also restarts the transmit side of all lanes and tx_pace in the same tx_clk cycle.
+- rx_rst_n0 to rx_rst_n7 go straight to lane k's rx_rst_n port, and the lane synchronizes it on rx_clk.
+- apb_rst_n passes through a reset synchronizer on apb_clk.
+
+Only the reset synchronizers have flops with an asynchronous reset. All other flops are reset synchronously or, in the
+datapath, not at all. In test_mode the reset synchronizers pass their port through, so the reset ports control the
+flops directly during scan.
+
+Crossings
+---------
+
+Every crossing (both elastic buffers in each lane, the tx_pace Gray bus and the APB handshake) is reset as one unit
+from both sides. Each side brings the other side's reset into its domain through a two-flop synchronizer, used as a
+synchronous clear. In the elastic buffers a side also stays inactive until it has seen the other side go inactive, so
+that a reset shorter than the synchronizer delay is not missed.
+
+While either side is in reset, both pointers and both synchronizer banks are held at zero, the read side holds its
+valid low and the write side discards writes. Each side keeps a sticky loss bit for discarded data (rx_loss, tx_loss).
+A reset of one domain alone therefore empties the buffers that it touches, and traffic restarts from empty. Multi-bit
+values cross only as Gray pointers, bit by bit, or behind a handshake. Every Gray pointer bus must reach its first
+synchronizer stage within 600 ps of its source flop, with at most 150 ps between its earliest and latest bit.
+
+Reset of one domain alone
+-------------------------
+
+The effect of each reset asserted alone, while the other domains run, is given in the next table. "During" lasts from
+the assertion at the port until the logic behind a port has been released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 30 26
+
+   * - Reset
+     - Logic reset
+     - Ports during
+     - Ports after
+   * - core_rst_n
+     - The top's core logic and the core side of all lanes, and through the combined transmit reset the transmit side
+       of all lanes and tx_pace. Registers, counters and alarms return to their reset values, and the memories keep
+       their contents. The receive framers run on, and their buffer writes are discarded.
+     - oduc_rx_valid, oduc_tx_ready and all line_tx_valid outputs are low. APB accesses end with PSLVERR.
+     - Each lane enters frame at its next word 0 and the deskew aligns. Transmit restarts as after a transmit reset.
+   * - rx_rst_n<k>
+     - Lane k's line input, framer and the write side of its receive buffer.
+     - Lane k's line words are dropped. Lane k leaves frame as soon as the framer's state has crossed, which ends
+       alignment, and lane k sends BDI. Everything else runs on.
+     - Lane k regains frame after two FAS and the deskew realigns all lanes.
+   * - tx_rst_n
+     - tx_pace and the read side of the transmit buffer in all lanes. The write sides discard words and raise tx_loss.
+     - All line_tx_valid outputs are low. oduc_tx_ready falls once no slot has arrived for three core cycles, and
+       the pending slots are dropped.
+     - All lanes start reading at count TX_START in the same tx_clk cycle.
+   * - apb_rst_n
+     - apb_slave and the interrupt synchronizer. A transfer in flight is abandoned.
+     - apb_pready, apb_pslverr and irq are low. Traffic and registers are unaffected.
+     - The next access is served.
+
+The outcome of an APB access in the first cycle after each reset is given in the interface specification, section 7.1.
+
+Modes and scan
+==============
+
+The block has two modes. In func each clock runs at its own rate. In shift all clocks run at 100 MHz, each from its
+port, with scan_en and test_mode high. Every clock gate is an ohp_clock_gate whose test enable is scan_en. Each domain
+at each level has at least one clock gate, on register banks with a natural enable such as the elastic buffer storage
+and the counter banks.
+
+Scan chains never mix clock domains, so shift needs no lockup latches. The chains of each level are listed below.
+
+==========  ============  ===========  ==============================================
+Level       Chains        Clock        Contents
+==========  ============  ===========  ==============================================
+Lane        0             core_clk     core side
+Lane        1             rx_clk       framer, receive buffer write side
+Lane        2             tx_clk       transmit buffer read side, line output
+Top         3k+j          as lane j    lane k's chain j (k = 0 to 7, j = 0 to 2)
+Top         24            core_clk     top core logic
+Top         25            tx_clk       tx_pace and the transmit reset pipelines
+Top         26            apb_clk      apb_slave
+==========  ============  ===========  ==============================================
+
+The lane has LANE_CHAINS (3) chains and the top SCAN_CHAINS (27). In RTL the scan_out of the lane is tied low and its
+scan_in is unread, and the top passes the lane chains through and ties chains 24 to 26 low. The chains are stitched in
+the layout.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, with the ODUCn framer in the notch at the northeast. The die and core areas follow the L, so the
+notch is no part of the block. The corner square at the southwest holds the SRAMs and the deskew logic. Lanes 0 to 4
+line the south leg from the corner eastward, and lanes 5 to 7 line the west leg from the corner northward. All eight
+lanes are placed R0, because each ASAP7 routing layer runs in one direction and a rotated lane would no longer match
+them.
+
+The first floorplan uses the sizes below. The lane outline is a placeholder until the first synthesis sets it at 58%
+utilization (section 8.8), and the legs, the corner and the die follow from it.
+
+=======================  ================  ===================================================================
+Region                   Size              Note
+=======================  ================  ===================================================================
+ohp_lane                 80 x 88 um        7,040 um2, line pins south, system pins north
+South leg outer channel  10 um             line pin escape, tx_clk trunk, receive buses of the far lanes
+Inner channel            12 um             along both notch edges, top registers, repeaters, core_clk trunk
+South leg lane gap       4 um              between lanes, 2 um at each end of the leg
+West leg channels        12 um             below and above each west leg lane, four in all
+Corner                   102 x 110 um      11,220 um2
+Die                      522 x 422 um      89,200 um2 in the L, the notch is 420 x 312 um
+=======================  ================  ===================================================================
+
+The die's width is the corner plus five lanes and the gaps (102 + 5 x 80 + 4 x 4 + 2 x 2 = 522 um). Its height is the
+corner plus three lanes and four channels (110 + 3 x 88 + 4 x 12 = 422 um). The south leg is the outer channel, a lane
+and the inner channel (10 + 88 + 12 = 110 um), and the west leg is 102 um wide in the same way.
+
+Corner
+------
+
+The corner holds 6,753 um2 of macros: 16 deskew macros of 8.36 x 33.6 um, the trace macro of 33.25 x 46.8 um and the
+two GCC0 macros of 8.36 x 42.0 um, which is 60% of the corner. All pins of these macros are on their west edge, on M4.
+Each lane's two deskew macros therefore face each other across a 5.8 um pin channel, with the low half mirrored, and
+the channel holds that lane's deskew registers. The eight pairs stand in three rows in the east part of the corner,
+with the pairs of the far lanes 4 and 7 nearest the inner corner. The trace macro takes the southwest corner with its
+pins turned east, one GCC0 macro faces it across a channel on the south edge, and the other stands on the west edge
+above it. These three see a few accesses per frame, so they can sit farthest out. apb_slave, reg_master and oh_engine
+sit in the inner channels next to the corner.
+
+Routing layers and the M6 band
+------------------------------
+
+The lanes route on M1 to M6 and the top on M1 to M7. ASAP7's horizontal layers are M2, M4 and M6, and M7 is vertical,
+so the top cannot run along the south leg on M7. The receive and register buses of lanes 0 to 4 run to the corner on
+M2, M4 and M6 in the inner and outer channels and on M6 over the north 70% of each lane (the M6 band). The lane leaves
+the M6 band to the top apart from its power straps and routes its signals there on M2 to M5. The abstract of the lane
+shows its M6 shapes rather than a blocked layer. The west leg lanes send their buses to the corner on M7, which runs
+over them.
+
+Each west leg lane's line bus leaves its south edge into the channel below it and runs west there and on the M6 band
+of the lane below. Lane k's slice of the ODUCn transmit bus enters on the notch edge directly across the inner channel
+from lane k, with its input register in the channel.
+
+Pins
+----
+
+The lane has its pins on M5 on its north and south edges, in the same order in all lanes. The pins of the top are
+placed as follows.
+
+==============================================  ===================================================================
+Pins                                            Place
+==============================================  ===================================================================
+line_rx<k>, line_tx<k>, rx_clk<k>, rx_rst_n<k>  south edge below each lane pin for lanes 0 to 4 (M5), west edge
+                                                beside the channel below the lane for lanes 5 to 7 (M4)
+tx_clk, tx_rst_n                                south edge at the southwest corner of the die
+oduc_tx_data slice k, lane k's scan chains      notch edge across the inner channel from lane k (M5 on the south
+                                                notch edge, M4 on the west notch edge)
+core_clk, oduc_tx_valid, oduc_tx_sof,           south notch edge at the inner corner (M5)
+oduc_tx_ready
+oduc_rx_data[511:0], oduc_rx_valid,             south notch edge eastward from the inner corner (M7)
+oduc_rx_sof, oduc_rx_ready
+oduc_rx_data[1023:512]                          west notch edge northward from the inner corner (M6)
+APB with apb_clk, irq, core_rst_n, apb_rst_n,   west edge of the corner (M4)
+scan_en, test_mode, scan chains 24 to 26
+==============================================  ===================================================================
+
+Clock trunks
+------------
+
+The core_clk trunk is balanced and runs in the inner channels from the inner corner to each lane's core_clk pin and to
+the corner's registers. tx_clk runs in the outer channels to the lanes' south edges. Each lane's rx_clk pin is on its
+south edge beside the line pins, and its tree stays inside the lane. The macros' clock pins hang on the register tree,
+not on a separate macro tree. The targets are derived in section 8.5.
+
+Power grid
+----------
+
+The lane grid has M1 and M2 rails, M5 straps at a pitch of 5.4 um and M6 straps at 10.8 um, and its supply pins are
+the M6 straps. The wider M6 pitch leaves most of the M6 band to the top. The top has the same rails and a mesh of M5
+and M6 straps at 5.4 um outside the lanes, and adds M7 straps 0.544 um wide at a pitch of 10.8 um over the whole die.
+It stops there, because the top is limited to M1 to M7. The M7 straps reach the lanes' M6 pins and the memories' M4
+pins through vias. The supply pins of the top are the M7 straps, and its power is fed at points on them at the pitch
+of the chip grid above.
+
+Sizes and margins
+=================
+
+Receive elastic buffer
+----------------------
+
+A word written at an rx_clk edge becomes visible to the read side when its write pointer has crossed. The pointer
+leaves its Gray register, spends at most 600 ps on the wire, waits at most one core cycle for the first synchronizer
+edge, and passes the second synchronizer stage and the decode register. The word is then taken at the next edge, so it
+is read at most 600 ps + 4 x 888.9 ps = 4.16 ns after it was written.
+
+In 4.16 ns the line writes at most three more words (one every 1,216 ps), so at most 4 entries are ever in use. The
+core side reads faster than the line writes, so the level does not grow with the ppm offset. EB_DEPTH 6, the smallest
+depth allowed, keeps 2 entries of margin and cannot overflow. Depth 8 is planned, and each even depth up to 12 is
+allowed. Depth changes only size, never throughput.
+
+The return path is longer on the slower clock (600 ps + 3 x 1,216 ps = 4.25 ns), so a round trip takes 8.4 ns, which
+is 6.9 words. A write-side full test would fire on a healthy lane at depth 6, which is why the write side does not
+test full.
+
+.. include:: tx_pacing.rst
+
+Deskew window
+-------------
+
+The deskew ring holds 128 words per lane, which is 155.6 ns at the line rate. The lanes may arrive up to 120 ns apart,
+which is 98.7 words, so a lane's frame start can trail the first lane's by 99 words.
+
+The age limit adds one word for the difference in crossing delay between lanes and one word for the registered flags,
+so a record takes part in an alignment while it is younger than 99 + 1 + 1 = 101 words.
+
+At 120 ns of skew the leading lane holds its 99 words, the 2 words of the read flag threshold and 1 word of
+synchronizer spread, which is about 102 of its 128 words. The remaining 26 words cover a stall of oduc_rx_ready of
+31.6 ns (26 x 1,216 ps), which is 35 core cycles.
+
+A longer stall makes a write pass the read pointer, which ends alignment. The deskew then realigns and no word is
+delivered out of step.
+
+Port budgets
+------------
+
+All port budgets at both levels count from the mean clock arrival at the registers on the port paths, as sign-off
+measures them, so clock insertion cancels wherever the top's trunk balances the lanes' trees. The port registers are
+held close to that mean (section 8.5).
+
+The budgets of the top are set by the requirements. The next table gives each external delay and the time left inside
+the block after setup uncertainty.
+
+=====================================  ============  ==========  =============  =============
+Ports                                  Clock         Direction   Outside        Inside
+=====================================  ============  ==========  =============  =============
+line_rx<k>_data, line_rx<k>_valid      rx_clk<k>     input       550 ps         630 ps
+line_tx<k>_data, line_tx<k>_valid      tx_clk        output      490 ps         690 ps
+oduc_rx_data, oduc_rx_valid, _sof      core_clk      output      400 ps         462 ps
+oduc_rx_ready                          core_clk      input       445 ps         417 ps
+oduc_tx_data, oduc_tx_valid, _sof      core_clk      input       445 ps         417 ps
+oduc_tx_ready                          core_clk      output      400 ps         462 ps
+apb_p* and irq                         apb_clk       both        4.0 ns         5.7 ns
+=====================================  ============  ==========  =============  =============
+
+The handshake signals that run against the data (oduc_rx_ready and oduc_tx_ready) take the budget of the framer's
+direction.
+
+The budgets of the lane are set by the design. The long paths run between a lane's port register and a top register in
+the corner or a channel, up to 450 um of repeated M6, which takes about 220 ps at SS. The lane budgets give the top
+55% of the period on these paths (489 ps of 888.9 ps), and the same share of the tx_clk period on tx_srst_n. The lane
+budgets are given in the next table.
+
+=====================================  ============  ==========  =============  =============
+Lane ports                             Clock         Direction   Outside        Inside
+=====================================  ============  ==========  =============  =============
+sys_tx_*, reg_req, reg_write,          core_clk      input       489 ps         373 ps
+reg_addr, reg_wdata, core_srst_n
+sys_rx_*, reg_ack, reg_rdata,          core_clk      output      489 ps         373 ps
+reg_irq, oh_req
+tx_srst_n                              tx_clk        input       669 ps         511 ps
+line_rx_data, line_rx_valid            rx_clk        input       550 ps         630 ps
+line_tx_data, line_tx_valid            tx_clk        output      490 ps         690 ps
+=====================================  ============  ==========  =============  =============
+
+The lane registers all its ports at the edge, so 373 ps covers a clock-to-output or setup time and a few buffers. The
+line ports keep the top's budgets, so the top's short route between the die edge and the lane's pins is taken from the
+lane's 630 ps and 690 ps, which its edge registers leave mostly unused. Flat timing of the whole hierarchy checks both
+splits. In shift the lane keeps the same shares of the 10 ns period, and the top gives each port 2.0 ns.
+
+Clock trees
+-----------
+
+The clock targets are listed below. Insertion delay counts from the pin named in the last column.
+
+==============================  ========  ==========  ====================================
+Tree                            Skew      Insertion   Counted from
+==============================  ========  ==========  ====================================
+core_clk, top and lanes         100 ps    595 ps      top core_clk pin
+tx_clk, top and lanes           100 ps    595 ps      top tx_clk pin
+rx_clk<k>, lane k               80 ps     350 ps      lane rx_clk pin
+core_clk inside a lane          none      250 ps      lane core_clk pin
+Port registers (all clocks)      30 ps     none        mean arrival at the port registers
+==============================  ========  ==========  ====================================
+
+The core tree of a lane takes at most 250 ps of the 595 ps, which leaves 345 ps for the top's trunk. The farthest lane
+pins are lane 4's, about 390 um from the inner corner, and lane 7's, about 350 um away. At about 0.49 ps per um of
+repeated wire, the trunk reaches lane 4 in about 190 ps. The trunk to nearer lanes is padded, so all core_clk sinks
+lies within the 100 ps skew. The tx_clk trunk runs about 490 um from the die's southwest corner to lane 4 and has the
+same budget.
+
+Static IR drop and power
+------------------------
+
+The static drop on each rail may reach 3% of the supply, split as 1% inside the lane and 2% in the top, because the
+drops of the two levels add. At the typical supply of 0.70 V, where the drop is judged, that is 7 mV in the lane and
+14 mV in the top.
+
+The requirements fix the macro power used for the drop, as given in the next table. A drop computed with these figures
+is an estimate, because the macros have typical views only.
+
+====================  =====  ============  ==========
+Macro                 Count  Each          Total
+====================  =====  ============  ==========
+fakeregfile_128x64    16     4 mW          64 mW
+fakeram7_64x256       1      3 mW          3 mW
+fakeram7_256x32       2      1 mW          2 mW
+====================  =====  ============  ==========
+
+The 69 mW of macro power is all in the corner, which makes the corner the densest load on the grid of the top.
+
+Channel capacity along the south leg
+------------------------------------
+
+The receive and register buses of lanes 0 to 4 must reach the corner along the south leg. Each lane sends 131 receive
+signals (sys_rx_data, sys_rx_valid, sys_rx_sof, sys_rx_inframe) and 47 register port signals, which is 178 signals per
+lane and 890 at the corner's east edge.
+
+The horizontal tracks across the leg are counted from the kit's track grid (6 M2 tracks clear of the rails per 270 nm
+row, M4 at 48 nm and M6 at 64 nm). M2 in the channels also carries the pins of the repeaters and registers placed
+there, so only half of it is counted. The top's M6 straps take about 14% of M6 in the channels, and the lane's M6
+straps about 7% of the M6 band. The result is given in the next table.
+
+====================================  =========  ==========  ==========  ==========  ==========
+Region                                Width      M2          M4          M6          Counted
+====================================  =========  ==========  ==========  ==========  ==========
+Inner channel                         12 um      266         250         187         544
+Outer channel                         10 um      222         208         156         453
+M6 band over a lane (70% of 88 um)    61.6 um    none        none        962         895
+Total                                                                                1,892
+====================================  =========  ==========  ==========  ==========  ==========
+
+The 890 signals use 47% of the 1,892 counted tracks at the corner's east edge, and the 712 signals of lanes 1 to 4 use
+38% over lane 0. In the west leg, each 12 um channel carries the 260 line signals of the lane above it and the 134
+transmit and scan signals of the lane below it. Its 544 counted tracks and the 895 of the M6 band below give 27%.
+
+Cells, threshold voltage and utilization
+----------------------------------------
+
+The planned cell count of a lane is broken down below.
+
+===========================================  ======
+Part                                         Cells
+===========================================  ======
+Input register, framer, byte shifter         4,500
+Receive elastic buffer, 8 entries            2,300
+Receive overhead, BIP-8, defects, counters   4,000
+Transmit overhead insertion, AIS/LCK, BIP-8  3,500
+Transmit elastic buffer, 8 entries           2,300
+Registers, clock gates, synchronizers        2,500
+Repeaters, clock tree, hold buffers          2,900
+Total                                        22,000
+===========================================  ======
+
+EB_DEPTH is the sizing parameter. Each step of one entry adds about 550 cells to a lane (both buffers), so a lane
+plans 20,900 cells at depth 6 and 24,200 at depth 12. The 16,000 cells of the top include the registers on the
+2,048-bit interface to the lanes and hold buffers on the deskew macros' inputs. Those inputs need about 63 ps of hold
+with derate and uncertainty, which is an estimate from the typical macro views. The block plans 8 x 22,000 + 16,000 =
+192,000 placed cells.
+
+At most 28% of the cells may be SLVT, and LVT is unrestricted. The lane is placed at 58% utilization. At the planned
+cell area of about 3,100 um2, the 80 x 88 um placeholder gives 44%, so the first synthesis sets the lane outline at
+about 5,350 um2 and the legs and die follow. The channels of the top are at most 12 um wide.
+
+Overhead engine load
+--------------------
+
+The engine must answer each tx_need within one transmit frame (1,308 core cycles), or the lane sends the bytes it
+holds and sets tx_late. Counted from the access sequence, a lane register access takes 10 core cycles from one request
+to the next, a memory read 7 and a read-modify-write 8. The service of one lane is given in the next table.
+
+=====================  ==================================================================  ======
+Service                Accesses                                                            Cycles
+=====================  ==================================================================  ======
+Receive alone          status, two reads, candidate and extract writes, acknowledge        57
+Transmit alone         status, MFAS, trace and insert reads, two writes, acknowledge       65
+Both in one visit      all of the above with one status read and one acknowledge           101
+=====================  ==================================================================  ======
+
+With both sides served apart, eight lanes take 8 x 122 = 976 cycles a frame, which is 75% of the engine's time. APB
+accesses take turns with the engine, and at the APB rate (one access in about 60 ns) they add at most about 15%. The
+copy and check of a newly accepted trace adds 58 cycles for that lane. The engine therefore keeps up in steady
+operation. The margin is thinnest in a frame in which several lanes accept a new trace under heavy APB traffic, and
+tx_late records any miss.
+
+Verification
+============
+
+A Python reference model gives the expected overhead, defects, counters and words. The self-checking testbench drives
+the top from this specification and runs in the simulator and in Verilator. Its runs are listed below.
+
+=================  ===============================================================================================
+Run                Checks
+=================  ===============================================================================================
+workload           all lanes at line rate, receive clocks at independent phases with one ppm offset, tx_clk at
+                   another, 120 ns of skew, throughput and dropped words
+lane_reset_lead    a leading lane reset alone at 120 ns of skew
+bring_up           lanes brought up one at a time, the last one leading
+tx_reset_phase     transmit reset released at varied phases, buffer level of each lane
+tx_idle            idle ODUCn transmit source for short and long gaps, fill words and buffer levels
+reset_each         each reset alone in mid-traffic, an access in the first cycle after it ends
+line_silent        valid low and rx_clk stopped on one lane, LOS and realignment
+mfas_takeover      framer starting at a nonzero MFAS, sent MFAS and PSI position
+ais_lck            AIS and LCK substitution
+bip_fas_errors     BIP-8 and FAS errors, BEI and BIAE
+trace_tim          trace acceptance and TIM
+gcc0_apb           GCC0 rings and APB errors
+=================  ===============================================================================================
+
+The workload prints the figures rx_words_pct and tx_words_pct (words per lane per core cycle, in percent, from
+alignment onward), which must reach 73.0, and dropped_words, which must be 0. Runs at EB_DEPTH 6 and 12 are made as
+extra benches.
