@@ -111,6 +111,11 @@ EB_DEPTH  TX_GRANT  TX_START  Visibility  Overrun     Level min  Level max  Simu
 The write side's view of the level (TX_LEVEL) sees the reads up to 661.7 ps + 3C late, which is three words. It can
 therefore read up to three above the level and above EB_DEPTH. The simulation showed 6 to 8 at depth 8.
 
+The view reads 0 from the core cycle in which the write side sees the read side's release flag fall until the buffer
+has restarted. A transmit reset returns the read pointer to zero in one step of several Gray bits, which the
+synchronizer can take up to one cycle before the flag, and the view could otherwise hold any count up to
+2 EB_DEPTH - 1 for that cycle and enter the maximum in TX_LEVEL[15:8].
+
 Depth 6
 ~~~~~~~
 

@@ -893,10 +893,10 @@ module hochtor_ohp_tb;
   // Common checks
   // ==========================================================================
 
-  // The buffer holds EB_DEPTH/2+1 to EB_DEPTH/2+4 words at a read. TX_LEVEL sees the
+  // The buffer holds EB_DEPTH/2 to EB_DEPTH/2+3 words at a read. TX_LEVEL sees the
   // reads up to three words late, and one word has just left between two reads.
-  localparam int LEVEL_LOW  = EB_DEPTH / 2 + 1;
-  localparam int LEVEL_HIGH = EB_DEPTH / 2 + 4;
+  localparam int LEVEL_LOW  = EB_DEPTH / 2;
+  localparam int LEVEL_HIGH = EB_DEPTH / 2 + 3;
 
   task automatic check_tx_levels(input string what);
     logic [15:0] value;

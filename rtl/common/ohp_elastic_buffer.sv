@@ -201,7 +201,12 @@ module ohp_elastic_buffer #(
     end
   end
 
-  assign write_level = LEVEL_BITS'(distance(write_count, read_count_seen));
+  // A read-side reset clears the read pointer and the release flag in the
+  // same cycle. The pointer jump is not a single Gray step and can reach the
+  // view up to one cycle before the flag is seen, while write_count still
+  // runs, so the level reads 0 from the cycle the flag is seen low. This holds
+  // while the flag meets the same 600 ps crossing bound as the pointer bits.
+  assign write_level = read_release_seen ? LEVEL_BITS'(distance(write_count, read_count_seen)) : '0;
 
   always_ff @(posedge write_clk) begin
     if (!write_srst_n) begin
@@ -278,7 +283,10 @@ module ohp_elastic_buffer #(
   // Overflow is flagged one cycle after the occupancy shows it, and ready is
   // held low from then until the pointer has jumped. This keeps the occupancy
   // adder out of the ready path.
-  assign occupancy  = distance(write_count_seen, read_count);
+  // The same holds for a write-side reset seen from the read side: the view
+  // counts as empty from the cycle the write side's release flag is seen low,
+  // so no word, level or overflow comes from a pointer caught mid-jump
+  assign occupancy  = write_release_seen ? distance(write_count_seen, read_count) : '0;
   assign read_ready = read_active & (write_count_seen != read_count) & !overflow;
   assign read_level = LEVEL_BITS'(occupancy);
   assign read_data  = storage[read_index];

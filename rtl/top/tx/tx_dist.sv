@@ -77,39 +77,53 @@ module tx_dist
   // Input register (cycle 0)
   // ==========================================================================
 
-  // valid and sof have one flop per lane, next to each lane's slice
-  logic load;
+  // oduc_tx_valid must reach only the slot counter and two flags per lane,
+  // because the port leaves half the cycle. The slices load whenever a slot is
+  // open, and a fill word is formed after them from the lane's fill flag.
+  logic slot_open;
 
-  assign load = transfer | fill;
+  assign slot_open = (pending != '0);
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
-      lane_tx_valid <= '0;
-      lane_tx_sof   <= '0;
-      fill_event    <= 1'b0;
+      fill_event <= 1'b0;
     end else begin
-      lane_tx_valid <= {LANES{load}};
-      lane_tx_sof   <= {LANES{transfer & oduc_tx_sof}};
-      fill_event    <= fill;
+      fill_event <= fill;
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                 slice_clk;
     logic [WORD_BITS-1:0] slice;
+    logic                 slice_sof;
+    logic                 fill_flag;
 
+    // per-lane flags
+    always_ff @(posedge core_clk) begin
+      if (!core_srst_n) begin
+        lane_tx_valid[lane] <= 1'b0;
+        fill_flag           <= 1'b0;
+      end else begin
+        lane_tx_valid[lane] <= transfer | fill;
+        fill_flag           <= fill;
+      end
+    end
+
+    // data slice
     ohp_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (load),
+      .enable      (slot_open),
       .test_enable (scan_en),
       .gated_clk   (slice_clk)
     );
 
     always_ff @(posedge slice_clk) begin
-      slice <= oduc_tx_data[WORD_BITS*lane +: WORD_BITS] | {WORD_BITS{fill}};
+      slice     <= oduc_tx_data[WORD_BITS*lane +: WORD_BITS];
+      slice_sof <= oduc_tx_sof;
     end
 
-    assign lane_tx_data[WORD_BITS*lane +: WORD_BITS] = slice;
+    assign lane_tx_data[WORD_BITS*lane +: WORD_BITS] = slice | {WORD_BITS{fill_flag}};
+    assign lane_tx_sof[lane]                         = slice_sof & !fill_flag;
   end
 
 endmodule
