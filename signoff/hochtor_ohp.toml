@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow_top/synth/hochtor_ohp.v"
-def   = "build/flow_top/results/6_final.def"
-gds   = "build/flow_top/results/6_final.gds"
+def   = "build/flow_top/results/asap7/hochtor_ohp/base/6_final.def"
+gds   = "build/flow_top/results/asap7/hochtor_ohp/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -19,6 +19,36 @@ sdc  = ["constraints/hochtor_ohp_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/hochtor_ohp_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets beyond the specification's
+# The ODUCn handshake signals that run against the data take the budget of
+# the framer's own direction
+[[timing.port]]
+name     = "oduc_rx_ready"
+modes    = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "oduc_tx_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # ---------------------------------------------------------------- memories
 [[macro]]
@@ -39,19 +69,6 @@ name = "ohp_lane"
 lef  = "build/flow_lane/views/ohp_lane.lef"
 gds  = "build/flow_lane/results/6_final.gds"
 lib  = { slow = "build/flow_lane/views/ohp_lane_slow.lib", typical = "build/flow_lane/views/ohp_lane_typical.lib", fast = "build/flow_lane/views/ohp_lane_fast.lib" }
-
-# ---------------------------------------------------------------- extra benches at depth 6 and at the planned depth 8
-[[extra_bench]]
-top      = "hochtor_ohp_tb"
-files    = ["tb/ohp_tb_pkg.sv", "tb/ohp_tb_clock.sv", "tb/ohp_tb_lane.sv", "tb/hochtor_ohp_tb.sv"]
-defines  = ["OHP_EB_DEPTH=6"]
-plusargs = ["+test=workload"]
-
-[[extra_bench]]
-top      = "hochtor_ohp_tb"
-files    = ["tb/ohp_tb_pkg.sv", "tb/ohp_tb_clock.sv", "tb/ohp_tb_lane.sv", "tb/hochtor_ohp_tb.sv"]
-defines  = ["OHP_EB_DEPTH=8"]
-plusargs = ["+test=workload"]
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

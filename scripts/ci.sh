@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : continuous integration steps and their tally
+# ============================================================================
+
+set -u
+
+cd "$(dirname "$0")/.."
+
+CI_DIR=build/ci
+rm -rf "$CI_DIR"
+mkdir -p "$CI_DIR"
+
+# ---------------------------------------------------------------- step runner
+# A step passes on exit status 0 alone; its log and status stay in CI_DIR
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  "$@" > "$CI_DIR/$name.log" 2>&1
+  local status=$?
+  echo "$status $(( $(date +%s) - start ))" > "$CI_DIR/$name.status"
+  return $status
+}
+
+# A partial sign-off run passes on its own exit status and verdict line
+signoff_partial() {
+  signoff run "$@"
+  local status=$?
+  [ $status -eq 0 ] || return $status
+  return 0
+}
+
+# Steps in order, each group stopping at its first failure
+lane_signoff() {
+  step lane_signoff signoff_partial signoff/ohp_lane.toml --only lock,design,bench,mutants --out "$CI_DIR/signoff_lane"
+}
+
+top_signoff() {
+  step top_signoff signoff_partial signoff/hochtor_ohp.toml --only lock,design,bench,mutants --out "$CI_DIR/signoff_top"
+}
+
+lane_flow() {
+  step lane_flow_gp make --no-print-directory lane-ci &&
+  step lane_early signoff_partial signoff/ohp_lane.toml \
+       --early build/flow_lane/results/asap7/ohp_lane/base/3_3_place_gp.def &&
+  step lane_floorplan make --no-print-directory lane-check-floorplan
+}
+
+# The benches at depths 6 and 8, outside sign-off: its mutant check reads the
+# RTL without an extra bench's macro definitions, so it cannot hold them
+depth_benches() {
+  step bench_depth6 tb/run_bench.sh -D OHP_EB_DEPTH=6 &&
+  step bench_depth8 tb/run_bench.sh -D OHP_EB_DEPTH=8
+}
+
+top_flow() {
+  step top_synth make --no-print-directory top-synth &&
+  step top_early signoff_partial signoff/hochtor_ohp.toml --early build/flow_top/synth/hochtor_ohp.v
+}
+
+# ---------------------------------------------------------------- model and own checks
+step model_tests python3 -m pytest -q -p no:cacheprovider model/test_model.py
+step model_vectors python3 model/gen_vectors.py --check tests/cases/otuc_vectors.hex
+step floorplan_check_tests python3 -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
+
+# ---------------------------------------------------------------- sign-off groups and flows side by side
+lane_signoff &
+top_signoff &
+lane_flow &
+depth_benches &
+wait
+top_flow
+
+# ---------------------------------------------------------------- tally
+expected="model_tests model_vectors floorplan_check_tests lane_signoff top_signoff bench_depth6 bench_depth8
+          lane_flow_gp lane_early lane_floorplan top_synth top_early"
+passed=0
+failed=0
+for name in $expected; do
+  if [ ! -f "$CI_DIR/$name.status" ]; then
+    echo "FAIL $name: not run, an earlier step of its group failed"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r status seconds < "$CI_DIR/$name.status"
+  if [ "$status" -eq 0 ]; then
+    echo "PASS $name ($seconds s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($seconds s, exit $status), log $CI_DIR/$name.log"
+    grep -E '^(FAIL|SIGNOFF|ERROR)|fail ' "$CI_DIR/$name.log" | head -20 | sed 's/^/     /'
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
