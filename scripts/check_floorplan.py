@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : placed top held to its floorplan and scan targets
+# check_floorplan.py : placed top and lane against floorplan targets
 # ============================================================================
 
 import argparse
@@ -15,6 +15,11 @@ TOP_LAYER = {"top": "M7", "lane": "M6"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 MEMORIES = {"fakeregfile_128x64", "fakeram7_64x256", "fakeram7_256x32"}
 CHAIN_CLOCKS = {24: "core_clk", 25: "tx_clk", 26: "apb_clk"}
+LANE_CHAIN_CLOCKS = {0: "core_clk", 1: "rx_clk", 2: "tx_clk"}
+LANE_SOUTH_PINS = r"(line_(rx|tx)_|rx_clk$|rx_rst_n$|tx_clk$|tx_srst_n$)"
+LANE_PIN_LAYER = "M5"
+LANE_BAND_FROM = 0.3
+LANE_BAND_GAP_UM = 1.0
 EDGE_SLACK_UM = 15.0
 
 
@@ -95,8 +100,16 @@ def read_def(path):
         if layer and place:
             x0, y0, x1, y1 = (int(value) for value in layer.groups()[1:])
             px, py = int(place.group(1)), int(place.group(2))
-            pin.update(layer=layer.group(1), x=(px + (x0 + x1) / 2) / unit, y=(py + (y0 + y1) / 2) / unit)
+            pin.update(layer=layer.group(1), x=(px + (x0 + x1) / 2) / unit, y=(py + (y0 + y1) / 2) / unit,
+                       box=((px + x0) / unit, (py + y0) / unit, (px + x1) / unit, (py + y1) / unit))
         design["pins"][name] = pin
+
+    design["blockages"] = []
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES", text, re.S)
+    for match in re.finditer(r"-\s+LAYER\s+(\S+)[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             section.group(1) if section else ""):
+        layer, x0, y0, x1, y1 = match.groups()
+        design["blockages"].append((layer, tuple(int(value) / unit for value in (x0, y0, x1, y1))))
 
     design["supply_shapes"] = []
     section = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
@@ -277,7 +290,10 @@ def check_channels(report, design, sizes):
     min_y = min(y for _, y in die)
     max_x = max(x for x, _ in die)
     max_y = max(y for _, y in die)
-    corner_box = (min_x, min_y, notch_x, notch_y)
+    # The corner may reach above the notch, up to its highest memory
+    memory_tops = [footprint(c, sizes)[3] for c in design["components"].values()
+                   if c["master"] in MEMORIES and footprint(c, sizes)[0] < notch_x]
+    corner_box = (min_x, min_y, notch_x, max([notch_y] + memory_tops))
     faults, widths = [], {}
     for lane, box in sorted(lanes.items()):
         x0, y0, x1, y1 = box
@@ -369,6 +385,21 @@ def check_pins(report, design, sizes):
                  f"{len(design['pins'])} pins on their edges" if not faults
                  else f"{len(faults)} pins off their side, first: " + "; ".join(faults[:4]))
 
+    # Signal pins of one layer must not overlap
+    by_layer, clashes = {}, []
+    for name, pin in design["pins"].items():
+        if not pin["supply"] and pin.get("box"):
+            by_layer.setdefault(pin["layer"], []).append((pin["box"], name))
+    for boxes in by_layer.values():
+        active = []
+        for box, name in sorted(boxes):
+            active = [(other, other_name) for other, other_name in active if other[2] > box[0]]
+            clashes += [(other_name, name) for other, other_name in active if overlap(other, box)]
+            active.append((box, name))
+    report.check("pins/overlap", not clashes,
+                 "no two signal pins overlap on one layer" if not clashes
+                 else f"{len(clashes)} overlapping pin pairs, first {clashes[0][0]} and {clashes[0][1]}")
+
 
 def clock_tracer(design, directions):
     """Function giving the clock port behind a clock pin, through gates and buffers."""
@@ -404,15 +435,14 @@ def is_repeater(master):
     return bool(re.match(r"(BUF|INV|HB)", master or ""))
 
 
-def check_scan(report, design, directions):
-    net_of, loads_of, driver_of = {}, {}, {}
+def chain_walker(design, directions):
+    """Chain follower, load finder and net of each pin for one level."""
+    net_of, loads_of = {}, {}
     for net_name, net in design["nets"].items():
         for inst, pin in net["terms"]:
             net_of[(inst, pin)] = net_name
             master = design["components"].get(inst, {}).get("master")
-            if inst != "PIN" and directions.get(master, {}).get(pin) == "OUTPUT":
-                driver_of[net_name] = (inst, pin)
-            else:
+            if inst == "PIN" or directions.get(master, {}).get(pin) != "OUTPUT":
                 loads_of.setdefault(net_name, []).append((inst, pin))
 
     def output_net(inst):
@@ -435,16 +465,13 @@ def check_scan(report, design, directions):
                     found.append((inst, pin))
         return found
 
-    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
-    trace_clock = clock_tracer(design, directions)
-    chained, faults, counts = set(), [], {}
-    for chain, clock in CHAIN_CLOCKS.items():
+    def walk(chain, scan_flops):
+        """Flops of one chain in order, and whether it reaches its scan_out."""
         net_name = net_of.get(("PIN", f"scan_in[{chain}]"))
-        flops, seen, ended = [], set(), False
+        flops, seen = [], set()
         while net_name is not None:
             if reached(net_name, lambda inst, pin: inst == "PIN" and pin == f"scan_out[{chain}]"):
-                ended = True
-                break
+                return flops, True
             following = reached(net_name, lambda inst, pin: pin == "SI" and inst in scan_flops)
             if not following or following[0][0] in seen:
                 break
@@ -452,6 +479,19 @@ def check_scan(report, design, directions):
             seen.add(inst)
             flops.append(inst)
             net_name = net_of.get((inst, "QN"))
+        return flops, False
+
+    return walk, reached, net_of
+
+
+def judge_chains(design, directions, chain_clocks):
+    """Faults and flop counts of the chains of one level."""
+    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+    walk, _, _ = chain_walker(design, directions)
+    trace_clock = clock_tracer(design, directions)
+    chained, faults, counts = set(), [], {}
+    for chain, clock in chain_clocks.items():
+        flops, ended = walk(chain, scan_flops)
         if not flops or not ended:
             faults.append(f"chain {chain} does not run from scan_in to scan_out")
             continue
@@ -462,6 +502,15 @@ def check_scan(report, design, directions):
             faults.append(f"chain {chain} holds {len(foreign)} flops not on {clock}, first {foreign[0]}")
         chained.update(flops)
         counts[chain] = len(flops)
+    loose = sorted(scan_flops - chained)
+    if loose:
+        faults.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
+    return faults, counts
+
+
+def check_scan(report, design, directions):
+    faults, counts = judge_chains(design, directions, CHAIN_CLOCKS)
+    _, reached, net_of = chain_walker(design, directions)
     for lane in range(8):
         for index in range(3):
             chain = 3 * lane + index
@@ -471,27 +520,31 @@ def check_scan(report, design, directions):
                                lambda inst, pin: (inst, pin) == ("PIN", f"scan_out[{chain}]"))
             if not scan_in or not scan_out:
                 faults.append(f"lane {lane} chain {index} does not pass through as chain {chain}")
-    loose = sorted(scan_flops - chained)
-    if loose:
-        faults.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
     report.check("scan", not faults,
                  "chains " + ", ".join(f"{c}: {n} flops" for c, n in counts.items()) + ", lane chains pass through"
                  if not faults else "; ".join(faults[:4]))
 
 
-def check_layers(report, design, settings, lane_settings):
-    for level, config in (("top", settings), ("lane", lane_settings)):
-        top_layer = config.get("MAX_ROUTING_LAYER")
-        report.check(f"layers/{level}", top_layer == TOP_LAYER[level],
-                     f"{level} routes up to {top_layer}, {TOP_LAYER[level]} required")
-    limit = LAYER_ORDER.index(TOP_LAYER["top"])
-    high = sorted({layer for net in design["nets"].values() for layer in net["layers"]
+def wires_above(design, top_layer):
+    limit = LAYER_ORDER.index(top_layer)
+    return sorted({layer for net in design["nets"].values() for layer in net["layers"]
                    if LAYER_ORDER.index(layer) > limit} |
                   {pin["layer"] for pin in design["pins"].values()
                    if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > limit})
+
+
+def check_layers(report, design, settings):
+    top_layer = settings.get("MAX_ROUTING_LAYER")
+    report.check("layers/top", top_layer == TOP_LAYER["top"],
+                 f"top routes up to {top_layer}, {TOP_LAYER['top']} required")
+    high = wires_above(design, TOP_LAYER["top"])
     report.check("layers/wires", not high, "no signal wire or pin above M7" if not high
                  else f"wires or pins on {high}")
 
+
+# ============================================================================
+# Lane checks
+# ============================================================================
 
 def check_lane_utilization(report, lane_design, sizes):
     die = lane_design["die"]
@@ -501,8 +554,10 @@ def check_lane_utilization(report, lane_design, sizes):
     xs = [x for x, _ in die]
     ys = [y for _, y in die]
     area = (max(xs) - min(xs)) * (max(ys) - min(ys))
+    # Fill and decoupling cells of a finished lane do not count
     cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
-                for c in lane_design["components"].values() if c["master"] in sizes)
+                for c in lane_design["components"].values()
+                if c["master"] in sizes and not re.match(r"(FILLER|DECAP)", c["master"]))
     missing = {c["master"] for c in lane_design["components"].values() if c["master"] not in sizes}
     utilization = 100.0 * cells / area
     ok = not missing and abs(utilization - LANE_UTILIZATION_PCT) <= LANE_UTILIZATION_TOLERANCE
@@ -511,21 +566,97 @@ def check_lane_utilization(report, lane_design, sizes):
                  f"{LANE_UTILIZATION_TOLERANCE:.0f}% required" + (f"; no size for {sorted(missing)[:3]}" if missing else ""))
 
 
+def check_lane_pins(report, lane_design):
+    """Line side on the south edge, system side on the north edge, all on M5."""
+    ys = [y for _, y in lane_design["die"]] or [0.0]
+    south, north = min(ys), max(ys)
+    tolerance = 0.5
+    faults = []
+    signal_pins = {name: pin for name, pin in lane_design["pins"].items() if not pin["supply"]}
+    for name, pin in sorted(signal_pins.items()):
+        expected = "south" if re.match(LANE_SOUTH_PINS, name) else "north"
+        if pin["y"] is None:
+            faults.append(f"{name} is unplaced")
+            continue
+        edge = ("south" if abs(pin["y"] - south) < tolerance else
+                "north" if abs(pin["y"] - north) < tolerance else "inside")
+        if edge != expected:
+            faults.append(f"{name} on {edge}, {expected} expected")
+        elif pin["layer"] != LANE_PIN_LAYER:
+            faults.append(f"{name} on {pin['layer']}, {LANE_PIN_LAYER} expected")
+    report.check("lane/pins", signal_pins and not faults,
+                 f"{len(signal_pins)} pins on M5, line side south, system side north" if signal_pins and not faults
+                 else "no signal pins" if not signal_pins
+                 else f"{len(faults)} pins off their side or layer, first: " + "; ".join(faults[:4]))
+
+
+def check_lane_layers(report, lane_design, lane_settings):
+    lane_layer = lane_settings.get("MAX_ROUTING_LAYER")
+    report.check("lane/layers", lane_layer == TOP_LAYER["lane"],
+                 f"lane routes up to {lane_layer}, {TOP_LAYER['lane']} required")
+    high = wires_above(lane_design, TOP_LAYER["lane"])
+    report.check("lane/wires", not high, "no lane wire or pin above M6" if not high
+                 else f"lane wires or pins on {high}")
+
+
+def check_lane_scan(report, lane_design, directions):
+    """One chain per clock domain. Chains are stitched after global placement,
+    so a DEF from an earlier stage has none and fails this item."""
+    scan_flops = {n for n, c in lane_design["components"].items() if c["master"].startswith("SDF")}
+    walk, _, _ = chain_walker(lane_design, directions)
+    stitched = any(walk(chain, scan_flops)[0] for chain in LANE_CHAIN_CLOCKS)
+    if not stitched:
+        report.check("lane/scan", False, "no chain stitched in this DEF; chains exist from global placement on")
+        return
+    faults, counts = judge_chains(lane_design, directions, LANE_CHAIN_CLOCKS)
+    report.check("lane/scan", not faults,
+                 "chains " + ", ".join(f"{c} ({LANE_CHAIN_CLOCKS[c]}): {n} flops" for c, n in counts.items())
+                 if not faults else "; ".join(faults[:4]))
+
+
+def check_lane_band(report, lane_design):
+    """M6 over the north 70% of the lane left to the top: blockages and supply
+    straps cover the band across the whole width."""
+    xs = [x for x, _ in lane_design["die"]] or [0.0]
+    ys = [y for _, y in lane_design["die"]] or [0.0]
+    left, right, bottom, top = min(xs), max(xs), min(ys), max(ys)
+    band_from = bottom + LANE_BAND_FROM * (top - bottom)
+    covers = [(box[1], box[3]) for layer, box in lane_design["blockages"]
+              if layer == "M6" and box[0] <= left + LANE_BAND_GAP_UM and box[2] >= right - LANE_BAND_GAP_UM]
+    covers += [(box[1], box[3]) for layer, box in lane_design["supply_shapes"] if layer == "M6"]
+    gaps, reach = [], band_from
+    for low, high in sorted(covers):
+        if high <= reach:
+            continue
+        if low - reach > LANE_BAND_GAP_UM:
+            gaps.append((reach, low))
+        reach = max(reach, high)
+    if top - reach > LANE_BAND_GAP_UM:
+        gaps.append((reach, top))
+    report.check("lane/m6_band", not gaps,
+                 f"M6 blocked from y {band_from:.2f} um to the north edge" if not gaps
+                 else f"{len(gaps)} open M6 stretches in the band, first y {gaps[0][0]:.2f} to {gaps[0][1]:.2f} um")
+
+
 # ============================================================================
 # Main
 # ============================================================================
 
 def main(arguments=None):
-    parser = argparse.ArgumentParser(description="Hold the placed top to its floorplan and scan targets.")
-    parser.add_argument("top_def")
-    parser.add_argument("--config", required=True, help="flow settings of the top")
+    parser = argparse.ArgumentParser(description="Hold the placed top and lane to their floorplan and scan targets.")
+    parser.add_argument("top_def", nargs="?", help="placed top DEF; the lane alone is checked without it")
+    parser.add_argument("--config", help="flow settings of the top")
     parser.add_argument("--lane-def", required=True, help="placed lane DEF")
     parser.add_argument("--lane-config", required=True, help="flow settings of the lane")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("-v", "--verbose", action="store_true")
     options = parser.parse_args(arguments)
+    if options.top_def and not options.config:
+        parser.error("a top DEF needs --config")
 
-    inputs = [options.top_def, options.config, options.lane_def, options.lane_config, *options.lef]
+    inputs = [options.lane_def, options.lane_config, *options.lef]
+    if options.top_def:
+        inputs += [options.top_def, options.config]
     absent = [path for path in inputs if not Path(path).is_file()]
     if absent:
         for path in absent:
@@ -533,25 +664,31 @@ def main(arguments=None):
         return 1
 
     sizes, directions = read_lef_sizes(options.lef)
-    design = read_def(options.top_def)
     lane_design = read_def(options.lane_def)
-    settings = read_settings(options.config)
     lane_settings = read_settings(options.lane_config)
-
     report = Report()
-    missing = sorted({c["master"] for c in design["components"].values()
-                      if c["master"] == "ohp_lane" or c["master"] in MEMORIES} - set(sizes))
-    if missing:
-        report.check("lef", False, f"no LEF size for {missing}")
-    else:
-        check_outline_and_keepouts(report, design, sizes, settings)
-        check_orientation(report, design)
-        check_deskew_pairs(report, design, sizes)
-        check_channels(report, design, sizes)
-        check_pins(report, design, sizes)
-    check_scan(report, design, directions)
-    check_layers(report, design, settings, lane_settings)
+
+    if options.top_def:
+        design = read_def(options.top_def)
+        settings = read_settings(options.config)
+        missing = sorted({c["master"] for c in design["components"].values()
+                          if c["master"] == "ohp_lane" or c["master"] in MEMORIES} - set(sizes))
+        if missing:
+            report.check("lef", False, f"no LEF size for {missing}")
+        else:
+            check_outline_and_keepouts(report, design, sizes, settings)
+            check_orientation(report, design)
+            check_deskew_pairs(report, design, sizes)
+            check_channels(report, design, sizes)
+            check_pins(report, design, sizes)
+        check_scan(report, design, directions)
+        check_layers(report, design, settings)
+
     check_lane_utilization(report, lane_design, sizes)
+    check_lane_pins(report, lane_design)
+    check_lane_layers(report, lane_design, lane_settings)
+    check_lane_scan(report, lane_design, directions)
+    check_lane_band(report, lane_design)
 
     if options.verbose or report.failures:
         for line in report.passes:

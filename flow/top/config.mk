@@ -45,10 +45,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/ohp_la
 # Floorplan
 # ============================================================================
 
-# L outline, 522 x 422 um with the 420 x 312 um notch at the northeast.
-# The core follows the outline, pulled in to the row and site grid.
-export DIE_AREA  = 0 0 522 0 522 110 102 110 102 422 0 422
-export CORE_AREA = 0 0 521.964 0 521.964 109.89 101.952 109.89 101.952 421.74 0 421.74
+# L outline with the notch at the northeast, derived by outline.tcl from the
+# lane view and the memory sizes. Its vertices lie on the site and row grid,
+# so the core takes the same outline.
+OUTLINE_LEFS = $(LANE_VIEWS)/ohp_lane.lef \
+               $(foreach memory,fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+TOP_OUTLINE := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die $(OUTLINE_LEFS))
+ifneq ($(words $(TOP_OUTLINE)),12)
+  $(error no outline from $(OUTLINE_LEFS): $(TOP_OUTLINE))
+endif
+
+export DIE_AREA  = $(TOP_OUTLINE)
+export CORE_AREA = $(TOP_OUTLINE)
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7

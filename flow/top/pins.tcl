@@ -6,9 +6,20 @@
 # declared global
 global notch_x notch_y track wire_width
 
-# Edges of the outline. The notch edges face the ODUCn framer.
-set notch_x 102.0
-set notch_y 110.0
+# Inner corner of the L, the one vertex off the bounding box. The notch
+# edges face the ODUCn framer.
+set die_box [[ord::get_db_block] getDieArea]
+foreach point [[[ord::get_db_block] getDieAreaPolygon] getPoints] {
+  lassign $point point_x point_y
+  if {$point_x > [$die_box xMin] && $point_x < [$die_box xMax] &&
+      $point_y > [$die_box yMin] && $point_y < [$die_box yMax]} {
+    set notch_x [expr {double($point_x) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set notch_y [expr {double($point_y) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
+}
+if {![info exists notch_x]} {
+  utl::error FLW 31 "the outline has no inner corner"
+}
 
 # Track grid of each pin layer (offset, pitch) along the edge it serves
 array set track {
@@ -20,7 +31,7 @@ array set track {
 array set wire_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 
 # Places ports in order along one edge from a start coordinate at a pitch.
-# Edges: south (y 0), notch_south (y 110), west (x 0), notch_west (x 102).
+# Edges: south (y 0), notch_south (y notch_y), west (x 0), notch_west (x notch_x).
 proc place_row { ports edge layer start pitch } {
   global track wire_width notch_x notch_y
   lassign $track($layer) offset grid
@@ -61,8 +72,12 @@ proc lane_pin_x { lane port } {
 }
 
 proc lane_box { lane } {
+  return [instance_box u_lane$lane]
+}
+
+proc instance_box { name } {
   set block [ord::get_db_block]
-  set box   [[$block findInst u_lane$lane] getBBox]
+  set box   [[$block findInst $name] getBBox]
   set unit  [$block getDbUnitsPerMicron]
   return [list [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}] \
                [expr {double([$box xMax]) / $unit}] [expr {double([$box yMax]) / $unit}]]
@@ -152,25 +167,30 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # core_clk sits at the inner corner, where the trunk splits along both legs.
 # The transmit valid and sof feed a register beside every lane slice. They
 # enter at the inner corner too, which gave the best placed slack.
-place_row {core_clk oduc_tx_valid oduc_tx_sof oduc_tx_ready} notch_south M5 102.4 0.192
+place_row {core_clk oduc_tx_valid oduc_tx_sof oduc_tx_ready} notch_south M5 [expr {$notch_x + 0.4}] 0.192
 
+# Every receive data pin sits on the west notch edge, the upper half on M6
+# and the lower half on M4 beside it. With the lower half on the south notch
+# edge, its 512 wires ran east through the inner channel of the south leg
+# against the lanes' receive buses and doubled the global route overflow.
 set rx_pitch 0.128
-set rx_south [concat [bits oduc_rx_data 511 0] oduc_rx_valid oduc_rx_sof oduc_rx_ready]
-set rx_west  [bits oduc_rx_data 1023 512]
-place_row $rx_south notch_south M7 102.6 $rx_pitch
-place_row $rx_west  notch_west  M6 110.6 $rx_pitch
+place_row {oduc_rx_valid oduc_rx_sof oduc_rx_ready} notch_south M7 [expr {$notch_x + 0.6}] $rx_pitch
+place_row [bits oduc_rx_data 1023 512] notch_west M6 [expr {$notch_y + 0.6}] $rx_pitch
+place_row [bits oduc_rx_data 511 0]    notch_west M4 [expr {$notch_y + 0.6}] $rx_pitch
 
 # ============================================================================
 # APB, resets and test controls
 # ============================================================================
 
-# West edge of the corner, between the GCC0 memory and the lane 5 line pins
+# West edge of the corner, just above the trace memory and well below the
+# lane 5 line pins
+set trace_top [lindex [instance_box [lindex [instances_of fakeram7_64x256] 0]] 3]
 set control [concat \
   apb_clk apb_rst_n core_rst_n irq \
   apb_psel apb_penable apb_pwrite [bits apb_paddr 15 0] [bits apb_pwdata 31 0] \
   [bits apb_pstrb 3 0] [bits apb_pprot 2 0] [bits apb_prdata 31 0] apb_pready apb_pslverr \
   scan_en test_mode [bits scan_in 26 24] [bits scan_out 26 24]]
-place_row $control west M4 93.0 0.144
+place_row $control west M4 [expr {$trace_top + 2.0}] 0.144
 
 # ============================================================================
 # Every signal port placed
