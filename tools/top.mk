@@ -6,6 +6,7 @@ TOP_BUILD   := $(abspath $(BUILD))/flow_top
 TOP_SYNTH   := $(TOP_BUILD)/synth
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/hochtor_ohp/base
 TOP_LOGS    := $(TOP_BUILD)/logs/asap7/hochtor_ohp/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/hochtor_ohp/base
 TOP_CHECKS  := $(TOP_BUILD)/checks
 TOP_CONFIG  := $(abspath flow/top/config.mk)
 
@@ -47,7 +48,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(THREADS) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-ci top-clean
+.PHONY: top-synth top-floorplan top-place top-picture top-grt top-ci lane-check-floorplan top-clean
 
 # ============================================================================
 # Synthesis
@@ -69,8 +70,17 @@ $(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tool
 # Layout
 # ============================================================================
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/hochtor_ohp.v constraints/hochtor_ohp_func.sdc
-	mkdir -p $(TOP_RESULTS)
+TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,config.mk floorplan.tcl outline.tcl macros.tcl pins.tcl scan_swap.tcl \
+                       pdn.tcl pdn_lanes.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl)
+
+# The flow takes this netlist as it stands and would not notice a new one,
+# a new lane view or a new floorplan script, so any of them clears every
+# stage after it
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/hochtor_ohp.v constraints/hochtor_ohp_func.sdc \
+                            $(TOP_LANE_VIEWS)/ohp_lane.lef $(TOP_LANE_VIEWS)/ohp_lane_slow.lib \
+                            $(TOP_LAYOUT_SCRIPTS)
+	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_BUILD)/objects $(TOP_BUILD)/reports
+	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
 	cp $(TOP_SYNTH)/hochtor_ohp.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/hochtor_ohp_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -98,6 +108,32 @@ top-place: top-floorplan
 	  tail -3 $(TOP_LOGS)/3_6_gray.log; exit $$status
 	$(call top_check_floorplan,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_LANE_PLACED)/3_place.def)
 
+# Pictures of the placed top and the finished lane for the documents, drawn
+# by OpenROAD's viewer without a window and reduced to a palette
+TOP_CELL_LEFS  = $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEFS)/asap7sc7p5t_28_*_1x_220121a.lef)
+TOP_BLOCK_LEFS = $(PLATFORM_LEFS)/fakeregfile_128x64.lef $(PLATFORM_LEFS)/fakeram7_64x256.lef \
+                 $(PLATFORM_LEFS)/fakeram7_256x32.lef $(TOP_LANE_VIEWS)/ohp_lane.lef
+define top_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_IMAGE=$(TOP_BUILD)/$(notdir $(3:.png=.bmp)) \
+	  PICTURE_WIDTH=900 PICTURE_WIRES=$(4) openroad -exit flow/top/picture.tcl > $(TOP_BUILD)/$(notdir $(3:.png=.log)) 2>&1 \
+	  || (tail -5 $(TOP_BUILD)/$(notdir $(3:.png=.log)); exit 1)
+	python3 flow/top/palette_png.py $(TOP_BUILD)/$(notdir $(3:.png=.bmp)) $(3)
+endef
+
+top-picture: $(TOP_RESULTS)/3_6_place_repair_timing.def $(TOP_LANE_PLACED)/6_final.def
+	mkdir -p doc/images $(TOP_BUILD)
+	$(call top_picture,$(TOP_CELL_LEFS) $(TOP_BLOCK_LEFS),$(TOP_RESULTS)/3_6_place_repair_timing.def,doc/images/hochtor_ohp_placed.png,0)
+	$(call top_picture,$(TOP_CELL_LEFS),$(TOP_LANE_PLACED)/6_final.def,doc/images/ohp_lane_final.png,1)
+
+# Clock tree and global route on the placed database, for the overflow
+top-grt: top-place
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_def,4_cts)
+	$(call top_def,5_1_grt)
+	sed -n '/GRT-0096/,/GRT-9011/p' $(TOP_LOGS)/5_1_grt.log
+	python3 flow/top/congestion_map.py $(TOP_RESULTS)/5_1_grt.def $(TOP_REPORTS)/congestion.rpt \
+	  $(TOP_REPORTS)/congestion.png --lef $(TOP_BLOCK_LEFS)
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -108,6 +144,14 @@ top-ci: top-floorplan
 	$(TOP_ORFS) place
 	$(call top_def,3_place)
 	$(call top_check_floorplan,$(TOP_RESULTS)/3_place.def,$(TOP_LANE_PLACED)/3_place.def)
+
+# The lane alone on the database that CI places. Its chains are stitched at
+# the end of global placement, so 3_3_place_gp is the first stage that has
+# them, and an earlier one fails the chain item.
+lane-check-floorplan:
+	python3 scripts/check_floorplan.py -v --lane-def $(TOP_LANE_PLACED)/3_3_place_gp.def \
+	  --lane-config flow/lane/config.mk \
+	  --lef $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEFS)/asap7sc7p5t_28_*_1x_220121a.lef)
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports $(TOP_SYNTH)
