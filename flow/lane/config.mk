@@ -1,0 +1,87 @@
+# ============================================================================
+# config.mk : layout settings of the lane partition ohp_lane
+# ============================================================================
+
+LANE_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LANE_DIR)/../..)
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME      = ohp_lane
+export DESIGN_NICKNAME  = ohp_lane
+export PLATFORM         = asap7
+
+export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv)) \
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/tx/*.sv))
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/ohp_lane.sdc
+
+# The flow drops SDC_FILE after synthesis, so the hooks read this one
+export LANE_SDC         = $(SDC_FILE)
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core of LANE_ROWS rows of 0.270 um and LANE_SITES sites of 0.054 um, with
+# one row and ten sites of margin on every side. At EB_DEPTH 12 the swapped
+# netlist and its taps took 2,714 um2 in the placeholder outline, which fills
+# 58% of 4,681 um2 (65.178 by 71.820 um, the placeholder's aspect of 10 to 11).
+export LANE_ROWS        ?= 266
+export LANE_SITES       ?= 1207
+export LANE_CORE_WIDTH  := $(shell echo "$(LANE_SITES) * 0.054" | bc)
+export LANE_CORE_HEIGHT := $(shell echo "$(LANE_ROWS) * 0.270" | bc)
+export DIE_AREA         = 0 0 $(shell echo "$(LANE_CORE_WIDTH) + 1.080" | bc) $(shell echo "$(LANE_CORE_HEIGHT) + 0.540" | bc)
+export CORE_AREA        = 0.540 0.270 $(shell echo "$(LANE_CORE_WIDTH) + 0.540" | bc) $(shell echo "$(LANE_CORE_HEIGHT) + 0.270" | bc)
+
+export PRE_FLOORPLAN_TCL  = $(LANE_DIR)/cell_limits.tcl
+export FOOTPRINT_TCL      = $(LANE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LANE_DIR)/scan_swap.tcl
+export PDN_TCL            = $(LANE_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(LANE_DIR)/top_band.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.66
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LANE_DIR)/scan_stitch.tcl
+
+# ============================================================================
+# Repair and clock tree
+# ============================================================================
+
+export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+
+# Port budgets follow the built tree, so the constraints are read again
+# after it and repair runs there
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LANE_DIR)/cts_repair.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Signals stay on M2 to M6, clocks on M4 to M6
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M6
+export MIN_CLK_ROUTING_LAYER  = M4
+export FASTROUTE_TCL          = $(LANE_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(LANE_DIR)/cell_limits.tcl
+
+export SKIP_REPORT_METRICS    = 1

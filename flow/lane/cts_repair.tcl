@@ -1,0 +1,14 @@
+# ============================================================================
+# cts_repair.tcl : port budgets on the built tree, then repair
+# ============================================================================
+
+# The port budgets count from the mean clock arrival at the registers, which
+# only exists once the tree is built, so the constraints are read again here
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose

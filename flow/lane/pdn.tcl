@@ -1,0 +1,24 @@
+# ============================================================================
+# pdn.tcl : lane power grid, rails to M6 straps and pins
+# ============================================================================
+
+# ---------------------------------------------------------------- supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------- grid
+# The M6 straps are the lane's supply pins. Their pitch is twice that of
+# M5 so that the top keeps most of the M6 tracks over the lane.
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.540  -offset 0.000 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.540  -offset 0.000 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset 0.300
+add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 0.513
+
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
