@@ -45,7 +45,8 @@ lane_flow() {
   step lane_flow_gp make --no-print-directory lane-ci &&
   step lane_early signoff_partial signoff/ohp_lane.toml \
        --early build/flow_lane/results/asap7/ohp_lane/base/3_3_place_gp.def &&
-  step lane_floorplan make --no-print-directory lane-check-floorplan
+  step lane_floorplan make --no-print-directory lane-check-floorplan &&
+  step lane_views make --no-print-directory lane-ci-views
 }
 
 # The benches at depths 6 and 8, outside sign-off: its mutant check reads the
@@ -56,8 +57,9 @@ depth_benches() {
 }
 
 top_flow() {
-  step top_synth make --no-print-directory top-synth &&
-  step top_early signoff_partial signoff/hochtor_ohp.toml --early build/flow_top/synth/hochtor_ohp.v
+  step top_synth make --no-print-directory top-synth TOP_LANE_VIEWS="$PWD/build/flow_lane/ci_views" &&
+  step top_early signoff_partial signoff/hochtor_ohp.toml --early build/flow_top/synth/hochtor_ohp.v \
+       -D lane_views=build/flow_lane/ci_views
 }
 
 # ---------------------------------------------------------------- model and own checks

@@ -6,6 +6,9 @@ include = "signoff/hochtor_ohp.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+lane_views = "build/flow_lane/views"
+
 [files]
 synth = "build/flow_top/synth/hochtor_ohp.v"
 def   = "build/flow_top/results/asap7/hochtor_ohp/base/6_final.def"
@@ -66,9 +69,9 @@ model = ["rtl/macro_models/fakeram7_256x32.sv"]
 # ---------------------------------------------------------------- lane partition
 [[macro]]
 name = "ohp_lane"
-lef  = "build/flow_lane/views/ohp_lane.lef"
+lef  = "$lane_views/ohp_lane.lef"
 gds  = "build/flow_lane/results/6_final.gds"
-lib  = { slow = "build/flow_lane/views/ohp_lane_slow.lib", typical = "build/flow_lane/views/ohp_lane_typical.lib", fast = "build/flow_lane/views/ohp_lane_fast.lib" }
+lib  = { slow = "$lane_views/ohp_lane_slow.lib", typical = "$lane_views/ohp_lane_typical.lib", fast = "$lane_views/ohp_lane_fast.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

@@ -7,8 +7,8 @@ design  = "designs/ohp_lane.json"
 
 [files]
 synth = "build/flow_lane/synth/ohp_lane.v"
-def   = "build/flow_lane/results/6_final.def"
-gds   = "build/flow_lane/results/6_final.gds"
+def   = "build/flow_lane/results/asap7/ohp_lane/base/6_final.def"
+gds   = "build/flow_lane/results/asap7/ohp_lane/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -18,6 +18,196 @@ sdc  = ["constraints/ohp_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ohp_lane_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The lane's own budgets, derived in the specification, section 8: the lane
+# keeps at most 45% of the core period on its system and register ports, so
+# the top has at least 55% on the long paths; line ports take the top's
+# budgets; shift mode leaves half the 10 ns period outside.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "line_rx*"
+modes = ["func"]
+input_ns = [0.02, 0.550]
+
+[[timing.port]]
+name = "line_tx*"
+modes = ["func"]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "sys_tx*"
+modes = ["func"]
+input_ns = [0.02, 0.4889]
+
+[[timing.port]]
+name = "reg_req"
+modes = ["func"]
+input_ns = [0.02, 0.4889]
+
+[[timing.port]]
+name = "reg_write"
+modes = ["func"]
+input_ns = [0.02, 0.4889]
+
+[[timing.port]]
+name = "reg_addr*"
+modes = ["func"]
+input_ns = [0.02, 0.4889]
+
+[[timing.port]]
+name = "reg_wdata*"
+modes = ["func"]
+input_ns = [0.02, 0.4889]
+
+[[timing.port]]
+name = "core_srst_n"
+modes = ["func"]
+input_ns = [0.02, 0.4889]
+
+[[timing.port]]
+name = "scan_in[0]"
+modes = ["func"]
+input_ns = [0.02, 0.4889]
+
+[[timing.port]]
+name = "sys_rx*"
+modes = ["func"]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["func"]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["func"]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "reg_irq"
+modes = ["func"]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "oh_req"
+modes = ["func"]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+output_ns = [0.0, 0.4889]
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.02, 0.6688]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 0.6688]
+
+[[timing.port]]
+name = "tx_srst_n"
+modes = ["func"]
+input_ns = [0.02, 0.6689]
+
+[[timing.port]]
+name = "scan_in[2]"
+modes = ["func"]
+input_ns = [0.02, 0.6689]
+
+[[timing.port]]
+name = "scan_out[2]"
+modes = ["func"]
+output_ns = [0.0, 0.6689]
+
+[[timing.port]]
+name = "line_rx*"
+modes = ["shift"]
+input_ns = [0.02, 4.523]
+
+[[timing.port]]
+name = "line_tx*"
+modes = ["shift"]
+output_ns = [0.0, 4.029]
+
+[[timing.port]]
+name = "sys_tx*"
+modes = ["shift"]
+input_ns = [0.02, 5.5]
+
+[[timing.port]]
+name = "reg_req"
+modes = ["shift"]
+input_ns = [0.02, 5.5]
+
+[[timing.port]]
+name = "reg_write"
+modes = ["shift"]
+input_ns = [0.02, 5.5]
+
+[[timing.port]]
+name = "reg_addr*"
+modes = ["shift"]
+input_ns = [0.02, 5.5]
+
+[[timing.port]]
+name = "reg_wdata*"
+modes = ["shift"]
+input_ns = [0.02, 5.5]
+
+[[timing.port]]
+name = "core_srst_n"
+modes = ["shift"]
+input_ns = [0.02, 5.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.02, 5.5]
+
+[[timing.port]]
+name = "tx_srst_n"
+modes = ["shift"]
+input_ns = [0.02, 5.5]
+
+[[timing.port]]
+name = "sys_rx*"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "reg_irq"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "oh_req"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
 
 # ---------------------------------------------------------------- memories of the top, for the lane's bench
 [[macro]]
@@ -37,3 +227,42 @@ model = ["rtl/macro_models/fakeram7_256x32.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the reset synchronizer is bypassed so that scan drives the receive reset from its port"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+modes  = ["func"]
+reason = "the receive reset is asserted asynchronously and released through its synchronizer on rx_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_buffer.write_gray", "u_rx_buffer.read_gray", "u_tx.u_buffer.write_gray", "u_tx.u_buffer.read_gray"]
+reason = "elastic buffer pointers in a Gray code that changes one bit per step, the wrap included"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_buffer.read_active", "u_rx_buffer.read_release", "u_rx_buffer.write_active", "u_rx_buffer.write_release", "u_tx.u_buffer.read_active", "u_tx.u_buffer.read_release", "u_tx.u_buffer.write_active", "u_tx.u_buffer.write_release"]
+reason = "reset handshake flags of the elastic buffers, levels that change once per reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_framer.in_frame", "rx_loss_level", "u_tx.u_line.halted", "u_tx.u_line.overflowed"]
+reason = "status levels and stretched event levels, each sampled by one synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_buffer.g_entry[*].entry_data", "u_tx.u_buffer.g_entry[*].entry_data"]
+reason = "elastic buffer entries, read only after the synchronized write pointer shows them written"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers sit at a 4-byte stride, so the two low address bits select nothing"

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner_code [dict get {slow SS fast FF} $lane_corner]
+set corner_code [dict get {slow SS typical TT fast FF} $lane_corner]
 
 # Releases as the platform lists them. The fast SIMPLE group also ships a
 # later release, which is left out.
