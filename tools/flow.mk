@@ -38,7 +38,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             NUM_CORES=$(THREADS) \
             -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: lane-synth lane-units lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-ci lane-gray lane-eqcheck lane-clean
+.PHONY: lane-ci-views lane-synth lane-units lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-ci lane-gray lane-eqcheck lane-clean
 
 # ============================================================================
 # Synthesis
@@ -120,7 +120,7 @@ lane-final: lane-route
 # Views for the top, one corner a session, from the extracted layout
 lane-abstract: lane-final
 	mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  LANE_RESULTS=$(LANE_RESULTS) LANE_STAGE=$${LANE_STAGE:-6_final} LANE_CORNER=$$corner LANE_OUT=$(LANE_VIEWS) \
 	  $(PNR) -exit flow/lane/abstract.tcl > $(LANE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
@@ -153,6 +153,15 @@ lane-gray:
 	  $(PNR) -exit flow/lane/gray_report.tcl > $(LANE_CHECKS)/gray_$$corner.log 2>&1; status=$$?; \
 	  sed -n '/^bank/,$$p' $(LANE_CHECKS)/gray_$$corner.log; \
 	  if [ $$status -ne 0 ]; then exit 1; fi; \
+	done
+
+# Views of the globally placed lane, for the top's synthesis and early
+# checks where the lane has not been routed
+lane-ci-views:
+	mkdir -p $(LANE_BUILD)/ci_views
+	for corner in slow typical fast; do \
+	  LANE_RESULTS=$(LANE_RESULTS) LANE_STAGE=3_3_place_gp LANE_CORNER=$$corner LANE_OUT=$(LANE_BUILD)/ci_views \
+	  $(PNR) -exit flow/lane/abstract.tcl > $(LANE_BUILD)/ci_views/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 # The netlist of the last stage against the RTL
