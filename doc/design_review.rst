@@ -1,5 +1,5 @@
 .. ============================================================================
-.. design_review.rst : review findings of the hochtor-ohp plan
+.. design_review.rst : review findings and layout changes to the plan
 .. ============================================================================
 
 =========================
@@ -17,9 +17,13 @@ worked concrete cases through the plan and reported only faults that they could 
 findings (R1 to R12). The revised plan was reviewed again and gave five more cases (S1 to S5). The fix of each is part
 of the specification.
 
+The layout then changed the plan in two places (L1 and L2), each after a run on the real lane outline had shown the
+planned floorplan to fail. These two changes were checked by the runs named in their rows, not by an independent
+review.
+
 The findings are listed below. A finding marked "fixed in the design" is handled in the RTL, one marked "settled in
-the specification" by a size, budget or floorplan rule, and the last column names the testbench run (``+test=NAME``)
-or the flow run that must show it.
+the specification" by a size, budget or floorplan rule, and one marked "changed in the layout" by the floorplan and
+pin scripts. The cover column names the testbench run (``+test=NAME``) or the flow run that must show it.
 
 .. list-table::
    :header-rows: 1
@@ -70,14 +74,14 @@ or the flow run that must show it.
      - serious
      - Even depths only, with a code that changes one bit at the wrap. The write side does not test full, and the
        read side restarts on an occupancy above EB_DEPTH.
-     - extra benches at EB_DEPTH 6 and 12, Gray bus report
+     - bench runs at EB_DEPTH 6, 8 and 12, Gray bus report
      - fixed in the design
    * - R6
      - Three 88 um lanes in a 276 um west leg leave 12 um for four edges. A 4 um gap has about 250 horizontal tracks
        against 390 line and transmit signals.
      - serious
      - 12 um channels below and above each west leg lane, with the line buses also on the M6 band of the lane below.
-       The die grows to 522 x 422 um.
+       The die grows to fit them, which gives 443.61 x 384.21 um with the lane as built.
      - top global route without overflow, floorplan check of channel widths
      - settled in the specification
    * - R7
@@ -98,7 +102,8 @@ or the flow run that must show it.
    * - R9
      - 22,000 cells (about 3,100 um2) in an 80 x 88 um lane give 44% utilization, not 58%.
      - minor
-     - The lane outline is a placeholder that the first synthesis sets.
+     - The lane outline is a placeholder that the first synthesis sets. It was set at 66.258 x 72.36 um for
+       EB_DEPTH 12 (lane run 05), and global placement holds 58.3% (top run 09).
      - floorplan check of utilization
      - settled in the specification
    * - R10
@@ -111,7 +116,7 @@ or the flow run that must show it.
      - The deskew stall margin is about 26 words, not 29, once the read flag threshold and synchronizer spread are
        counted. Hold buffers on the deskew macros' inputs were missing from the top's estimate.
      - minor
-     - Margin restated as 26 words (35 core cycles), hold buffers counted in the top's 16,000 cells.
+     - Margin restated as 26 words (35 core cycles), hold buffers counted in the top's size.
      - ``workload``
      - settled in the specification
    * - R12
@@ -158,9 +163,35 @@ or the flow run that must show it.
      - TX_GRANT and TX_START are derived from pointer visibility (the specification, section 8.2).
      - ``tx_reset_phase`` at EB_DEPTH 6, 8 and 12
      - fixed in the design
+   * - L1
+     - On the real lane outline, the lower half of the ODUCn receive data pins on the south notch edge sends 512 wires
+       east from the deskew memories through the inner channel and M6 band of the south leg, against the receive buses
+       of lanes 1 to 4. The first global route of the top ends with an overflow of 8,650, two thirds of it in the south
+       leg near the corner.
+     - serious
+     - All 1,024 receive data pins on the west notch edge from the inner corner up, the upper half on M6 and the lower
+       half on M4. The receive valid, sof and ready pins stay on the south notch edge at the inner corner.
+     - top run 10, global route overflow 8,650 before and 3,958 after
+     - changed in the layout
+   * - L2
+     - With the lane at 66.258 x 72.36 um, a corner as wide as the west leg and as high as the south leg (about 90 x
+       94 um) cannot hold the 19 macros (6,753 um2) placed R0 or MY.
+     - serious
+     - The corner takes the width of the west leg and rises to 119.28 um, 25 um above the south leg, with the macros
+       in three tiers and a pin channel of 5.144 um in each deskew pair. A corner grown eastward would need
+       13,200 um2 against 10,763 um2.
+     - top run 08, floorplan check of channel widths
+     - changed in the layout
 
 Status of the covering runs
 ===========================
 
-When this table was written, the RTL and the testbench were still being completed and no covering run had passed. The
-state column says where each fix lies, and the named run decides whether it holds.
+All twelve bench runs pass at EB_DEPTH 12, in Verilator and in the sign-off bench check, so every bench run named in
+the table passes at that depth. They also pass at depths 6 and 8, which run as a step of continuous integration. The
+share of mutants that the benches catch is still below the sign-off bars at both levels.
+
+The floorplan check of utilization and channel widths passes (R6, R9, top runs 08 to 10). The lane passed the sign-off
+checks of slack, clocks, electrical, placement, grid and routing on its routed layout (R7 and R10 for the lane), and
+its Gray pointer buses measured within their bounds (R5). The top has been placed and globally routed once, and its
+overflow (R6, L1) is still open. Flat timing of the hierarchy, the top's skew and insertion reports (R7) and the IR
+check (R10) have not been run, and the sign-off crossing check (S2) has not yet passed.

@@ -96,14 +96,16 @@ Floorplan constraints
 
 The chip must honour the rules below.
 
-- The block's outline is an L in a 522 x 422 um box. Its die and core areas follow the L, and the notch at the
-  northeast (420 x 312 um) holds no part of the block. The ODUCn framer is placed in the notch.
+- The block's outline is an L in a 443.61 x 384.21 um box, 67,967 um2 in all. Its die and core areas follow the L,
+  and the notch at the northeast (353.376 x 289.98 um, inner corner at 90.234, 94.23 um) holds no part of the block.
+  The ODUCn framer is placed in the notch.
 - The line pins of lanes 0 to 4 are on the south edge below their lanes, and those of lanes 5 to 7 on the west edge,
   each group with its rx_clk<k> and rx_rst_n<k> pins. The PHY connections approach from those edges.
-- The ODUCn pins are on the two notch edges. Each lane's transmit slice is across the inner channel from its lane, and
-  the receive bus starts at the inner corner and runs east and north. core_clk enters on the south notch edge at the
-  inner corner, tx_clk and tx_rst_n at the southwest corner of the die, and the APB, interrupt, core and APB resets
-  and test controls on the west edge of the corner. The pin table is in the specification, section 7.4.
+- The ODUCn pins are on the two notch edges. Each lane's transmit slice is across the inner channel from its lane. All
+  1,024 receive data pins run north from the inner corner along the west notch edge, and the receive valid, sof and
+  ready pins sit on the south notch edge at the inner corner. core_clk enters on the south notch edge at the inner
+  corner, tx_clk and tx_rst_n at the southwest corner of the die, and the APB, interrupt, core and APB resets and
+  test controls on the west edge of the corner. The pin table is in the specification, section 7.4.
 - The block routes on M1 to M7. The chip may cross the block only on M8 and above.
 - The block's supply pins are its VDD and VSS straps on M7, 0.544 um wide at a pitch of 10.8 um over the whole L. The
   chip grid connects to them from M8 at the pitch of the chip grid, and these connection points are the block's power
@@ -113,9 +115,14 @@ The chip must honour the rules below.
 Open items
 ==========
 
-The following were open when these notes were written.
+The following were open when these notes were last revised.
 
-- The lane outline is a placeholder until the first synthesis sets it at 58% utilization, and the block's box follows
-  from it.
-- No sign-off run has been made, so none of the figures above has been measured.
-- Timing and power that involve the SRAM macros rest on typical views and remain estimates.
+- The lane is routed at EB_DEPTH 12 and passed the sign-off checks of slack, clocks, electrical, placement, grid and
+  routing, and its routed netlist was proved equal to the RTL. Power, IR drop, DRC and LVS have not been run on it,
+  and the crossing check has not yet passed.
+- The top is placed and globally routed once. Its global route still overflows (3,958), hold at the lanes' line_rx
+  inputs is not met after global route, and the receive port budget needs a decision before the clock tree is tuned.
+  The top has no clock tree built to its targets, no detailed route and no GDS.
+- No full sign-off run has been made at either level, so none of the views listed in section 6 is final.
+- Every top figure rests on lane views and on typical-only memory views, and timing and power that involve the SRAM
+  macros remain estimates.

@@ -42,7 +42,7 @@ oduc_tx_valid           1      in    core_clk      445 ps      transmit word val
 oduc_tx_sof             1      in    core_clk      445 ps      transmit word is word 0 of a frame
 oduc_tx_ready           1      out   core_clk      400 ps      block takes a transmit word in this cycle
 apb_psel                1      in    apb_clk       4.0 ns      APB select
-apb_penable             1      in    apb_clk       4.0 ns      APB enable
+apb_penable             1      in    apb_clk       4.0 ns      APB enable, not used (section 3.1)
 apb_pwrite              1      in    apb_clk       4.0 ns      APB write
 apb_paddr               16     in    apb_clk       4.0 ns      byte address
 apb_pwdata              32     in    apb_clk       4.0 ns      write data
@@ -139,6 +139,9 @@ The APB port follows APB4. Every access has a setup cycle (apb_psel high, apb_pe
 lasts until apb_pready is high. apb_prdata and apb_pslverr are valid in the cycle with apb_pready high. Each access
 crosses to core_clk and back by handshake, so the access phase has wait states. An access refused because the core
 side is in reset ends in its first access cycle. apb_pprot is ignored.
+
+The slave does not use apb_penable. It takes an access in its setup cycle, the first cycle of apb_psel after the
+previous access has ended, and relies on the master to hold every signal until apb_pready.
 
 The access ends with apb_pslverr high, and with no effect, in the cases below.
 
@@ -239,7 +242,7 @@ The lane registers are 16 bits wide at 4-byte offsets in the lane window. The ma
 ========  ============  ========  ======  ==========================================================================
 Offset    Name          Access    Reset   Bits
 ========  ============  ========  ======  ==========================================================================
-0x000     LANE_INFO     RO        0x0108  [15:8] version 0x01, [7:0] EB_DEPTH (8 in the planned build)
+0x000     LANE_INFO     RO        0x010C  [15:8] version 0x01, [7:0] EB_DEPTH (12 in this build)
 0x004     LANE_CTRL     RW        0       [0] tx_ais, [1] tx_lck (tx_ais wins), [2] tx_bdi_force, [3] tx_iae_force,
                                           [4] tx_bip_invert (sent BIP-8 inverted)
 0x008     RX_STATUS     RO        0x0002  [0] in_frame, [1] oof, [2] lof, [3] los, [4] dBDI, [5] dIAE, [6] dBIAE,
@@ -277,7 +280,9 @@ for the transmit buffer, and also records a restart of its read side after an ov
 los are set when the defect is raised, ALARM.oof at each entry into OOF, and ALARM.bip_error for each frame with at
 least one BIP-8 error. Reading TX_LEVEL or RX_LEVEL clears its maximum field, which then restarts from the current
 level. TX_LEVEL sees the reads late, so it can show more than the words held and more than EB_DEPTH (the
-specification, section 8.2.4).
+specification, section 8.2.4). TX_LEVEL reads 0 while the transmit side is in reset and until the transmit buffer has
+restarted. RX_LEVEL reads 0 in the same way across a reset of the lane's receive side. Neither level nor its maximum
+can take a value from a pointer on its way back to zero.
 
 Counters
 --------
@@ -398,10 +403,12 @@ rx_rst_n<k>   Accesses are served. Lane k's registers keep their     Served norm
 tx_rst_n      Accesses are served. ALARM.tx_loss records words       Served normally.
               discarded in each lane.
 apb_rst_n     apb_pready and apb_pslverr are low. A transfer in      Served normally. For 2 apb_clk cycles after the
-              flight is abandoned. A request that had reached the    release the APB side relearns the state of the
-              core side completes there and its response is          core reset, and an access waits through them. An
-              dropped.                                               access whose setup cycle fell inside the reset is
-                                                                     taken in its access phase.
+              flight is abandoned. A request that had reached the    release the state of the core reset crosses to the
+              core side completes there and its response is          APB side again. An access in those cycles waits
+              dropped.                                               with apb_pready low and is then served, instead of
+                                                                     ending with PSLVERR. An access whose setup cycle
+                                                                     fell inside the reset is taken in its access
+                                                                     phase.
 ============  =====================================================  ====================================================
 
 The ring counts and the trace comparison state return to 0 on a core reset, so both GCC0 rings restart empty and a

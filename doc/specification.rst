@@ -28,15 +28,15 @@ Levels
 ------
 
 The block has two levels. Eight copies of one hardened lane partition carry all per-instance logic, and the top holds
-the deskew buffer, the transmit distribution, the register access and all 19 SRAM macros. The levels and their planned
-sizes are listed below.
+the deskew buffer, the transmit distribution, the register access and all 19 SRAM macros. The levels and their sizes
+at EB_DEPTH 12 are listed below (section 8.8).
 
-=============  =============  =======================  ===========================================
-Level          Module         Instances                Planned cells
-=============  =============  =======================  ===========================================
-Top            hochtor_ohp    one                      16,000 of its own, 192,000 placed in all
-Lane           ohp_lane       u_lane0 to u_lane7       22,000 each
-=============  =============  =======================  ===========================================
+=============  =============  ===================  ==================  ====================  =======================
+Level          Module         Instances            Synthesized cells   Cells in the layout   Outline
+=============  =============  ===================  ==================  ====================  =======================
+Top            hochtor_ohp    one                  23,162 of its own   33,094, placed        L in 443.61 x 384.21 um
+Lane           ohp_lane       u_lane0 to u_lane7   12,410 each         17,688 each, routed   66.258 x 72.36 um
+=============  =============  ===================  ==================  ====================  =======================
 
 Lane k carries instance k, which is bits 128k+127 to 128k of the 1,024-bit ODUCn words.
 
@@ -90,6 +90,12 @@ synchronizers. EB_DEPTH is even and lies between 6 and 12. The pointers count mo
 2*EB_DEPTH codes of the reflected Gray code of the next power of two, which changes one bit at the wrap for every even
 depth. The write side cannot stall the line and does not test full. The read side flags an occupancy above EB_DEPTH as
 an overflow and restarts the buffer empty. The depth is derived in section 8.1.
+
+A reset of the write side returns its pointer to zero in one step that changes several Gray bits, and the read side can
+see that step up to one cycle before it sees the write side's release flag fall. The read side therefore counts the
+buffer as empty, for its level and its overflow test, from the cycle in which it sees the flag low, and it stops
+reading in the next cycle. This needs the flag to cross within the 600 ps bound of the pointer bits (section 5.3),
+which the lane's constraints apply to every crossing path.
 
 Core side
 ---------
@@ -265,6 +271,11 @@ lanes, and TX_FILL_CNT and ALARM.tx_fill record it. One idle cycle from the fram
 count writes one word into each lane. When no slot has arrived for three core cycles, as during a transmit reset, the
 pending slots are dropped, so that no word from before the reset reaches the restarted buffers.
 
+The input register loads the framer's word whenever a slot is pending, and each lane has its own valid flag and fill
+flag behind it. The fill word is formed after the register, by forcing the registered slice to all ones while the
+lane's fill flag is set. This keeps oduc_tx_valid, whose port budget leaves about half the core cycle, to the slot
+counter and the two flags of each lane.
+
 All lanes start reading at the same count TX_START, so all eight lanes send word 0 of a frame in the same tx_clk
 cycle. Because the buffers are outside the flow control loop, EB_DEPTH does not change throughput. TX_GRANT and
 TX_START are derived in section 8.2.
@@ -436,41 +447,61 @@ Outline
 -------
 
 The outline is an L, with the ODUCn framer in the notch at the northeast. The die and core areas follow the L, so the
-notch is no part of the block. The corner square at the southwest holds the SRAMs and the deskew logic. Lanes 0 to 4
-line the south leg from the corner eastward, and lanes 5 to 7 line the west leg from the corner northward. All eight
-lanes are placed R0, because each ASAP7 routing layer runs in one direction and a rotated lane would no longer match
-them.
+notch is no part of the block. The corner at the southwest holds the SRAMs and the deskew logic. Lanes 0 to 4 line
+the south leg from the corner eastward, and lanes 5 to 7 line the west leg from the corner northward. All eight lanes
+are placed R0, because each ASAP7 routing layer runs in one direction and a rotated lane would no longer match them.
 
-The first floorplan uses the sizes below. The lane outline is a placeholder until the first synthesis sets it at 58%
-utilization (section 8.8), and the legs, the corner and the die follow from it.
+The layout derives the outline, every lane origin and every memory place from the sizes of the lane and memory
+masters, with lane origins and vertices on the site and row grid. The lane outline is set by synthesis at EB_DEPTH 12
+and 58% placement utilization (section 8.8). The resulting sizes are given in the next table.
 
-=======================  ================  ===================================================================
-Region                   Size              Note
-=======================  ================  ===================================================================
-ohp_lane                 80 x 88 um        7,040 um2, line pins south, system pins north
-South leg outer channel  10 um             line pin escape, tx_clk trunk, receive buses of the far lanes
-Inner channel            12 um             along both notch edges, top registers, repeaters, core_clk trunk
-South leg lane gap       4 um              between lanes, 2 um at each end of the leg
-West leg channels        12 um             below and above each west leg lane, four in all
-Corner                   102 x 110 um      11,220 um2
-Die                      522 x 422 um      89,200 um2 in the L, the notch is 420 x 312 um
-=======================  ================  ===================================================================
+=======================  =====================  =============================================================
+Region                   Size                   Note
+=======================  =====================  =============================================================
+ohp_lane                 66.258 x 72.36 um      4,794 um2, line pins south, system pins north
+South leg                94.23 um high          outer channel, lane, inner channel
+South leg outer channel  10.03 um               line pin escape, tx_clk trunk, receive buses of the far lanes
+South leg inner channel  11.84 um               along the south notch edge, top registers, core_clk trunk
+South leg lane gap       4.01 um                between lanes, 4.04 um to the corner and 1.99 um at the east end
+West leg                 90.234 um wide         outer channel, lane, inner channel
+West leg channels        11.90 to 12.00 um      west of, east of, below and above each west leg lane
+Corner                   90.234 x 119.28 um     10,763 um2, 63% memories, rises 25.05 um above the south leg
+Die                      443.61 x 384.21 um     67,967 um2 in the L, notch of 353.376 x 289.98 um at (90.234, 94.23)
+=======================  =====================  =============================================================
 
-The die's width is the corner plus five lanes and the gaps (102 + 5 x 80 + 4 x 4 + 2 x 2 = 522 um). Its height is the
-corner plus three lanes and four channels (110 + 3 x 88 + 4 x 12 = 422 um). The south leg is the outer channel, a lane
-and the inner channel (10 + 88 + 12 = 110 um), and the west leg is 102 um wide in the same way.
+The south leg is the outer channel, a lane and the inner channel (10.032 + 72.36 + 11.838 = 94.23 um on the row grid).
+The west leg is 12 + 66.258 + 12 = 90.258 um thick, which is 90.234 um on the site grid, so its inner channel is
+11.976 um. A thicker leg would widen a channel past 12 um. The die's width is the corner, five lanes and the gaps
+(90.234 + 4.038 + 5 x 66.258 + 4 x 4.014 + 1.992 = 443.61 um). Its height is the corner, three lanes and four channels
+(119.28 + 12.0 + 3 x 72.36 + 2 x 11.976 + 11.898 = 384.21 um).
 
 Corner
 ------
 
 The corner holds 6,753 um2 of macros: 16 deskew macros of 8.36 x 33.6 um, the trace macro of 33.25 x 46.8 um and the
-two GCC0 macros of 8.36 x 42.0 um, which is 60% of the corner. All pins of these macros are on their west edge, on M4.
-Each lane's two deskew macros therefore face each other across a 5.8 um pin channel, with the low half mirrored, and
-the channel holds that lane's deskew registers. The eight pairs stand in three rows in the east part of the corner,
-with the pairs of the far lanes 4 and 7 nearest the inner corner. The trace macro takes the southwest corner with its
-pins turned east, one GCC0 macro faces it across a channel on the south edge, and the other stands on the west edge
-above it. These three see a few accesses per frame, so they can sit farthest out. apb_slave, reg_master and oh_engine
-sit in the inner channels next to the corner.
+two GCC0 macros of 8.36 x 42.0 um. All pins of these macros are on their west edge, on M4. Each lane's two deskew
+macros therefore face each other across one pin channel, with the low half mirrored (MY), and the channel holds
+that lane's deskew registers.
+
+The 19 macros cannot be placed R0 or MY in a square of the legs' thickness. The corner takes the width of the west
+leg, so the outline keeps six vertices, and rises above the south leg to hold the macros in three tiers, which are
+listed below from the south edge up.
+
+======  ========  ===========================================================================================
+Tier    Height    Macros, west to east
+======  ========  ===========================================================================================
+Bottom  46.8 um   trace (MY), GCC0 extract (R0) facing it, GCC0 insert (MY), lane 0's deskew pair
+Middle  33.6 um   deskew pairs of lanes 1, 2, 3 and 4
+Top     33.6 um   deskew pairs of lanes 5, 6 and 7, then a 23 um margin beside the notch edge for registers
+======  ========  ===========================================================================================
+
+Four deskew pairs fill a tier across the corner, which leaves a pin channel of 5.144 um in each pair. The pairs of the
+far lanes 4 and 7 take the slots nearest the inner corner. The trace and GCC0 macros see a few accesses per frame, so
+they stand farthest out. A corner grown eastward at the height of the south leg would hold two tiers and be about
+140 um wide (13,200 um2), against 10,763 um2 for this one.
+
+The deskew logic is placed in the pin channels, the gaps between tiers and the east margin. Outside the 0.6 um macro
+halos the corner has 2,961 um2 for cells.
 
 Routing layers and the M6 band
 ------------------------------
@@ -484,7 +515,8 @@ over them.
 
 Each west leg lane's line bus leaves its south edge into the channel below it and runs west there and on the M6 band
 of the lane below. Lane k's slice of the ODUCn transmit bus enters on the notch edge directly across the inner channel
-from lane k, with its input register in the channel.
+from lane k, with its input register in the channel. The ODUCn receive bus leaves the corner northward to its pins on
+the west notch edge, so the south leg carries only the lanes' own buses.
 
 Pins
 ----
@@ -497,15 +529,15 @@ Pins                                            Place
 ==============================================  ===================================================================
 line_rx<k>, line_tx<k>, rx_clk<k>, rx_rst_n<k>  south edge below each lane pin for lanes 0 to 4 (M5), west edge
                                                 beside the channel below the lane for lanes 5 to 7 (M4)
-tx_clk, tx_rst_n                                south edge at the southwest corner of the die
+tx_clk, tx_rst_n                                south edge at the southwest corner of the die (M5)
 oduc_tx_data slice k, lane k's scan chains      notch edge across the inner channel from lane k (M5 on the south
                                                 notch edge, M4 on the west notch edge)
 core_clk, oduc_tx_valid, oduc_tx_sof,           south notch edge at the inner corner (M5)
 oduc_tx_ready
-oduc_rx_data[511:0], oduc_rx_valid,             south notch edge eastward from the inner corner (M7)
-oduc_rx_sof, oduc_rx_ready
-oduc_rx_data[1023:512]                          west notch edge northward from the inner corner (M6)
-APB with apb_clk, irq, core_rst_n, apb_rst_n,   west edge of the corner (M4)
+oduc_rx_valid, oduc_rx_sof, oduc_rx_ready       south notch edge at the inner corner (M7)
+oduc_rx_data[1023:512]                          west notch edge northward from the inner corner (M6), pitch 0.128 um
+oduc_rx_data[511:0]                             west notch edge beside the upper half (M4), pitch 0.128 um
+APB with apb_clk, irq, core_rst_n, apb_rst_n,   west edge of the corner above the trace macro (M4)
 scan_en, test_mode, scan chains 24 to 26
 ==============================================  ===================================================================
 
@@ -540,8 +572,8 @@ is read at most 600 ps + 4 x 888.9 ps = 4.16 ns after it was written.
 
 In 4.16 ns the line writes at most three more words (one every 1,216 ps), so at most 4 entries are ever in use. The
 core side reads faster than the line writes, so the level does not grow with the ppm offset. EB_DEPTH 6, the smallest
-depth allowed, keeps 2 entries of margin and cannot overflow. Depth 8 is planned, and each even depth up to 12 is
-allowed. Depth changes only size, never throughput.
+depth allowed, keeps 2 entries of margin and cannot overflow. Each even depth up to 12 is allowed, and the build uses
+12, the allowed depth nearest the planned lane size (section 8.8). Depth changes only size, never throughput.
 
 The return path is longer on the slower clock (600 ps + 3 x 1,216 ps = 4.25 ns), so a round trip takes 8.4 ns, which
 is 6.9 words. A write-side full test would fire on a healthy lane at depth 6, which is why the write side does not
@@ -591,9 +623,9 @@ The handshake signals that run against the data (oduc_rx_ready and oduc_tx_ready
 direction.
 
 The budgets of the lane are set by the design. The long paths run between a lane's port register and a top register in
-the corner or a channel, up to 450 um of repeated M6, which takes about 220 ps at SS. The lane budgets give the top
-55% of the period on these paths (489 ps of 888.9 ps), and the same share of the tx_clk period on tx_srst_n. The lane
-budgets are given in the next table.
+the corner or a channel, up to about 350 um of repeated M6 (lane 4's north edge to its deskew pair in the corner),
+which takes about 170 ps at SS. The lane budgets give the top 55% of the period on these paths (489 ps of 888.9 ps),
+and the same share of the tx_clk period on tx_srst_n. The lane budgets are given in the next table.
 
 =====================================  ============  ==========  =============  =============
 Lane ports                             Clock         Direction   Outside        Inside
@@ -624,14 +656,17 @@ core_clk, top and lanes         100 ps    595 ps      top core_clk pin
 tx_clk, top and lanes           100 ps    595 ps      top tx_clk pin
 rx_clk<k>, lane k               80 ps     350 ps      lane rx_clk pin
 core_clk inside a lane          none      250 ps      lane core_clk pin
-Port registers (all clocks)      30 ps     none        mean arrival at the port registers
+Port registers (all clocks)     30 ps     none        mean arrival at the port registers
 ==============================  ========  ==========  ====================================
 
 The core tree of a lane takes at most 250 ps of the 595 ps, which leaves 345 ps for the top's trunk. The farthest lane
-pins are lane 4's, about 390 um from the inner corner, and lane 7's, about 350 um away. At about 0.49 ps per um of
-repeated wire, the trunk reaches lane 4 in about 190 ps. The trunk to nearer lanes is padded, so all core_clk sinks
-lies within the 100 ps skew. The tx_clk trunk runs about 490 um from the die's southwest corner to lane 4 and has the
-same budget.
+core_clk pins are lane 4's, about 330 um from the inner corner along the channels, and lane 7's, about 320 um away. At
+about 0.49 ps per um of repeated wire, the trunk reaches lane 4 in about 160 ps. The trunk to nearer lanes is padded,
+so that all core_clk sinks lie within the 100 ps skew. The tx_clk trunk runs about 420 um from the die's southwest
+corner to lane 4 and has the same budget.
+
+The lane's core tree measured 201 ps of insertion and 16 ps of skew in the sign-off clock check (lane run 06). The
+top's trunks have not yet been built to these targets.
 
 Static IR drop and power
 ------------------------
@@ -665,46 +700,64 @@ row, M4 at 48 nm and M6 at 64 nm). M2 in the channels also carries the pins of t
 there, so only half of it is counted. The top's M6 straps take about 14% of M6 in the channels, and the lane's M6
 straps about 7% of the M6 band. The result is given in the next table.
 
-====================================  =========  ==========  ==========  ==========  ==========
-Region                                Width      M2          M4          M6          Counted
-====================================  =========  ==========  ==========  ==========  ==========
-Inner channel                         12 um      266         250         187         544
-Outer channel                         10 um      222         208         156         453
-M6 band over a lane (70% of 88 um)    61.6 um    none        none        962         895
-Total                                                                                1,892
-====================================  =========  ==========  ==========  ==========  ==========
+=====================================  =========  ==========  ==========  ==========  ==========
+Region                                 Width      M2          M4          M6          Counted
+=====================================  =========  ==========  ==========  ==========  ==========
+Inner channel                          11.84 um   263         246         184         535
+Outer channel                          10.03 um   222         209         156         454
+M6 band over a lane (70% of 72.36 um)  50.65 um   none        none        791         736
+Total                                                                                 1,725
+=====================================  =========  ==========  ==========  ==========  ==========
 
-The 890 signals use 47% of the 1,892 counted tracks at the corner's east edge, and the 712 signals of lanes 1 to 4 use
-38% over lane 0. In the west leg, each 12 um channel carries the 260 line signals of the lane above it and the 134
-transmit and scan signals of the lane below it. Its 544 counted tracks and the 895 of the M6 band below give 27%.
+The 890 signals use 52% of the 1,725 counted tracks at the corner's east edge, and the 712 signals of lanes 1 to 4 use
+41% over lane 0. In the west leg, the channels between lanes carry the 260 line signals of the lane above and the 134
+transmit and scan signals of the lane below. The 543 counted tracks of an 11.98 um channel and the 736 of the M6 band
+below give 31%.
+
+The channel below lane 5 has the corner's top tier below it instead of an M6 band, and it also takes part of the ODUCn
+receive bus on its way to the west notch edge, so the track count does not cover it. The global route of top run 10
+left 608 of its 3,958 overflow in the south leg, 2,023 in the corner and 1,327 in the west leg, most of it east of the
+corner's top tier, where the receive bus turns into that channel. These figures rest on lane views and are estimates.
 
 Cells, threshold voltage and utilization
 ----------------------------------------
 
-The planned cell count of a lane is broken down below.
+The plan sized a lane at 22,000 cells and the top's own logic at 16,000. The RTL came out smaller in the lane and
+larger in the top, and the figures below replace the plan's. Nothing was padded or cut to meet either.
 
-===========================================  ======
-Part                                         Cells
-===========================================  ======
-Input register, framer, byte shifter         4,500
-Receive elastic buffer, 8 entries            2,300
-Receive overhead, BIP-8, defects, counters   4,000
-Transmit overhead insertion, AIS/LCK, BIP-8  3,500
-Transmit elastic buffer, 8 entries           2,300
-Registers, clock gates, synchronizers        2,500
-Repeaters, clock tree, hold buffers          2,900
-Total                                        22,000
-===========================================  ======
+EB_DEPTH is the sizing parameter of the lane. Its synthesized size at each allowed depth is given in the next table
+(slow corner, registers kept, before the scan swap). The figures at depths 6 to 10 predate the masking of the level
+views across a reset, which added 29 cells at depth 12.
 
-EB_DEPTH is the sizing parameter. Each step of one entry adds about 550 cells to a lane (both buffers), so a lane
-plans 20,900 cells at depth 6 and 24,200 at depth 12. The 16,000 cells of the top include the registers on the
-2,048-bit interface to the lanes and hold buffers on the deskew macros' inputs. Those inputs need about 63 ps of hold
-with derate and uncertainty, which is an estimate from the typical macro views. The block plans 8 x 22,000 + 16,000 =
-192,000 placed cells.
+========  ========  ==========  ==========
+EB_DEPTH  Cells     Registers   Area um2
+========  ========  ==========  ==========
+6         9,886     3,876       1,704.3
+8         10,633    4,396       1,891.9
+10        11,681    4,935       2,105.0
+12        12,410    5,455       2,285.7
+========  ========  ==========  ==========
 
-At most 28% of the cells may be SLVT, and LVT is unrestricted. The lane is placed at 58% utilization. At the planned
-cell area of about 3,100 um2, the 80 x 88 um placeholder gives 44%, so the first synthesis sets the lane outline at
-about 5,350 um2 and the legs and die follow. The channels of the top are at most 12 um wide.
+Each entry adds about 420 cells and 260 registers to a lane (both buffers). Depth 12 is the allowed depth nearest the
+planned lane size, so the lane is built at depth 12.
+
+The lane outline follows from 58% placement utilization. With scan flops and taps the netlist takes 2,714 um2 at the
+floorplan, so the core must be at least 4,679 um2. At an aspect of 10 to 11 and on whole rows and sites that is 266
+rows of 1,207 sites, a core of 65.178 x 71.82 um, and one row and ten sites of margin give the outline of 66.258 x
+72.36 um. Global placement holds 58.3% of the outline (top run 09). The routed lane holds 17,688 cells at 69%, after
+scan, clock tree, repair and hold buffers (lane run 06).
+
+The top's own logic synthesizes to 23,162 cells, besides the eight lanes and 19 macros. It includes the registers on
+the 2,048-bit interface to the lanes. After placement and its timing repair the top holds 33,094 cells, taps left out
+(top run 10). The hold repair after global route has not converged. It stopped at its buffer limit with 10,616 hold
+buffers and hold still failing at the lanes' line_rx inputs, so the top's final count is open. The deskew macros'
+inputs also need about 63 ps of hold with derate and uncertainty, which is an estimate from the typical macro views.
+
+The block holds about 8 x 17,700 + 33,100 = 174,700 cells before the top's clock tree and hold repair, against the
+planned 192,000. All top figures rest on lane views and typical-only memory views and are estimates.
+
+At most 28% of the cells may be SLVT, and LVT is unrestricted. The SLVT share has not been measured yet. The channels
+of the top are at most 12 um wide.
 
 Overhead engine load
 --------------------
@@ -752,5 +805,10 @@ gcc0_apb           GCC0 rings and APB errors
 =================  ===============================================================================================
 
 The workload prints the figures rx_words_pct and tx_words_pct (words per lane per core cycle, in percent, from
-alignment onward), which must reach 73.0, and dropped_words, which must be 0. Runs at EB_DEPTH 6 and 12 are made as
-extra benches.
+alignment onward), which must reach 73.0, and dropped_words, which must be 0.
+
+All twelve runs pass at EB_DEPTH 12 in Verilator and in the sign-off bench check, where the workload gave 73.121 on
+receive, 73.101 on transmit and no dropped words. They also pass at depths 6 and 8. Those two depths are a step of
+the project's continuous integration rather than extra benches of sign-off, because the sign-off mutant check reads the
+RTL without an extra bench's macro definitions. The share of mutants caught by the benches is still below the sign-off bars at both levels,
+and the benches are being extended to close it.
