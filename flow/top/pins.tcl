@@ -83,6 +83,19 @@ proc instance_box { name } {
                [expr {double([$box xMax]) / $unit}] [expr {double([$box yMax]) / $unit}]]
 }
 
+# Top of the lane's closed M6 band, from the M6 obstructions of its view
+proc lane_band_top { lane } {
+  set block [ord::get_db_block]
+  set inst  [$block findInst u_lane$lane]
+  set top   0
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+  return [expr {double([[$inst getBBox] yMin] + $top) / [$block getDbUnitsPerMicron]}]
+}
+
 # Ports of one lane edge, ordered by the lane pin they connect to from west
 # to east. Each entry pairs the top port with the lane port.
 proc lane_edge_ports { lane pairs } {
@@ -169,14 +182,34 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # enter at the inner corner too, which gave the best placed slack.
 place_row {core_clk oduc_tx_valid oduc_tx_sof oduc_tx_ready} notch_south M5 [expr {$notch_x + 0.4}] 0.192
 
-# Every receive data pin sits on the west notch edge, the upper half on M6
-# and the lower half on M4 beside it. With the lower half on the south notch
-# edge, its 512 wires ran east through the inner channel of the south leg
-# against the lanes' receive buses and doubled the global route overflow.
+# The receive data pins sit next to the inner corner, most of them below
+# lane 5 on the west notch edge. Pins further up that edge draw the deskew
+# output logic into the channel beside lane 5, where the receive buses of
+# lanes 5 to 7 come down to the corner. Pins on the south notch edge add
+# wires to the cut between the corner and the south leg, which the receive
+# buses of lanes 0 to 4 already fill. The rest of the bus is therefore
+# shared evenly between the south notch edge and the west notch edge above
+# the M6 band of lane 5.
 set rx_pitch 0.128
 place_row {oduc_rx_valid oduc_rx_sof oduc_rx_ready} notch_south M7 [expr {$notch_x + 0.6}] $rx_pitch
-place_row [bits oduc_rx_data 1023 512] notch_west M6 [expr {$notch_y + 0.6}] $rx_pitch
-place_row [bits oduc_rx_data 511 0]    notch_west M4 [expr {$notch_y + 0.6}] $rx_pitch
+
+# West notch edge below lane 5: M4 at every other track, M6 beside it
+lassign [lane_box 5] lane_x lane_y
+set rx_start  [expr {$notch_y + 0.6}]
+set rx_length [expr {$lane_y - 1.0 - $rx_start}]
+set on_m4     [expr {int($rx_length / 0.096)}]
+set on_m6     [expr {int($rx_length / $rx_pitch)}]
+set rest      [expr {1024 - $on_m4 - $on_m6}]
+set south     [expr {$rest / 2}]
+place_row [bits oduc_rx_data 1023 [expr {1024 - $on_m6}]] notch_west M6 $rx_start $rx_pitch
+place_row [bits oduc_rx_data [expr {1023 - $on_m6}] $rest] notch_west M4 $rx_start 0.096
+
+# West notch edge above the band, where the wires cross lane 5 on M7 and
+# turn onto its open M6
+place_row [bits oduc_rx_data [expr {$rest - 1}] $south] notch_west M6 [expr {[lane_band_top 5] + 1.0}] $rx_pitch
+
+# South notch edge on M7, east of the receive controls
+place_row [bits oduc_rx_data [expr {$south - 1}] 0] notch_south M7 [expr {$notch_x + 1.0}] $rx_pitch
 
 # ============================================================================
 # APB, resets and test controls
