@@ -38,7 +38,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             NUM_CORES=$(THREADS) \
             -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: lane-ci-views lane-synth lane-units lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-ci lane-gray lane-eqcheck lane-clean
+.PHONY: lane-ci-views lane-synth lane-units lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-abstract lane-views lane-ci lane-gray lane-eqcheck lane-clean
 
 # ============================================================================
 # Synthesis
@@ -119,11 +119,23 @@ lane-final: lane-route
 
 # Views for the top, one corner a session, from the extracted layout
 lane-abstract: lane-final
-	mkdir -p $(LANE_VIEWS)
+	$(MAKE) --no-print-directory lane-views
+
+# The views alone, from a stage already laid out, corners side by side
+define lane_views
+	mkdir -p $(2)
+	pids=""; \
 	for corner in slow typical fast; do \
-	  LANE_RESULTS=$(LANE_RESULTS) LANE_STAGE=$${LANE_STAGE:-6_final} LANE_CORNER=$$corner LANE_OUT=$(LANE_VIEWS) \
-	  $(PNR) -exit flow/lane/abstract.tcl > $(LANE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
-	done
+	  LANE_RESULTS=$(LANE_RESULTS) LANE_STAGE=$(1) LANE_CORNER=$$corner LANE_OUT=$(2) \
+	  $(PNR) -exit flow/lane/abstract.tcl > $(2)/abstract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -3 $(2)/abstract_*.log; exit 1; fi
+	python3 flow/lane/obstruction_coverage.py --plan $(2)/ohp_lane.lef
+endef
+
+lane-views:
+	$(call lane_views,$${LANE_STAGE:-6_final},$(LANE_VIEWS))
 	ls -l $(LANE_VIEWS)
 
 # ============================================================================
@@ -158,11 +170,7 @@ lane-gray:
 # Views of the globally placed lane, for the top's synthesis and early
 # checks where the lane has not been routed
 lane-ci-views:
-	mkdir -p $(LANE_BUILD)/ci_views
-	for corner in slow typical fast; do \
-	  LANE_RESULTS=$(LANE_RESULTS) LANE_STAGE=3_3_place_gp LANE_CORNER=$$corner LANE_OUT=$(LANE_BUILD)/ci_views \
-	  $(PNR) -exit flow/lane/abstract.tcl > $(LANE_BUILD)/ci_views/abstract_$$corner.log 2>&1 || exit 1; \
-	done
+	$(call lane_views,3_3_place_gp,$(LANE_BUILD)/ci_views)
 
 # The netlist of the last stage against the RTL
 lane-eqcheck:

@@ -38,8 +38,15 @@ top_check_floorplan = python3 scripts/check_floorplan.py $(1) \
         $(PLATFORM_LEFS)/fakeregfile_128x64.lef $(PLATFORM_LEFS)/fakeram7_64x256.lef \
         $(PLATFORM_LEFS)/fakeram7_256x32.lef $(TOP_LANE_VIEWS)/ohp_lane.lef
 
+# The tree builder spends skew on timing unless a limit bounds it. The
+# stock tree gave 242 ps of core_clk skew and 351 ps of tx_clk skew, and
+# the hold repair behind it thousands of buffers. The limit is the
+# floorplan's 100 ps over all sinks.
+TOP_CTS_ARGS = -max_skew 100
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) \
+           CTS_ARGS='$(TOP_CTS_ARGS)' \
            WORK_HOME=$(TOP_BUILD) \
            LANE_VIEWS=$(TOP_LANE_VIEWS) \
            OPENROAD_EXE=$(PNR) \
