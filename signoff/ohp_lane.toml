@@ -239,12 +239,12 @@ reason = "in shift mode the reset synchronizer is bypassed so that scan drives t
 scheme = "reset"
 from   = ["rx_rst_n"]
 modes  = ["func"]
-reason = "the receive reset is asserted asynchronously and released through its synchronizer on rx_clk"
+reason = "the receive reset is captured asynchronously and reaches the rx_clk logic through two plain synchronizer stages"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_buffer.write_gray", "u_rx_buffer.read_gray", "u_tx.u_buffer.write_gray", "u_tx.u_buffer.read_gray"]
-reason = "elastic buffer pointers in a Gray code that changes one bit per step, the wrap included"
+from   = ["u_rx_buffer.write_gray", "u_tx.u_buffer.write_gray", "u_tx.u_buffer.read_gray"]
+reason = "elastic buffer pointers in a Gray code that changes one bit per step, the wrap included; the receive buffer's read pointer has no reader across, since its write side never tests full"
 
 [[crossing]]
 scheme = "synchroniser"

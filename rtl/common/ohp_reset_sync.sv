@@ -1,5 +1,5 @@
 // ============================================================================
-// ohp_reset_sync.sv : asynchronous assert, synchronous release
+// ohp_reset_sync.sv : reset capture and two-stage synchronous release
 // ============================================================================
 
 module ohp_reset_sync (
@@ -9,17 +9,27 @@ module ohp_reset_sync (
   output logic srst_n
 );
 
+  logic capture1;
+  logic capture2;
   logic stage1;
   logic stage2;
 
+  // Capture flops keep a reset pulse of any width, with or without a clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+      capture1 <= 1'b0;
+      capture2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
+      capture1 <= 1'b1;
+      capture2 <= capture1;
     end
+  end
+
+  // The domain's logic uses the reset as a synchronous clear, so both edges
+  // pass two plain stages and never reach a data pin between clock edges
+  always_ff @(posedge clk) begin
+    stage1 <= capture2;
+    stage2 <= stage1;
   end
 
   // Scan controls the reset from the port while test_mode is set
