@@ -52,6 +52,8 @@ module hochtor_ohp_tb;
   localparam logic [9:0]  RX_FRAME_CNT      = 10'h060;
   localparam logic [9:0]  TX_FRAME_CNT      = 10'h068;
   localparam logic [9:0]  OH_STATUS         = 10'h100;
+  localparam logic [9:0]  OH_RX_TTI         = 10'h104;
+  localparam logic [9:0]  OH_ACK            = 10'h118;
 
   localparam int RX_IN_FRAME = 0;
   localparam int RX_OOF      = 1;
@@ -92,11 +94,12 @@ module hochtor_ohp_tb;
   logic tx_clk_free;
   logic apb_clk;
   logic apb_clk_free;
+  logic core_clock_enable;
   logic tx_clock_enable;
 
-  ohp_tb_clock u_core_clock (.enable(1'b1),            .clk_free(core_clk_free), .clk(core_clk));
-  ohp_tb_clock u_tx_clock   (.enable(tx_clock_enable), .clk_free(tx_clk_free),   .clk(tx_clk));
-  ohp_tb_clock u_apb_clock  (.enable(1'b1),            .clk_free(apb_clk_free),  .clk(apb_clk));
+  ohp_tb_clock u_core_clock (.enable(core_clock_enable), .clk_free(core_clk_free), .clk(core_clk));
+  ohp_tb_clock u_tx_clock   (.enable(tx_clock_enable),   .clk_free(tx_clk_free),   .clk(tx_clk));
+  ohp_tb_clock u_apb_clock  (.enable(1'b1),              .clk_free(apb_clk_free),  .clk(apb_clk));
 
   // ==========================================================================
   // Design ports
@@ -225,6 +228,7 @@ module hochtor_ohp_tb;
 
   line_ctrl_t  line_ctrl     [LANES];
   tx_expect_t  tx_expect     [LANES];
+  logic [63:0] tti_known     [LANES];
   logic [7:0]  rx_mfas_base;
   int          lead_words    [LANES];
   longint      rx_phase_fs   [LANES];
@@ -284,6 +288,7 @@ module hochtor_ohp_tb;
       .line_tx_data     (line_tx_data[k]),
       .line_tx_valid    (line_tx_valid[k]),
       .tx_expect        (tx_expect[k]),
+      .tti_known        (tti_known[k]),
       .fill_allowed     (fill_allowed),
       .resync_request   (resync_request),
       .rx_errors        (rx_errors[k]),
@@ -682,11 +687,10 @@ module hochtor_ohp_tb;
   function automatic tx_expect_t steady_expect();
     tx_expect_t value;
     value.bdi        = 2'(EXPECT_CLEAR);
-    value.iae        = 2'(EXPECT_ANY);
+    value.iae        = 2'(EXPECT_CLEAR);
     value.bei        = 2'(EXPECT_CLEAR);
     value.subst      = 2'(SUBST_NONE);
     value.gcc0       = 2'(GCC0_ZERO);
-    value.tti_known  = 1'b0;
     value.bip_invert = 1'b0;
     value.bip_check  = 1'b1;
     value.steady     = 1'b1;
@@ -717,6 +721,9 @@ module hochtor_ohp_tb;
   // instant, which cuts the simulator's time steps to a third.
   bit rx_phases_common;
 
+  // Lane order in the skew, so that each deskew slice leads in some run
+  int skew_rotation;
+
   task automatic configure_clocks();
     longint core_period_fs;
     longint common_phase_fs;
@@ -729,8 +736,9 @@ module hochtor_ohp_tb;
     for (int k = 0; k < LANES; k++) begin
       longint head_fs;
       rx_phase_fs[k] = rx_phases_common ? common_phase_fs : longint'($urandom_range(0, 1_215_000));
-      // Lane k sends its first FAS at 200 ns plus k sevenths of the skew
-      head_fs = 200_000_000 + longint'(k) * SKEW_PS * 1000 / (LANES - 1);
+      // Lane k sends its first FAS at 200 ns plus (k + skew_rotation) mod 8
+      // sevenths of the skew
+      head_fs = 200_000_000 + longint'((k + skew_rotation) % LANES) * SKEW_PS * 1000 / (LANES - 1);
       lead_words[k] = int'((head_fs - rx_phase_fs[k] + RX_PERIOD_FS / 2) / RX_PERIOD_FS);
     end
     lanes_configured = 1'b1;
@@ -937,6 +945,56 @@ module hochtor_ohp_tb;
   // Run: workload
   // ==========================================================================
 
+  // A lane is read well inside a frame, so that the frame being sent on its line
+  // is the last one its registers have seen.
+  task automatic wait_inside_frame(input int lane);
+    wait (gen_index[lane] >= 40 && gen_index[lane] < 850);
+  endtask
+
+  task automatic wait_inside_framer_frame();
+    wait (framer_index >= 20 && framer_index < 850);
+  endtask
+
+  task automatic expect_rx_sm(input int lane, input logic [7:0] status);
+    wait_inside_frame(lane);
+    expect_lane(lane, RX_SM, 16'hFFFF, {status, rx_frame_bip(lane, gen_frame[lane] - 2)}, "RX_SM");
+  endtask
+
+  // Receive state is read twice, one frame apart, so that a bit flipping once
+  // a frame cannot pass both reads.
+  task automatic check_lane_views();
+    int          frame [LANES];
+    int          index [LANES];
+    logic [7:0]  mfas;
+    logic [15:0] value;
+
+    for (int k = 0; k < LANES; k++) begin
+      wait_inside_frame(k);
+      frame[k] = gen_frame[k];
+      index[k] = gen_index[k];
+      expect_lane(k, RX_STATUS, 16'h00FF, 16'h0001, "RX_STATUS");
+    end
+    for (int k = 0; k < LANES; k++) begin
+      wait ((gen_frame[k] - frame[k]) * FRAME_WORDS + gen_index[k] - index[k] >= FRAME_WORDS);
+      expect_lane(k, RX_STATUS, 16'h00FF, 16'h0001, "RX_STATUS one frame later");
+    end
+
+    for (int k = 0; k < LANES; k++) begin
+      expect_rx_sm(k, 8'h00);
+      wait_inside_frame(k);
+      mfas = 8'(rx_mfas_base + 8'(gen_frame[k]));
+      expect_lane(k, OH_RX_TTI, 16'hFFFF, {mfas, rx_trace_byte(k, int'(mfas[5:0]))}, "OH_RX_TTI");
+      expect_lane(k, OH_STATUS, 16'h000C, 16'h0000, "OH_STATUS rx_overrun and tx_late");
+      wait_inside_framer_frame();
+      expect_lane(k, TX_FRAME_CNT, 16'hFFFF, 16'(framer_frame + 1), "TX_FRAME_CNT low half");
+      wait_inside_frame(k);
+      lane_read(k, RX_FRAME_CNT, value);
+      if (int'(value) < gen_frame[k] - 2 || int'(value) > gen_frame[k]) begin
+        fail($sformatf("lane %0d RX_FRAME_CNT %0d in line frame %0d", k, value, gen_frame[k]));
+      end
+    end
+  endtask
+
   task automatic test_workload();
     int     start_cycle;
     int     rx_start;
@@ -946,6 +1004,10 @@ module hochtor_ohp_tb;
     real    rx_pct;
     real    tx_pct;
 
+    // frame byte 0 at offsets 9 to 15 and 0 of the line words
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].byte_shift = 4'(9 + k);
+    end
     configure_clocks();
     framer_enable = 1'b1;
     release_resets();
@@ -979,8 +1041,9 @@ module hochtor_ohp_tb;
 
     for (int k = 0; k < LANES; k++) begin
       check_rx_counters_clean(k);
-      expect_lane(k, RX_STATUS, 16'h00FF, 16'h0001, "RX_STATUS");
+      expect_lane(k, LANE_ALARM, 16'h3300, 16'h0000, "ALARM buffer faults and losses after start-up");
     end
+    check_lane_views();
     expect_read(TOP_STATUS, 32'h0000_FF01, 32'h0000_FF01, "STATUS aligned, all lanes in frame");
     expect_read(TOP_ALARM, 32'h0000_0003, 32'h0, "ALARM align_lost and tx_fill");
     check_tx_levels("workload");
@@ -1090,6 +1153,7 @@ module hochtor_ohp_tb;
     int     level_high;
     logic [15:0] value;
 
+    skew_rotation = 1;
     rx_phases_common = 1'b1;
     start_traffic();
     tx_period_ps = TX_PERIOD_FS / 1000;
@@ -1141,6 +1205,7 @@ module hochtor_ohp_tb;
     int          fills;
     int          realigns;
 
+    skew_rotation = 2;
     rx_phases_common = 1'b1;
     start_traffic();
     apb_read(TOP_TX_FILL_CNT, value);
@@ -1162,6 +1227,7 @@ module hochtor_ohp_tb;
       fill_allowed = 1'b1;
       for (int k = 0; k < LANES; k++) begin
         tx_expect[k].steady = 1'b1;
+        tx_expect[k].iae = 2'(EXPECT_ANY);
       end
       framer_gap_cycles = round == 0 ? 300 : 40;
       framer_idle_mode = IDLE_GAP;
@@ -1179,6 +1245,7 @@ module hochtor_ohp_tb;
         fail($sformatf("gap %0d: only %0d fill words", round, fills));
       end
       expect_read(TOP_TX_FILL_CNT, 32'hFFFF_FFFF, 32'(fills), "TX_FILL_CNT after a gap");
+      expect_read(TOP_TX_FILL_CNT, 32'hFFFF_FFFF, 32'd0, "TX_FILL_CNT read again");
       expect_read(TOP_ALARM, 32'h2, 32'h2, "ALARM tx_fill after a gap");
       apb_write(TOP_ALARM, 32'h2);
       if (fills % FRAME_WORDS != 0 && tx_realigns[0] == realigns) begin
@@ -1215,6 +1282,11 @@ module hochtor_ohp_tb;
     logic [31:0] rdata;
     bit          error;
 
+    // BEI 9 counts as no error, and gives every lane a status byte that is not 0
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].bei = 4'd9;
+    end
+    skew_rotation = 3;
     rx_phases_common = 1'b1;
     start_traffic();
 
@@ -1256,10 +1328,49 @@ module hochtor_ohp_tb;
       fail("receive words lost during an APB reset");
     end
 
-    // core reset alone
-    apb_write(TOP_GCC0_CTRL, 32'h0000_0101);
+    // Every rx_clk is held while the receive resets pulse in test mode and
+    // core_clk stops. test_mode stays up until the synchronizers have clocked
+    // the pulse out, or it would reach the lanes on return to functional mode.
+    // The transmit buffers run dry, and the halted lines fill with slots while
+    // the framer idles.
+    apb_write(TOP_ALARM, 32'h1);
+    for (int k = 0; k < LANES; k++) begin
+      lane_write(k, LANE_ALARM, 16'h3FFF);
+    end
     resync_transmit();
+    framer_enable = 1'b0;
+    test_mode = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].clock_hold = 1'b1;
+    end
+    core_clock_enable = 1'b0;
+    wait_ns(10);
+    rx_rst_n = '0;
+    wait_ns(5);
+    rx_rst_n = '1;
+    wait_ns(15);
+    core_clock_enable = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].clock_hold = 1'b0;
+    end
+    wait_ns(10);
+    test_mode = 1'b0;
+    wait_ns(90);
+    if (line_tx_valid !== '0) begin
+      fail($sformatf("line_tx_valid %b after the transmit buffers ran dry", line_tx_valid));
+    end
+    expect_read(TOP_ALARM, 32'h1, 32'h0, "ALARM align_lost after bypassed receive resets");
+    expect_read(TOP_STATUS, 32'h0000_FF01, 32'h0000_FF01, "STATUS after bypassed receive resets");
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h3200, 16'h2200, "ALARM tx_underflow and tx_loss of a halted line");
+    end
+
+    // core reset alone, released early in a frame, with the framer back once
+    // the reset has taken oduc_tx_ready low
+    apb_write(TOP_GCC0_CTRL, 32'h0000_0101);
+    wait (gen_index[0] == 0);
     core_rst_n = 1'b0;
+    framer_enable = 1'b1;
     wait_ns(30);
     apb_access(1'b0, TOP_ID, 32'h0, 4'h0, rdata, error);
     if (!error) begin
@@ -1270,11 +1381,23 @@ module hochtor_ohp_tb;
     first_access_after("core reset", TOP_GCC0_CTRL, 32'h0, 1'b1);
     expect_read(TOP_GCC0_CTRL, 32'hFFFF_FFFF, 32'h0, "GCC0_CTRL after core reset");
     expect_read(TOP_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after core reset");
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, RX_SM, 16'hFFFF, 16'h0000, "RX_SM after core reset, before the next frame");
+    end
     wait_aligned(8, "alignment after core reset");
     wait_tx_strict(4, "transmit restart after core reset");
     set_expect_all(steady_expect());
     wait_frames(2);
     expect_read(TOP_ALARM, 32'h10, 32'h0, "ALARM apb_error after core reset refusals");
+    for (int k = 0; k < LANES; k++) begin
+      expect_rx_sm(k, 8'h90);
+    end
+
+    // The receive buffers discard words until both sides are active again,
+    // which is after the core side has left reset
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h1000, 16'h1000, "ALARM rx_loss after a core reset");
+    end
   endtask
 
   // ==========================================================================
@@ -1282,39 +1405,60 @@ module hochtor_ohp_tb;
   // ==========================================================================
 
   task automatic test_line_silent();
-    int bdi_before [LANES];
-    int silent [2];
+    int          bdi_before [LANES];
+    logic [15:0] level;
 
-    // lane 5 drops valid, lane 2 loses its rx_clk, both at once
-    silent = '{5, 2};
+    // Lanes 0, 3, 5 and 6 drop valid and the others lose rx_clk, all at once.
+    // LOF_FRAMES is 1, so LOF is raised within the silence.
+    skew_rotation = 4;
     start_traffic();
-    foreach (silent[i]) begin
-      bdi_before[silent[i]] = bdi_heads[silent[i]];
-      tx_expect[silent[i]].bdi = 2'(EXPECT_ANY);
-      tx_expect[silent[i]].bei = 2'(EXPECT_ANY);
+    for (int k = 0; k < LANES; k++) begin
+      lane_write(k, LOF_FRAMES, 16'd1);
+      bdi_before[k] = bdi_heads[k];
     end
-    line_ctrl[5].silent = 1'b1;
-    line_ctrl[2].clock_stop = 1'b1;
+    set_expect_all(loose_expect());
+    lane_read(5, RX_LEVEL, level);
+    for (int k = 0; k < LANES; k++) begin
+      if (k == 0 || k == 3 || k == 5 || k == 6) begin
+        line_ctrl[k].silent = 1'b1;
+      end else begin
+        line_ctrl[k].clock_stop = 1'b1;
+      end
+    end
     wait_ns(300);
-    foreach (silent[i]) begin
-      expect_lane(silent[i], RX_STATUS, 16'h0009, 16'h0008, "RX_STATUS los set, in_frame clear");
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, RX_STATUS, 16'h0009, 16'h0008, "RX_STATUS los set, in_frame clear");
     end
-    expect_read(TOP_STATUS, 32'h0000_2401, 32'h0, "STATUS lanes 2 and 5 out of frame, not aligned");
-    wait_ns(1500);
-    line_ctrl[5].silent = 1'b0;
-    line_ctrl[2].clock_stop = 1'b0;
+    expect_read(TOP_STATUS, 32'h0000_FF01, 32'h0, "STATUS no lane in frame, not aligned");
+
+    // words arrived after the first read, none after the second
+    lane_read(5, RX_LEVEL, level);
+    if (level[7:0] !== 8'h00 || level[15:8] == 8'h00) begin
+      fail($sformatf("lane 5 RX_LEVEL %h on a silent line, words before it", level));
+    end
+    expect_lane(5, RX_LEVEL, 16'hFFFF, 16'h0000, "RX_LEVEL read again on a silent line");
+    wait_ns(500);
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, RX_STATUS, 16'h000F, 16'h000E, "RX_STATUS oof, lof and los");
+    end
 
     // The framers keep their old word count until they miss FAS five times, so
-    // finding frame again takes about seven frames.
+    // finding frame again takes about seven frames. Lanes come back an eighth
+    // of a frame apart (145 ns), so that the deskew never pairs the frame starts
+    // of those old counts.
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].silent = 1'b0;
+      line_ctrl[k].clock_stop = 1'b0;
+      wait_ns(145);
+    end
     wait_aligned(12, "alignment after the silent lines");
     wait_frames(3);
-    foreach (silent[i]) begin
-      tx_expect[silent[i]].bdi = 2'(EXPECT_CLEAR);
-      tx_expect[silent[i]].bei = 2'(EXPECT_CLEAR);
-      expect_lane(silent[i], LANE_ALARM, 16'h0005, 16'h0005, "ALARM oof and los");
-      expect_lane(silent[i], RX_STATUS, 16'h000F, 16'h0001, "RX_STATUS in frame again");
-      if (bdi_heads[silent[i]] == bdi_before[silent[i]]) begin
-        fail($sformatf("lane %0d sent no BDI while its line was silent", silent[i]));
+    set_expect_all(steady_expect());
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h0007, 16'h0007, "ALARM oof, lof and los");
+      expect_lane(k, RX_STATUS, 16'h000F, 16'h0001, "RX_STATUS in frame again");
+      if (bdi_heads[k] == bdi_before[k]) begin
+        fail($sformatf("lane %0d sent no BDI while its line was silent", k));
       end
     end
     expect_read(TOP_ALARM, 32'h1, 32'h1, "ALARM align_lost");
@@ -1327,13 +1471,23 @@ module hochtor_ohp_tb;
 
   task automatic test_mfas_takeover();
     logic [15:0] value;
+    int          frame;
+    int          late_lanes [2];
+
+    late_lanes = '{1, 6};
     framer_mfas_base = 8'hA7;
+    skew_rotation = 5;
     rx_phases_common = 1'b1;
     start_traffic();
 
-    lane_read(4, TX_MFAS, value);
-    if (8'(framer_mfas_base + 8'(framer_frame) - value[7:0]) > 8'd1) begin
-      fail($sformatf("TX_MFAS %h, framer at MFAS %h", value[7:0], 8'(framer_mfas_base + 8'(framer_frame))));
+    // word 0 of the framer's frame has long been written, and the next is far off
+    for (int k = 0; k < LANES; k++) begin
+      wait_inside_framer_frame();
+      frame = framer_frame;
+      lane_read(k, TX_MFAS, value);
+      if (value[7:0] !== 8'(framer_mfas_base + 8'(frame))) begin
+        fail($sformatf("lane %0d TX_MFAS %h, framer at MFAS %h", k, value[7:0], 8'(framer_mfas_base + 8'(frame))));
+      end
     end
     for (int k = 0; k < LANES; k++) begin
       expect_lane(k, LANE_ALARM, 16'h0800, 16'h0000, "ALARM tx_mfas_error before any jump");
@@ -1347,9 +1501,9 @@ module hochtor_ohp_tb;
       expect_lane(k, LANE_ALARM, 16'h0800, 16'h0800, "ALARM tx_mfas_error after a jump");
     end
 
-    // sof out of place
-    wait (framer_index == 100);
-    framer_short_frame = 500;
+    // sof out of place, 12 words into a frame
+    wait (framer_index == 4);
+    framer_short_frame = 12;
     for (int k = 0; k < LANES; k++) begin
       tx_expect[k].iae = 2'(EXPECT_ANY);
     end
@@ -1366,6 +1520,13 @@ module hochtor_ohp_tb;
       end
       expect_lane(k, LANE_ALARM, 16'h0400, 16'h0400, "ALARM tx_sof_misplaced");
     end
+
+    // the short frame left the engine no time for the bytes of the next
+    foreach (late_lanes[i]) begin
+      expect_lane(late_lanes[i], OH_STATUS, 16'h0008, 16'h0008, "OH_STATUS tx_late after a 12-word frame");
+      lane_write(late_lanes[i], OH_ACK, 16'h0008);
+      expect_lane(late_lanes[i], OH_STATUS, 16'h0008, 16'h0000, "OH_STATUS tx_late after OH_ACK");
+    end
   endtask
 
   // ==========================================================================
@@ -1376,6 +1537,11 @@ module hochtor_ohp_tb;
     tx_expect_t settled [LANES];
     logic [15:0] control [LANES];
 
+    // every lane drops one rx_clk cycle in nine, at its own phase
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].gap_every = 8'd9;
+    end
+    skew_rotation = 6;
     rx_phases_common = 1'b1;
     start_traffic();
     for (int k = 0; k < LANES; k++) begin
@@ -1427,29 +1593,45 @@ module hochtor_ohp_tb;
   // Run: bip_fas_errors
   // ==========================================================================
 
-  task automatic send_bei(input int lane, input logic [3:0] value);
-    line_ctrl[lane].bei_frame = 32'(gen_frame[lane] + 2);
-    line_ctrl[lane].bei_once = value;
-    wait (gen_frame[lane] > int'(line_ctrl[lane].bei_frame));
+  // One BEI value in the next frame but one of every lane but lane 4
+  task automatic send_bei(input logic [3:0] value);
+    for (int k = 0; k < LANES; k++) begin
+      if (k != 4) begin
+        line_ctrl[k].bei_frame = 32'(gen_frame[k] + 2);
+        line_ctrl[k].bei_once = value;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (k != 4) begin
+        wait (gen_frame[k] > int'(line_ctrl[k].bei_frame));
+      end
+    end
   endtask
 
+  // Lane 2 takes BIP-8 errors and lane 4 FAS errors. Every lane but lane 4
+  // receives BEI values, BDI and IAE.
   task automatic test_bip_fas_errors();
-    int first;
-    int bei_before;
-    int biae_before;
+    int          first;
+    int          bei_before;
+    int          biae_before [LANES];
 
+    // frame byte 0 at offsets 1 to 8, and the FAS errors of lane 4 (offset 5)
+    // in the second 28 byte alone
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].byte_shift = 4'(k + 1);
+    end
+    line_ctrl[4].fas_error_bytes = 6'b01_0000;
+    skew_rotation = 7;
     rx_phases_common = 1'b1;
     start_traffic();
-    for (int k = 2; k <= 6; k++) begin
-      clear_lane_counters(k);
+    for (int k = 0; k < LANES; k++) begin
       lane_write(k, LANE_ALARM, 16'hFFFF);
+      tx_expect[k].bei = 2'(EXPECT_ANY);
+      biae_before[k] = biae_heads[k];
     end
     lane_write(4, LOF_FRAMES, 16'd3);
-    tx_expect[2].bei = 2'(EXPECT_ANY);
     tx_expect[4].bdi = 2'(EXPECT_ANY);
-    tx_expect[6].bei = 2'(EXPECT_ANY);
     bei_before = tx_bei_sum[2];
-    biae_before = biae_heads[6];
 
     fork
       begin : bip_errors
@@ -1461,10 +1643,10 @@ module hochtor_ohp_tb;
         wait (gen_frame[2] > int'(line_ctrl[2].bip_mask_frame) + 3);
       end
       begin : far_end_errors
-        send_bei(3, 4'd3);
-        send_bei(3, 4'd8);
-        send_bei(3, 4'd9);
-        send_bei(3, BEI_BIAE);
+        send_bei(4'd3);
+        send_bei(4'd8);
+        send_bei(4'd9);
+        send_bei(BEI_BIAE);
       end
       begin : fas_errors
         first = gen_frame[4] + 2;
@@ -1476,23 +1658,31 @@ module hochtor_ohp_tb;
         line_ctrl[4].fas_error_first = 32'(first);
         line_ctrl[4].fas_error_last = 32'(first + 8);
         wait (gen_frame[4] == first + 8 && gen_index[4] == 600);
-        expect_lane(4, RX_STATUS, 16'h0007, 16'h0006, "RX_STATUS oof and lof in a FAS burst");
+        expect_lane(4, RX_STATUS, 16'h000F, 16'h0006, "RX_STATUS oof and lof in a FAS burst");
         wait (gen_frame[4] == first + 11 && gen_index[4] == 200);
         expect_lane(4, RX_STATUS, 16'h0007, 16'h0005, "RX_STATUS in frame, lof held");
         wait (gen_frame[4] == first + 15);
         expect_lane(4, RX_STATUS, 16'h0007, 16'h0001, "RX_STATUS in frame, lof cleared");
       end
       begin : defects
-        line_ctrl[5].bdi = 1'b1;
-        line_ctrl[6].iae = 1'b1;
+        for (int k = 0; k < LANES; k++) begin
+          line_ctrl[k].bdi = k != 4;
+          line_ctrl[k].iae = k != 4;
+        end
         wait_frames(7);
-        expect_lane(5, RX_STATUS, 16'h0010, 16'h0010, "RX_STATUS dBDI");
-        expect_lane(6, RX_STATUS, 16'h0020, 16'h0020, "RX_STATUS dIAE");
-        line_ctrl[5].bdi = 1'b0;
-        line_ctrl[6].iae = 1'b0;
+        for (int k = 0; k < LANES; k++) begin
+          if (k != 4) begin
+            expect_lane(k, RX_STATUS, 16'h0030, 16'h0030, "RX_STATUS dBDI and dIAE");
+          end
+          line_ctrl[k].bdi = 1'b0;
+          line_ctrl[k].iae = 1'b0;
+        end
         wait_frames(7);
-        expect_lane(5, RX_STATUS, 16'h0010, 16'h0000, "RX_STATUS dBDI cleared");
-        expect_lane(6, RX_STATUS, 16'h0020, 16'h0000, "RX_STATUS dIAE cleared");
+        for (int k = 0; k < LANES; k++) begin
+          if (k != 4) begin
+            expect_lane(k, RX_STATUS, 16'h0030, 16'h0000, "RX_STATUS dBDI and dIAE cleared");
+          end
+        end
       end
     join
     wait_aligned(8, "alignment after the FAS burst");
@@ -1506,15 +1696,45 @@ module hochtor_ohp_tb;
     expect_lane_counter(3, BEI_CNT, 11, 11, "BEI_CNT");
     expect_lane_counter(3, BIAE_CNT, 1, 1, "BIAE_CNT");
     expect_lane_counter(3, BIP_ERR_CNT, 0, 0, "BIP_ERR_CNT");
+    for (int k = 0; k < LANES; k++) begin
+      if (k != 3 && k != 4) begin
+        expect_lane(k, BEI_CNT, 16'hFFFF, 16'd11, "BEI_CNT low half");
+        expect_lane(k, BIAE_CNT, 16'hFFFF, 16'd1, "BIAE_CNT low half");
+      end
+      if (k != 4) begin
+        expect_lane(k, LANE_ALARM, 16'h0018, 16'h0018, "ALARM bdi and iae");
+        if (biae_heads[k] == biae_before[k]) begin
+          fail($sformatf("lane %0d sent no BIAE while receiving IAE", k));
+        end
+      end
+    end
     expect_lane_counter(4, OOF_CNT, 1, 1, "OOF_CNT");
-    expect_lane(4, LANE_ALARM, 16'h0003, 16'h0003, "ALARM oof and lof");
-    expect_lane(5, LANE_ALARM, 16'h0008, 16'h0008, "ALARM bdi");
-    expect_lane(6, LANE_ALARM, 16'h0010, 16'h0010, "ALARM iae");
+    expect_lane(4, LANE_ALARM, 16'h0007, 16'h0003, "ALARM oof and lof, no los");
     if (bdi_heads[4] == 0) begin
       fail("lane 4 sent no BDI while out of frame");
     end
-    if (biae_heads[6] == biae_before) begin
-      fail("lane 6 sent no BIAE while receiving IAE");
+
+    for (int k = 0; k < LANES; k++) begin
+      expect_rx_sm(k, 8'h00);
+    end
+
+    // the counters read above start again from 0
+    expect_lane_counter(2, BIP_ERR_CNT, 0, 0, "BIP_ERR_CNT read again");
+    expect_lane_counter(3, BEI_CNT, 0, 0, "BEI_CNT read again");
+    expect_lane_counter(3, BIAE_CNT, 0, 0, "BIAE_CNT read again");
+    expect_lane_counter(4, OOF_CNT, 0, 0, "OOF_CNT read again");
+
+    // lane interrupt from the bip_error alarm of lane 2
+    lane_write(2, LANE_IRQ_ENABLE, 16'hFFFF);
+    expect_lane(2, LANE_IRQ_ENABLE, 16'hFFFF, 16'h3FFF, "IRQ_ENABLE");
+    expect_read(TOP_LANE_IRQ, 32'hFFFF_FFFF, 32'h0000_0004, "LANE_IRQ with lane 2 enabled");
+    if (irq !== 1'b1) begin
+      fail("irq low with a lane interrupt");
+    end
+    lane_write(2, LANE_IRQ_ENABLE, 16'h0000);
+    expect_read(TOP_LANE_IRQ, 32'hFFFF_FFFF, 32'h0, "LANE_IRQ with every lane disabled");
+    if (irq !== 1'b0) begin
+      fail("irq high with no interrupt enabled");
     end
   endtask
 
@@ -1624,17 +1844,37 @@ module hochtor_ohp_tb;
     int          frame;
     int          found;
     int          start_head;
+    int          first_word;
+    int          word_index;
     bit          error;
 
     rx_phases_common = 1'b1;
     start_traffic();
 
-    // transmit trace bytes
+    // transmit trace bytes, whole rows for lanes 0 and 3, and for the other lanes
+    // three words that the engine will not fetch before they are written
     write_trace(0, 0, 1'b0, 8'h00);
     write_trace(3, 0, 1'b0, 8'h00);
+    first_word = ((int'(8'(framer_mfas_base + 8'(framer_frame))) + 7) / 4) % 16;
+    for (int k = 0; k < LANES; k++) begin
+      if (k != 0 && k != 3) begin
+        for (int step = 0; step < 3; step++) begin
+          word_index = (first_word + step) % 16;
+          apb_write(trace_address(k, 0, word_index / 8, word_index % 8),
+                    trace_word(k, word_index / 8, word_index % 8, 1'b0, 8'h00));
+        end
+      end
+    end
     wait_heads(0, 3);
-    tx_expect[0].tti_known = 1'b1;
-    tx_expect[3].tti_known = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      if (k == 0 || k == 3) begin
+        tti_known[k] = '1;
+      end else begin
+        for (int step = 0; step < 3; step++) begin
+          tti_known[k][4 * ((first_word + step) % 16) +: 4] = 4'hF;
+        end
+      end
+    end
 
     // register reset values
     expect_read(TOP_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
@@ -1771,6 +2011,11 @@ module hochtor_ohp_tb;
       fail($sformatf("RX_FRAME_CNT high half %h", rdata[31:16]));
     end
     expect_lane_counter(0, RX_FRAME_CNT, 0, 1, "RX_FRAME_CNT right after a read");
+    lane_counter(0, TX_FRAME_CNT, count);
+    if (count == 0) begin
+      fail("TX_FRAME_CNT of lane 0 is 0 with frames sent");
+    end
+    expect_lane_counter(0, TX_FRAME_CNT, 0, 1, "TX_FRAME_CNT right after a read");
   endtask
 
   // ==========================================================================
@@ -1782,6 +2027,7 @@ module hochtor_ohp_tb;
   initial begin
     core_rst_n       = 1'b0;
     rx_phases_common = 1'b0;
+    skew_rotation    = 0;
     hold_tx_reset    = 1'b0;
     rx_rst_n         = '0;
     tx_rst_n         = 1'b0;
@@ -1800,6 +2046,7 @@ module hochtor_ohp_tb;
     oduc_tx_valid    = 1'b0;
     oduc_tx_sof      = 1'b0;
     oduc_tx_data     = '0;
+    core_clock_enable = 1'b1;
     tx_clock_enable  = 1'b1;
     framer_enable    = 1'b0;
     framer_idle_mode = IDLE_NONE;
@@ -1828,10 +2075,12 @@ module hochtor_ohp_tb;
       line_ctrl[k] = '0;
       line_ctrl[k].fas_error_first = 32'hFFFF_FFFF;
       line_ctrl[k].fas_error_last  = 32'hFFFF_FFFF;
+      line_ctrl[k].fas_error_bytes = 6'h3F;
       line_ctrl[k].flip_frame      = 32'hFFFF_FFFF;
       line_ctrl[k].bip_mask_frame  = 32'hFFFF_FFFF;
       line_ctrl[k].bei_frame       = 32'hFFFF_FFFF;
       tx_expect[k] = loose_expect();
+      tti_known[k] = '0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin

@@ -39,6 +39,7 @@ module ohp_tb_lane
   input  word_t       line_tx_data,
   input  logic        line_tx_valid,
   input  tx_expect_t  tx_expect,
+  input  logic [63:0] tti_known,
   input  logic        fill_allowed,
   input  int          resync_request,
 
@@ -78,7 +79,7 @@ module ohp_tb_lane
   logic rx_clk_free;
 
   ohp_tb_clock u_rx_clock (
-    .enable   (!ctrl.clock_stop),
+    .enable   (!ctrl.clock_stop && !ctrl.clock_hold),
     .clk_free (rx_clk_free),
     .clk      (rx_clk)
   );
@@ -97,6 +98,8 @@ module ohp_tb_lane
   word_t      held_word;
   int         held_position;
   bit         held_valid;
+  word_t      previous_aligned;
+  int         edge_count;
 
   task automatic start(input int lead_words);
     position = FRAME_WORDS - lead_words;
@@ -121,7 +124,11 @@ module ohp_tb_lane
       word = rx_overhead_word(LANE, frame, mfas, rx_trace_byte(LANE, int'(mfas[5:0])),
                               bip_history[(frame + 2) % 4], status);
       if (frame >= int'(ctrl.fas_error_first) && frame <= int'(ctrl.fas_error_last)) begin
-        word[127:80] = '0;
+        for (int position = 0; position < 6; position++) begin
+          if (ctrl.fas_error_bytes[position]) begin
+            word = set_byte(word, position, 8'h00);
+          end
+        end
       end
       if (frame == int'(ctrl.bip_mask_frame)) begin
         word = set_byte(word, BYTE_SM_BIP, get_byte(word, BYTE_SM_BIP) ^ ctrl.bip_mask);
@@ -138,45 +145,69 @@ module ohp_tb_lane
   endfunction
 
   // The word driven at one edge is taken at the next, so its ring entry is written
-  // one edge late, once it is known whether the lane saw that edge.
+  // one edge late, once it is known whether the lane saw that edge. The ring holds
+  // frame-aligned words. A byte shift s puts frame byte 0 at line byte s, so each
+  // line word carries the last s bytes of the previous aligned word.
   always @(posedge rx_clk_free) begin
-    int frame;
-    int index;
+    int    frame;
+    int    index;
+    int    shift;
     word_t clean;
     word_t word;
-    if (held_valid) begin
-      sent_ring[held_position % RING_WORDS] <= held_word;
-      sent_tag[held_position % RING_WORDS]  <= (ctrl.clock_stop || ctrl.silent) ? -1 : held_position;
-    end
+    word_t line;
+    // a held clock holds the source as well
+    if (!ctrl.clock_hold || rx_clk) begin
+      if (held_valid) begin
+        sent_ring[held_position % RING_WORDS] <= held_word;
+        sent_tag[held_position % RING_WORDS]  <= (ctrl.clock_stop || ctrl.silent) ? -1 : held_position;
+      end
 
-    frame = position / FRAME_WORDS;
-    index = position % FRAME_WORDS;
-    clean = rx_clean_word(LANE, frame, index);
-    word = line_word(frame, index, clean);
+      // gap in the line, valid low over a word that is never taken
+      if (ctrl.gap_every != 0 && edge_count % int'(ctrl.gap_every) == LANE % int'(ctrl.gap_every)) begin
+        line_rx_data  <= ~line_rx_data;
+        line_rx_valid <= 1'b0;
+        held_valid    <= 1'b0;
+      end else begin
+        frame = position / FRAME_WORDS;
+        index = position % FRAME_WORDS;
+        clean = rx_clean_word(LANE, frame, index);
+        word = line_word(frame, index, clean);
 
-    if (index == 0) begin
-      bip_accumulator = 8'h00;
-      bip_running = 1'b1;
-    end
-    bip_accumulator = bip_accumulator ^ bip_word(clean, index);
-    if (index == FRAME_WORDS - 1 && bip_running) begin
-      bip_history[(frame + 4) % 4] <= bip_accumulator;
-    end
+        if (index == 0) begin
+          bip_accumulator = 8'h00;
+          bip_running = 1'b1;
+        end
+        bip_accumulator = bip_accumulator ^ bip_word(clean, index);
+        if (index == FRAME_WORDS - 1 && bip_running) begin
+          bip_history[(frame + 4) % 4] <= bip_accumulator;
+        end
 
-    line_rx_data  <= word;
-    line_rx_valid <= !ctrl.silent;
-    held_word     <= word;
-    held_position <= position;
-    held_valid    <= !ctrl.silent;
-    gen_frame     <= frame;
-    gen_index     <= index;
-    position      <= position + 1;
+        shift = int'(ctrl.byte_shift);
+        line = word;
+        if (shift != 0) begin
+          line = (previous_aligned << (8 * (WORD_BYTES - shift))) | (word >> (8 * shift));
+        end
+        previous_aligned = word;
+
+        line_rx_data  <= line;
+        line_rx_valid <= !ctrl.silent;
+        held_word     <= word;
+        held_position <= position;
+        held_valid    <= !ctrl.silent;
+        gen_frame     <= frame;
+        gen_index     <= index;
+        position      <= position + 1;
+      end
+      edge_count++;
+    end
   end
 
   initial begin
     held_valid = 1'b0;
     line_rx_valid = 1'b0;
     line_rx_data = '0;
+    previous_aligned = '0;
+    edge_count = 0;
   end
 
   // ==========================================================================
@@ -352,7 +383,7 @@ module ohp_tb_lane
     if (framer_head && mfas !== get_byte(framer, BYTE_MFAS)) begin
       tx_fail($sformatf("frame %0d: MFAS %h, framer sent %h", lane_frame, mfas, get_byte(framer, BYTE_MFAS)));
     end
-    if (tx_expect.tti_known && get_byte(seen, BYTE_SM_TTI) !== tx_trace_byte(LANE, int'(mfas[5:0]))) begin
+    if (tti_known[mfas[5:0]] && get_byte(seen, BYTE_SM_TTI) !== tx_trace_byte(LANE, int'(mfas[5:0]))) begin
       tx_fail($sformatf("MFAS %h: TTI %h, trace byte %h", mfas, get_byte(seen, BYTE_SM_TTI),
                         tx_trace_byte(LANE, int'(mfas[5:0]))));
     end

@@ -29,9 +29,15 @@ package ohp_tb_pkg;
 
   // ---------------------------------------------------------------- per-lane line controls
   // Frame numbers are absolute; an injection applies to the frame of that number.
+  // A stopped clock loses the words of its missing edges, a held one resumes
+  // where it stopped.
   typedef struct packed {
     logic        silent;
     logic        clock_stop;
+    logic        clock_hold;
+    logic [3:0]  byte_shift;
+    logic [7:0]  gap_every;
+    logic [5:0]  fas_error_bytes;
     logic [3:0]  bei;
     logic        bdi;
     logic        iae;
@@ -52,7 +58,6 @@ package ohp_tb_pkg;
     logic [1:0]  bei;
     logic [1:0]  subst;
     logic [1:0]  gcc0;
-    logic        tti_known;
     logic        bip_invert;
     logic        bip_check;
     logic        steady;
