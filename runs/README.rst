@@ -1,0 +1,54 @@
+.. ============================================================================
+.. README.rst : table of layout runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every layout run that decided something has a record in this folder
+(``lane_NN_*.rst`` for the partition, ``top_NN_*.rst`` for the top). The
+table below lists them. Timing is the functional mode at the slow corner with
+5% derates and the specification's uncertainty; hold is at the fast corner on
+routed lanes and at the slow corner on placed databases. Placed figures rest
+on estimated wires and ideal clocks, and every top figure rests on lane views
+and on typical-only memory views, so they are estimates. "n/r" means the run
+did not reach that stage.
+
+=======  ==============================  ==============  ========  ========  ==========  =======  =====================
+Run      Stage reached                   WNS             TNS       Hold      Overflow    DRC      Area
+=======  ==============================  ==============  ========  ========  ==========  =======  =====================
+lane_01  floorplan, scan swap            n/r             n/r       n/r       n/r         n/r      80 x 88 um
+lane_02  global placement, checks        n/r             n/r       n/r       n/r         n/r      80 x 88 um
+lane_03  placement, Gray report          see record      see       see       n/r         n/r      80 x 88 um
+                                                         record    record
+lane_04  global placement, equivalence   n/r             n/r       n/r       n/r         n/r      80 x 88 um
+lane_05  final, depth 12                 core +56.3 ps   0         +1.2 ps   1 track     0        66.3 x 72.4 um, 65%
+lane_06  final, depth 12                 core +44.2 ps   0         +13.5 ps  0           0        66.3 x 72.4 um, 69%
+lane_07  views from final, obstructions  n/r             n/r       n/r       n/r         n/r      66.3 x 72.4 um
+top_01   placement, placeholder lanes    core -6.3 ps    -233 ps   +3.1 ps   n/r         n/r      68,262 um2 design
+top_02   placement, placeholder lanes    core -59.9 ps   -10.4 ns  +1.1 ps   n/r         n/r      68,256 um2 design
+top_03   placement, repair               core -7.8 ps    -45.5 ps  +19.9 ps  n/r         n/r      69,240 um2 design
+top_04   placement, repair               core +7.8 ps    0         +19.8 ps  n/r         n/r      69,238 um2 design
+top_05   placement, repair               core +38.1 ps   0         +19.9 ps  n/r         n/r      69,236 um2 design
+top_06   placement, repair               core +26.1 ps   0         +19.8 ps  n/r         n/r      69,093 um2 design
+top_07   placement, repair               core +80.8 ps   0         +12.1 ps  n/r         n/r      69,278 um2 design
+top_08   global route, derived outline   core +69.2 ps   0         +20.0 ps  8,650       n/r      die 67,967 um2
+top_09   lane floorplan check only       n/r             n/r       n/r       n/r         n/r      lane 58.3%
+top_10   global route, pins moved        core +91.4 ps   0         +19.5 ps  3,958       n/r      die 67,967 um2
+top_11   global route, new lane view     core +76.1 ps   0         +18.2 ps  13,021      n/r      die 67,967 um2
+top_12   global route, receive pins      core +62.4 ps   0         +18.6 ps  7,480       n/r      die 67,967 um2
+top_13   global route, stopped           core +51.4 ps   0         +18.8 ps  4,884       n/r      die 67,967 um2
+top_14   global route, receive pins      core +81.2 ps   0         +18.8 ps  2,831       n/r      die 67,967 um2
+top_15   global route, M6, M7 reserve    core +54.2 ps   0         +19.9 ps  380         n/r      die 67,967 um2
+top_16   detailed route of run 14        core +81.2 ps   0         +18.8 ps  2,831       4,802    die 67,967 um2
+=======  ==============================  ==============  ========  ========  ==========  =======  =====================
+
+The WNS of top runs 08 and later is the placed figure after the flow's
+repair. After the global-route repair of run 10, setup was +0.1 ps and hold
+-136.4 ps at the lanes' receive inputs; after that of run 14, -4.7 ps and
+-141.8 ps (see their records). Run 15 lowered the overflow count but raised
+the router's estimate of what detailed routing cannot fill, so the flow stays
+on the settings of run 14. The lane row of run 06 was measured again on the
+RTL of the masked level views: core_clk +37.9 ps, hold +12.3 ps, 17,688
+cells.
