@@ -77,7 +77,7 @@ top_flow
 
 # ---------------------------------------------------------------- tally
 expected="model_tests model_vectors floorplan_check_tests lane_signoff top_signoff bench_depth6 bench_depth8
-          lane_flow_gp lane_early lane_floorplan top_synth top_early"
+          lane_flow_gp lane_early lane_floorplan lane_views top_synth top_early"
 passed=0
 failed=0
 for name in $expected; do

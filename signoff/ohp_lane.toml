@@ -244,7 +244,8 @@ reason = "the receive reset is captured asynchronously and reaches the rx_clk lo
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_rx_buffer.write_gray", "u_tx.u_buffer.write_gray", "u_tx.u_buffer.read_gray"]
-reason = "elastic buffer pointers in a Gray code that changes one bit per step, the wrap included; the receive buffer's read pointer has no reader across, since its write side never tests full"
+gated_by = ["u_rx_buffer.read_bank_active", "u_tx.u_buffer.read_bank_active", "u_tx.u_buffer.write_bank_active"]
+reason = "elastic buffer pointers in a Gray code that changes one bit per step, the wrap included; the receive buffer's read pointer has no reader across, since its write side never tests full; each bank is held clear by its side's registered active flag while either side is in reset"
 
 [[crossing]]
 scheme = "synchroniser"

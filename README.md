@@ -11,7 +11,7 @@ transmit distribution, the APB register access and all 19 SRAM macros.
 **Status: not signed off.** Both levels are placed at full size on the designed floorplan and every
 testbench run passes. The lane is routed to GDS with no router violation; the top is placed and globally
 routed, with overflow left, and has no clock tree balancing, detailed route or GDS yet. No whole sign-off run
-has been made at either level. Figures come from commit `4fcd701` and the runs named in each row; top figures
+has been made at either level. Figures come from the runs named in each row, on RTL of commit `6ea2a5b` or later unless the record says otherwise; top figures
 rest on lane views and typical-only memory views, so they are estimates.
 
 ## Targets and measured results
@@ -23,21 +23,22 @@ rest on lane views and typical-only memory views, so they are estimates.
 | Dropped words | 0 | 0 | bench `workload`, depth 12 |
 | Transmit latency, top input register to buffer write | at most 7 core cycles | 4 cycles, asserted in the RTL | every bench run |
 | Transmit buffer level | EB_DEPTH/2 to EB_DEPTH/2 + 3 (derived) | 8 to 9 at depth 12 | bench `tx_reset_phase` |
-| Mutants caught, lane | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| Lane setup, slow corner, extracted | 0 ps or better | core_clk +37.9 ps, rx_clk +196.6 ps, tx_clk +186.3 ps | `runs/lane_06` (measured again) |
-| Lane hold, fast corner, extracted | 0 ps or better | +12.3 ps | `runs/lane_06` (measured again) |
+| Mutants caught, lane | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | CI on `a8965d1` |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI on `a8965d1` |
+| Lane setup, slow corner, extracted | 0 ps or better | core_clk +48.3 ps, rx_clk +193.3 ps, tx_clk +173.9 ps | `runs/lane_08` |
+| Lane hold, fast corner, extracted | 0 ps or better | +15.3 ps | `runs/lane_08` |
+| Lane crossings and structure (sign-off checks) | pass | 8 of 8, 7 of 7 | `runs/lane_08` |
 | Lane core tree | at most 250 ps, port registers within 30 ps | 205 ps insertion, 12 ps skew | `runs/lane_06` |
 | Top core_clk setup, placed | -44 ps or better (placement target) | +81.2 ps | `runs/top_14` |
 | Top tx_clk setup, placed | -61 ps or better (placement target) | +304.9 ps | `runs/top_14` |
 | core_clk and tx_clk trees at the top | 100 ps skew, 595 ps insertion | 119 ps and 141 ps apart after a first tree | `runs/top_14`, open |
 | Gray pointer buses | 600 ps, 150 ps spread | lane 157.7 ps, 86.0 ps; tx_pace 25.0 ps, 22.6 ps (placed) | `runs/lane_06`, `runs/top_14` |
-| SLVT share | at most 28% of cells | 1.4% (lane) | `runs/lane_06` |
+| SLVT share | at most 28% of cells | 1.5% (lane) | `runs/lane_08` |
 | Partition utilization | 58% | 58.3% at global placement, 69% final | `runs/top_09`, `runs/lane_06` |
 | Top channels | at most 12 um | 12.00 um widest | `runs/top_10` |
 | Routing layers | lane M1-M6, top M1-M7 | lane routed on M1-M6 | `runs/lane_06` |
 | Static IR drop | 1% lane, 2% top | not run | open |
-| Cells | 22,000 per lane, 16,000 top | lane 12,410 synthesized, 17,688 routed; top 23,162 synthesized | `runs/lane_06`, specification section 8 |
+| Cells | 22,000 per lane, 16,000 top | lane 12,410 synthesized, 17,957 routed; top 23,162 synthesized | `runs/lane_08`, specification section 8 |
 | Die | L outline | 443.61 x 384.21 um box, 67,967 um2 | `runs/top_08` |
 
 ## Open items
@@ -49,8 +50,9 @@ rest on lane views and typical-only memory views, so they are estimates.
   register runs on rx_clk0 to rx_clk7, so the budget counts from the port edge, while the lane's view carries
   its own receive tree. The reference of that budget is to be settled; no limit was relaxed.
 - Not yet run at either level: a whole sign-off run, coverage, gate-level simulation, IR drop, DRC, LVS, flat
-  timing, the scan shift simulation and the four-state check. The lane's crossing check failed on the
-  reset synchronizer (fixed in the RTL since, layout to be rebuilt).
+  timing, the scan shift simulation and the four-state check. Of the layout checks, the lane has passed
+  crossings and structure, and earlier slack, clocks, electrical, placement, grid and routing in a working
+  copy of its configuration (`runs/lane_06`).
 - The benches at depths 6 and 8 run as the project's own CI step, not as sign-off extra benches, because the
   sign-off mutant check reads the RTL without an extra bench's macro definitions.
 - The bench runs take about 100 s together against the 40 s that sign-off recommends; trace acceptance alone
