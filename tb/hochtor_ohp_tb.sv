@@ -960,6 +960,54 @@ module hochtor_ohp_tb;
     expect_lane(lane, RX_SM, 16'hFFFF, {status, rx_frame_bip(lane, gen_frame[lane] - 2)}, "RX_SM");
   endtask
 
+  // RX_SM is read on successive frames of every lane until each bit of the
+  // BIP-8 byte has been seen both set and clear. A single frame can leave a
+  // stuck bit of the byte unseen on a lane.
+  localparam int SM_FRAMES_MAX = 16;
+
+  task automatic check_rx_sm_bits(input logic [7:0] status);
+    logic [7:0] seen_set   [LANES];
+    logic [7:0] seen_clear [LANES];
+    int         last_frame [LANES];
+    logic [7:0] bip;
+    int         limit;
+    bit         done;
+
+    for (int k = 0; k < LANES; k++) begin
+      seen_set[k]   = 8'h00;
+      seen_clear[k] = 8'h00;
+      last_frame[k] = -1;
+    end
+    limit = gen_frame[0] + SM_FRAMES_MAX;
+
+    do begin
+      done = 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        if (seen_set[k] != 8'hFF || seen_clear[k] != 8'hFF) begin
+          done = 1'b0;
+          if (gen_frame[k] != last_frame[k] && gen_index[k] >= 40 && gen_index[k] < 850) begin
+            last_frame[k] = gen_frame[k];
+            bip = rx_frame_bip(k, gen_frame[k] - 2);
+            expect_lane(k, RX_SM, 16'hFFFF, {status, bip}, "RX_SM");
+            seen_set[k]   |= bip;
+            seen_clear[k] |= ~bip;
+          end
+        end
+      end
+      if (!done) begin
+        wait_ns(20);
+      end
+    end while (!done && gen_frame[0] < limit && bench_errors <= 50);
+
+    // every bit seen both ways
+    for (int k = 0; k < LANES; k++) begin
+      if (seen_set[k] != 8'hFF || seen_clear[k] != 8'hFF) begin
+        fail($sformatf("lane %0d RX_SM: BIP-8 bits seen set %h and clear %h within %0d frames",
+                       k, seen_set[k], seen_clear[k], SM_FRAMES_MAX));
+      end
+    end
+  endtask
+
   // Receive state is read twice, one frame apart, so that a bit flipping once
   // a frame cannot pass both reads.
   task automatic check_lane_views();
@@ -974,13 +1022,13 @@ module hochtor_ohp_tb;
       index[k] = gen_index[k];
       expect_lane(k, RX_STATUS, 16'h00FF, 16'h0001, "RX_STATUS");
     end
+    check_rx_sm_bits(8'h00);
     for (int k = 0; k < LANES; k++) begin
       wait ((gen_frame[k] - frame[k]) * FRAME_WORDS + gen_index[k] - index[k] >= FRAME_WORDS);
       expect_lane(k, RX_STATUS, 16'h00FF, 16'h0001, "RX_STATUS one frame later");
     end
 
     for (int k = 0; k < LANES; k++) begin
-      expect_rx_sm(k, 8'h00);
       wait_inside_frame(k);
       mfas = 8'(rx_mfas_base + 8'(gen_frame[k]));
       expect_lane(k, OH_RX_TTI, 16'hFFFF, {mfas, rx_trace_byte(k, int'(mfas[5:0]))}, "OH_RX_TTI");
@@ -1277,6 +1325,8 @@ module hochtor_ohp_tb;
     end
   endtask
 
+  localparam int DRAIN_PHASES = 6;
+
   task automatic test_reset_each();
     int          jumps;
     logic [31:0] rdata;
@@ -1364,6 +1414,34 @@ module hochtor_ohp_tb;
     for (int k = 0; k < LANES; k++) begin
       expect_lane(k, LANE_ALARM, 16'h3200, 16'h2200, "ALARM tx_underflow and tx_loss of a halted line");
     end
+
+    // Short transmit restarts, each cut by a core_clk stop one tx_clk cycle
+    // later than the one before. The buffers then run dry at every phase of
+    // the write pointer, and every lane must drop line_tx_valid in the same
+    // cycle. The receive clocks are held so that no receive buffer overflows.
+    fill_allowed = 1'b1;
+    for (int offset = 0; offset < DRAIN_PHASES; offset++) begin
+      tx_rst_n = 1'b0;
+      wait_ns(10);
+      tx_rst_n = 1'b1;
+      wait (line_tx_valid[0] === 1'b1);
+      repeat (offset) @(posedge tx_clk);
+
+      for (int k = 0; k < LANES; k++) begin
+        line_ctrl[k].clock_hold = 1'b1;
+      end
+      core_clock_enable = 1'b0;
+      wait_ns(30);
+      if (line_tx_valid !== '0) begin
+        fail($sformatf("line_tx_valid %b with core_clk stopped, phase %0d", line_tx_valid, offset));
+      end
+      core_clock_enable = 1'b1;
+      for (int k = 0; k < LANES; k++) begin
+        line_ctrl[k].clock_hold = 1'b0;
+      end
+      wait_ns(20);
+    end
+    fill_allowed = 1'b0;
 
     // core reset alone, released early in a frame, with the framer back once
     // the reset has taken oduc_tx_ready low
