@@ -10,13 +10,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- grid
-# The M6 straps are the lane's supply pins. Their pitch is twice that of
-# M5 so that the top keeps most of the M6 tracks over the lane.
+# The M6 straps are the lane's supply pins, kept sparse so that the top
+# keeps most of the M6 tracks over the lane. M5 runs at a quarter of their
+# pitch, because the line port buffers along the south edge set the static
+# drop through the M1 and M2 rails between straps (1.04% at 5.4 um).
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.540  -offset 0.000 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.540  -offset 0.000 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400  -offset 0.300
+add_pdn_stripe -grid lane -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700  -offset 0.300
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 0.513
 
 add_pdn_connect -grid lane -layers {M1 M2}

@@ -9,9 +9,9 @@ transmit distribution, the APB register access and all 19 SRAM macros.
 ![Placed top: the L outline with lanes 0 to 4 along the south leg, lanes 5 to 7 up the west leg and the memories in the corner](doc/images/hochtor_ohp_placed.png)
 
 **Status: not signed off.** Both levels are placed at full size on the designed floorplan and every
-testbench run passes. The lane is routed to GDS with no router violation; the top is placed and globally
-routed, with overflow left, and has no clock tree balancing, detailed route or GDS yet. No whole sign-off run
-has been made at either level. Figures come from the runs named in each row, on RTL of commit `6ea2a5b` or later unless the record says otherwise; top figures
+testbench run passes. The lane is routed to GDS; its first whole sign-off run passed 25 checks and failed the
+static drop (since fixed, `runs/lane_09`) and the record, which needs a run with `--record`. The top is
+placed and globally routed, with overflow left, and has no clock tree balancing, detailed route or GDS yet. Figures come from the runs named in each row, on RTL of commit `6ea2a5b` or later unless the record says otherwise; top figures
 rest on lane views and typical-only memory views, so they are estimates.
 
 ## Targets and measured results
@@ -24,9 +24,9 @@ rest on lane views and typical-only memory views, so they are estimates.
 | Transmit latency, top input register to buffer write | at most 7 core cycles | 4 cycles, asserted in the RTL | every bench run |
 | Transmit buffer level | EB_DEPTH/2 to EB_DEPTH/2 + 3 (derived) | 8 to 9 at depth 12 | bench `tx_reset_phase` |
 | Mutants caught, lane | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | CI on `a8965d1` |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | CI on `a8965d1` |
-| Lane setup, slow corner, extracted | 0 ps or better | core_clk +48.3 ps, rx_clk +193.3 ps, tx_clk +173.9 ps | `runs/lane_08` |
-| Lane hold, fast corner, extracted | 0 ps or better | +15.3 ps | `runs/lane_08` |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` on `aa60b7a` |
+| Lane setup, slow corner, extracted | 0 ps or better | +89.2 ps (sign-off slack check) | `runs/lane_09` |
+| Lane hold, fast corner, extracted | 0 ps or better | +16.5 ps (sign-off slack check) | `runs/lane_09` |
 | Lane crossings and structure (sign-off checks) | pass | 8 of 8, 7 of 7 | `runs/lane_08` |
 | Lane core tree | at most 250 ps, port registers within 30 ps | 205 ps insertion, 12 ps skew | `runs/lane_06` |
 | Top core_clk setup, placed | -44 ps or better (placement target) | +81.2 ps | `runs/top_14` |
@@ -37,8 +37,8 @@ rest on lane views and typical-only memory views, so they are estimates.
 | Partition utilization | 58% | 58.3% at global placement, 69% final | `runs/top_09`, `runs/lane_06` |
 | Top channels | at most 12 um | 12.00 um widest | `runs/top_10` |
 | Routing layers | lane M1-M6, top M1-M7 | lane routed on M1-M6 | `runs/lane_06` |
-| Static IR drop | 1% lane, 2% top | not run | open |
-| Cells | 22,000 per lane, 16,000 top | lane 12,410 synthesized, 17,957 routed; top 23,162 synthesized | `runs/lane_08`, specification section 8 |
+| Static IR drop | 1% lane, 2% top | lane 0.850% (VSS), 0.194% (VDD); top not run | `runs/lane_09` |
+| Cells | 22,000 per lane, 16,000 top | lane 12,418 synthesized, 17,701 routed; top 23,162 synthesized | `runs/lane_09`, specification section 8 |
 | Die | L outline | 443.61 x 384.21 um box, 67,967 um2 | `runs/top_08` |
 
 ## Open items
@@ -49,10 +49,8 @@ rest on lane views and typical-only memory views, so they are estimates.
 - Hold at the lanes' line_rx inputs at the top misses by about 160 ps once the clocks are propagated: no top
   register runs on rx_clk0 to rx_clk7, so the budget counts from the port edge, while the lane's view carries
   its own receive tree. The reference of that budget is to be settled; no limit was relaxed.
-- Not yet run at either level: a whole sign-off run, coverage, gate-level simulation, IR drop, DRC, LVS, flat
-  timing, the scan shift simulation and the four-state check. Of the layout checks, the lane has passed
-  crossings and structure, and earlier slack, clocks, electrical, placement, grid and routing in a working
-  copy of its configuration (`runs/lane_06`).
+- Not yet run: any sign-off check of the top's layout, flat timing of the hierarchy, the scan shift
+  simulation and the four-state check at either level, and a recorded (`--record`) lane run.
 - The benches at depths 6 and 8 run as the project's own CI step, not as sign-off extra benches, because the
   sign-off mutant check reads the RTL without an extra bench's macro definitions.
 - The bench runs take about 100 s together against the 40 s that sign-off recommends; trace acceptance alone
