@@ -169,9 +169,12 @@ pin scripts. The cover column names the testbench run (``+test=NAME``) or the fl
        of lanes 1 to 4. The first global route of the top ends with an overflow of 8,650, two thirds of it in the south
        leg near the corner.
      - serious
-     - All 1,024 receive data pins on the west notch edge from the inner corner up, the upper half on M6 and the lower
-       half on M4. The receive valid, sof and ready pins stay on the south notch edge at the inner corner.
-     - top run 10, global route overflow 8,650 before and 3,958 after
+     - The receive data pins leave the south leg: first all 1,024 on the west notch edge (top run 10). With the lanes'
+       abstracts closed below M6 that crowded the channel beside lane 5, so they were shared out as 645 below lane 5,
+       189 above its M6 band and 190 on M7 along the south notch edge (top run 14). The receive valid, sof and ready
+       pins stay on the south notch edge at the inner corner.
+     - top run 10, global route overflow 8,650 before and 3,958 after; top run 14, 13,021 with the closed lane views
+       and the old pins, 2,831 after
      - changed in the layout
    * - L2
      - With the lane at 66.258 x 72.36 um, a corner as wide as the west leg and as high as the south leg (about 90 x

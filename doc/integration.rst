@@ -101,9 +101,9 @@ The chip must honour the rules below.
   The ODUCn framer is placed in the notch.
 - The line pins of lanes 0 to 4 are on the south edge below their lanes, and those of lanes 5 to 7 on the west edge,
   each group with its rx_clk<k> and rx_rst_n<k> pins. The PHY connections approach from those edges.
-- The ODUCn pins are on the two notch edges. Each lane's transmit slice is across the inner channel from its lane. All
-  1,024 receive data pins run north from the inner corner along the west notch edge, and the receive valid, sof and
-  ready pins sit on the south notch edge at the inner corner. core_clk enters on the south notch edge at the inner
+- The ODUCn pins are on the two notch edges. Each lane's transmit slice is across the inner channel from its lane. Of
+  the 1,024 receive data pins, 645 sit on the west notch edge below lane 5, 189 above lane 5's M6 band and 190 on the
+  south notch edge, and the receive valid, sof and ready pins sit on the south notch edge at the inner corner. core_clk enters on the south notch edge at the inner
   corner, tx_clk and tx_rst_n at the southwest corner of the die, and the APB, interrupt, core and APB resets and
   test controls on the west edge of the corner. The pin table is in the specification, section 7.4.
 - The block routes on M1 to M7. The chip may cross the block only on M8 and above.

@@ -518,8 +518,9 @@ over them.
 
 Each west leg lane's line bus leaves its south edge into the channel below it and runs west there and on the M6 band
 of the lane below. Lane k's slice of the ODUCn transmit bus enters on the notch edge directly across the inner channel
-from lane k, with its input register in the channel. The ODUCn receive bus leaves the corner northward to its pins on
-the west notch edge, so the south leg carries only the lanes' own buses.
+from lane k, with its input register in the channel. The ODUCn receive bus leaves the corner in three shares sized to
+the tracks that each route offers: 645 pins on the west notch edge below lane 5, 189 on M6 from just above lane 5's
+band, and 190 on M7 along the south notch edge (top run 14).
 
 Pins
 ----
@@ -538,8 +539,9 @@ oduc_tx_data slice k, lane k's scan chains      notch edge across the inner chan
 core_clk, oduc_tx_valid, oduc_tx_sof,           south notch edge at the inner corner (M5)
 oduc_tx_ready
 oduc_rx_valid, oduc_rx_sof, oduc_rx_ready       south notch edge at the inner corner (M7)
-oduc_rx_data[1023:512]                          west notch edge northward from the inner corner (M6), pitch 0.128 um
-oduc_rx_data[511:0]                             west notch edge beside the upper half (M4), pitch 0.128 um
+oduc_rx_data, 645 bits                          west notch edge below lane 5 (M6 and M4)
+oduc_rx_data, 189 bits                          west notch edge above lane 5's M6 band (M6)
+oduc_rx_data, 190 bits                          south notch edge (M7)
 APB with apb_clk, irq, core_rst_n, apb_rst_n,   west edge of the corner above the trace macro (M4)
 scan_en, test_mode, scan chains 24 to 26
 ==============================================  ===================================================================
@@ -555,8 +557,9 @@ not on a separate macro tree. The targets are derived in section 8.5.
 Power grid
 ----------
 
-The lane grid has M1 and M2 rails, M5 straps at a pitch of 5.4 um and M6 straps at 10.8 um, and its supply pins are
-the M6 straps. The wider M6 pitch leaves most of the M6 band to the top. The top has the same rails and a mesh of M5
+The lane grid has M1 and M2 rails, M5 straps at a pitch of 2.7 um and M6 straps at 10.8 um, and its supply pins are
+the M6 straps. The M5 pitch was halved from 5.4 um because the line port buffers along the south edge drew the static
+drop on VSS to 1.04% there (lane run 09). The wider M6 pitch leaves most of the M6 band to the top. The top has the same rails and a mesh of M5
 and M6 straps at 5.4 um outside the lanes, and adds M7 straps 0.544 um wide at a pitch of 10.8 um over the whole die.
 It stops there, because the top is limited to M1 to M7. The M7 straps reach the lanes' M6 pins and the memories' M4
 pins through vias. The supply pins of the top are the M7 straps, and its power is fed at points on them at the pitch
