@@ -71,7 +71,7 @@ The test command is:
 It runs the model tests, the floorplan check's tests, the sign-off checks `lock`, `design`, `bench` and
 `mutants` of both levels, the benches at depths 6 and 8, the lane flow through global placement with its
 checks and equivalence proof, the early sign-off runs of both levels and the top's synthesis, and prints
-`N passed, N failed`.
+`N passed, N failed`. On commit `059b928` it passed all 13 steps in a clean clone in about 12 minutes.
 
 Other targets: `make bench` (every testbench run), `make lane-final`, `make lane-abstract`, `make top-place`,
 `make top-grt` and `make top-picture`. Build output goes to `build/`.
