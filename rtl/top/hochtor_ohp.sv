@@ -105,6 +105,7 @@ module hochtor_ohp
   logic [LANES-1:0] lane_tx_srst_n;
   logic             core_srst_n;
   logic             pace_tx_srst_n;
+  logic             pace_tx_release;
   logic             apb_srst_n;
 
   reset_ctrl u_reset_ctrl (
@@ -119,6 +120,7 @@ module hochtor_ohp
     .top_core_srst_n  (core_srst_n),
     .lane_tx_srst_n   (lane_tx_srst_n),
     .pace_tx_srst_n   (pace_tx_srst_n),
+    .pace_tx_release  (pace_tx_release),
     .apb_srst_n       (apb_srst_n)
   );
 
@@ -449,6 +451,7 @@ module hochtor_ohp
   tx_pace u_tx_pace (
     .tx_clk      (tx_clk),
     .tx_srst_n   (pace_tx_srst_n),
+    .tx_release  (pace_tx_release),
     .core_clk    (core_clk),
     .core_srst_n (core_srst_n),
     .scan_en     (scan_en),

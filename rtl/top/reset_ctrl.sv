@@ -17,6 +17,7 @@ module reset_ctrl
   output logic             top_core_srst_n,
   output logic [LANES-1:0] lane_tx_srst_n,
   output logic             pace_tx_srst_n,
+  output logic             pace_tx_release,
   output logic             apb_srst_n
 );
 
@@ -89,7 +90,8 @@ module reset_ctrl
     assign lane_tx_srst_n[lane] = tx_pipe[lane][RESET_STAGES-1];
   end
 
-  assign pace_tx_srst_n = tx_pipe[LANES][RESET_STAGES-1];
+  assign pace_tx_srst_n  = tx_pipe[LANES][RESET_STAGES-1];
+  assign pace_tx_release = tx_pipe[LANES][RESET_STAGES-2];
 
   // ==========================================================================
   // APB domain

@@ -7,6 +7,7 @@ module tx_pace
 (
   input  logic tx_clk,
   input  logic tx_srst_n,
+  input  logic tx_release,
   input  logic core_clk,
   input  logic core_srst_n,
   input  logic scan_en,
@@ -43,10 +44,13 @@ module tx_pace
 
   assign count_next = count + 1'b1;
 
-  // The bank stops once it holds zero during a reset
+  // The bank stops during a reset. tx_release comes from the reset pipeline
+  // one stage ahead of the tap, so the gate opens one cycle before the tap
+  // releases and that edge clears the count. An enable taken from the count
+  // itself would have no value at power-up.
   ohp_clock_gate u_count_gate (
     .clk         (tx_clk),
-    .enable      (tx_srst_n | (count != '0)),
+    .enable      (tx_srst_n | tx_release),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
