@@ -95,18 +95,23 @@ set_output_delay {*}$outside -max $budget      $core_outputs
 set_output_delay {*}$outside -min $output_hold $core_outputs
 
 # ---------------------------------------------------------------- rx_clk
-set outside [at_mean_arrival rx_clk]
-set budget  [expr {$line_rx_share * $rx_period}]
+# The top has no register on a receive clock, so its budgets on these ports
+# count from the rx_clk pin. The lane's receive budgets count from that pin
+# too, which makes hold repair delay the inputs by the lane's own receive
+# tree. The top keeps 50 ps of the setup budget for its buffer and wire.
+set top_line_wire 50.0
+set budget [expr {$line_rx_share * $rx_period + $top_line_wire}]
 
-set rx_inputs  [get_ports {line_rx_data* line_rx_valid}]
-set_input_delay  {*}$outside -max $budget     $rx_inputs
-set_input_delay  {*}$outside -min $input_hold $rx_inputs
+set rx_inputs [get_ports {line_rx_data* line_rx_valid}]
+set_input_delay -clock rx_clk -max $budget $rx_inputs
+set_input_delay -clock rx_clk -min 0.0     $rx_inputs
 
 set budget [expr {$system_share * $rx_period}]
-set_input_delay  {*}$outside -max $budget      [get_ports {scan_in[1]}]
-set_input_delay  {*}$outside -min $input_hold  [get_ports {scan_in[1]}]
-set_output_delay {*}$outside -max $budget      [get_ports {scan_out[1]}]
-set_output_delay {*}$outside -min $output_hold [get_ports {scan_out[1]}]
+set_input_delay -clock rx_clk -max $budget [get_ports {scan_in[1]}]
+set_input_delay -clock rx_clk -min 0.0     [get_ports {scan_in[1]}]
+
+set_output_delay -clock rx_clk -max $budget      [get_ports {scan_out[1]}]
+set_output_delay -clock rx_clk -min $output_hold [get_ports {scan_out[1]}]
 
 # ---------------------------------------------------------------- tx_clk
 set outside [at_mean_arrival tx_clk]

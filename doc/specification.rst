@@ -610,6 +610,12 @@ All port budgets at both levels count from the mean clock arrival at the registe
 measures them, so clock insertion cancels wherever the top's trunk balances the lanes' trees. The port registers are
 held close to that mean (section 8.5).
 
+The receive clocks are the exception. No register of the top is clocked by rx_clk<k>, so the top's receive budgets
+count from the rx_clk<k> pin, and the lane's receive ports (line_rx_*, scan_in[1], scan_out[1]) count from its own
+rx_clk pin as well. A line word may then change at the rx_clk edge at the lane pin, while the input registers are
+clocked up to 180 ps later at SS, so the lane delays each receive input by its own receive tree. Counting from the
+mean arrival inside the lane had left these inputs about 160 ps short of hold at the top.
+
 The budgets of the top are set by the requirements. The next table gives each external delay and the time left inside
 the block after setup uncertainty.
 
@@ -641,13 +647,17 @@ reg_addr, reg_wdata, core_srst_n
 sys_rx_*, reg_ack, reg_rdata,          core_clk      output      489 ps         373 ps
 reg_irq, oh_req
 tx_srst_n                              tx_clk        input       669 ps         511 ps
-line_rx_data, line_rx_valid            rx_clk        input       550 ps         630 ps
+line_rx_data, line_rx_valid            rx_clk pin    input       600 ps         580 ps
 line_tx_data, line_tx_valid            tx_clk        output      490 ps         690 ps
 =====================================  ============  ==========  =============  =============
 
+The receive inputs take 600 ps as their latest change after the rx_clk pin, which leaves the top 50 ps of the
+specification's 550 ps for its port buffer and wire, and the rx_clk pin edge as their earliest change. Every other
+input may change from 20 ps after the mean arrival.
+
 The lane registers all its ports at the edge, so 373 ps covers a clock-to-output or setup time and a few buffers. The
-line ports keep the top's budgets, so the top's short route between the die edge and the lane's pins is taken from the
-lane's 630 ps and 690 ps, which its edge registers leave mostly unused. Flat timing of the whole hierarchy checks both
+line outputs keep the top's budget, so the top's short route between the lane's pins and the die edge is taken from the
+lane's 690 ps, which its edge registers leave mostly unused. Flat timing of the whole hierarchy checks both
 splits. In shift the lane keeps the same shares of the 10 ns period, and the top gives each port 2.0 ns.
 
 Clock trees

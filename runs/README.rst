@@ -28,6 +28,8 @@ lane_06  final, depth 12                 core +44.2 ps   0         +13.5 ps  0  
 lane_07  views from final, obstructions  n/r             n/r       n/r       n/r         n/r      66.3 x 72.4 um
 lane_08  final, reset synchronizer       core +48.3 ps   0         +15.3 ps  0           0        66.3 x 72.4 um, 69%
 lane_09  final, M5 straps at 2.7 um      core +89.2 ps   0         +16.5 ps  0           0        66.3 x 72.4 um, 69%
+lane_10  sign-off, receive budgets       core +35.7 ps   0         +25.6 ps  0           0        66.3 x 72.4 um, 71%
+lane_11  sign-off PASS, edge rows        core +46.3 ps   0         +16.9 ps  0           0        66.3 x 72.4 um, 71%
 top_01   placement, placeholder lanes    core -6.3 ps    -233 ps   +3.1 ps   n/r         n/r      68,262 um2 design
 top_02   placement, placeholder lanes    core -59.9 ps   -10.4 ns  +1.1 ps   n/r         n/r      68,256 um2 design
 top_03   placement, repair               core -7.8 ps    -45.5 ps  +19.9 ps  n/r         n/r      69,240 um2 design

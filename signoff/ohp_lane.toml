@@ -23,7 +23,9 @@ sdc  = ["constraints/ohp_lane_shift.sdc"]
 # The lane's own budgets, derived in the specification, section 8: the lane
 # keeps at most 45% of the core period on its system and register ports, so
 # the top has at least 55% on the long paths; line ports take the top's
-# budgets; shift mode leaves half the 10 ns period outside.
+# budgets; shift mode leaves half the 10 ns period outside. The receive
+# ports count from the rx_clk pin, since the top has no register on that
+# clock to take a mean arrival from.
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -32,7 +34,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "line_rx*"
 modes = ["func"]
-input_ns = [0.02, 0.550]
+input_ns = [0.0, 0.600]
+against = "pin"
 
 [[timing.port]]
 name = "line_tx*"
@@ -107,12 +110,14 @@ output_ns = [0.0, 0.4889]
 [[timing.port]]
 name = "scan_in[1]"
 modes = ["func"]
-input_ns = [0.02, 0.6688]
+input_ns = [0.0, 0.6688]
+against = "pin"
 
 [[timing.port]]
 name = "scan_out[1]"
 modes = ["func"]
 output_ns = [0.0, 0.6688]
+against = "pin"
 
 [[timing.port]]
 name = "tx_srst_n"
@@ -132,7 +137,8 @@ output_ns = [0.0, 0.6689]
 [[timing.port]]
 name = "line_rx*"
 modes = ["shift"]
-input_ns = [0.02, 4.523]
+input_ns = [0.0, 4.573]
+against = "pin"
 
 [[timing.port]]
 name = "line_tx*"
@@ -170,6 +176,12 @@ modes = ["shift"]
 input_ns = [0.02, 5.5]
 
 [[timing.port]]
+name = "scan_in[1]"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+against = "pin"
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.02, 5.5]
@@ -203,6 +215,12 @@ output_ns = [0.0, 5.5]
 name = "oh_req"
 modes = ["shift"]
 output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+against = "pin"
 
 [[timing.port]]
 name = "scan_out*"
