@@ -24,3 +24,37 @@ add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -o
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
+
+# ---------------------------------------------------------------- edge rows
+# The line and system pins stand on M5 across the strap columns, which costs
+# the outer rails most of their vias (the south VSS rail kept 6 of 25), so
+# the first and last rows hold no logic. With the line inputs' hold buffers
+# in the first row the static drop on VSS reached 2.3%.
+set block [ord::get_db_block]
+set rows  [lsort -integer -index 1 [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+foreach box [list [lindex $rows 0] [lindex $rows end]] {
+  lassign $box x0 y0 x1 y1
+
+  # Endcaps and taps keep their places, and the blockage fills the gaps
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$inst isFixed] && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+      lappend fixed [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  set start $x0
+  foreach interval [lsort -integer -index 0 $fixed] {
+    lassign $interval left right
+    if {$left > $start} {
+      odb::dbBlockage_create $block $start $y0 $left $y1
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$start < $x1} {
+    odb::dbBlockage_create $block $start $y0 $x1 $y1
+  }
+}
