@@ -66,6 +66,10 @@ top_flow() {
 step model_tests python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step model_vectors python3 model/gen_vectors.py --check tests/cases/otuc_vectors.hex
 step floorplan_check_tests python3 -m pytest -q -p no:cacheprovider tests/test_check_floorplan.py
+step scan_shift_tests python3 -m pytest -q -p no:cacheprovider tests/test_scan_shift.py
+step xcheck_tests python3 -m pytest -q -p no:cacheprovider tests/test_xcheck.py
+step xcheck_rtl make --no-print-directory xcheck-rtl
+step flat_tests make --no-print-directory flat-tests
 
 # ---------------------------------------------------------------- sign-off groups and flows side by side
 lane_signoff &
@@ -76,7 +80,7 @@ wait
 top_flow
 
 # ---------------------------------------------------------------- tally
-expected="model_tests model_vectors floorplan_check_tests lane_signoff top_signoff bench_depth6 bench_depth8
+expected="model_tests model_vectors floorplan_check_tests scan_shift_tests xcheck_tests xcheck_rtl flat_tests lane_signoff top_signoff bench_depth6 bench_depth8
           lane_flow_gp lane_early lane_floorplan lane_views top_synth top_early"
 passed=0
 failed=0

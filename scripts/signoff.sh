@@ -1,0 +1,107 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : every level to GDS, sign-off and own checks, with a tally
+# ============================================================================
+
+set -u
+
+cd "$(dirname "$0")/.."
+
+LOG_DIR=build/signoff_steps
+rm -rf "$LOG_DIR"
+mkdir -p "$LOG_DIR"
+
+# ---------------------------------------------------------------- step runner
+# A step passes on exit status 0 alone; its log and status stay in LOG_DIR
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  "$@" > "$LOG_DIR/$name.log" 2>&1
+  local status=$?
+  echo "$status $(( $(date +%s) - start ))" > "$LOG_DIR/$name.status"
+  return $status
+}
+
+# A whole sign-off run passes only on SIGNOFF PASS, which the tally reads
+# from its log. OPEN leaves the level not signed off, with exit status 0.
+verdict() {
+  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOG_DIR/$1.log" | tail -1
+}
+
+# ---------------------------------------------------------------- lane
+lane_layout() {
+  step lane_layout make --no-print-directory lane-final &&
+  step lane_views make --no-print-directory lane-views
+}
+
+lane_checks() {
+  step lane_gray make --no-print-directory lane-gray
+  step lane_scan make --no-print-directory lane-scan-shift
+  step lane_xcheck make --no-print-directory lane-xcheck
+  step lane_floorplan make --no-print-directory lane-check-floorplan
+}
+
+# ---------------------------------------------------------------- top
+top_layout() {
+  step top_layout make --no-print-directory top-final
+}
+
+top_checks() {
+  step top_scan make --no-print-directory top-scan-shift
+  step top_xcheck make --no-print-directory top-xcheck
+  step rtl_xcheck make --no-print-directory xcheck-rtl
+}
+
+# ---------------------------------------------------------------- both levels
+flat_checks() {
+  step flat_timing make --no-print-directory flat-timing
+  step clock_report make --no-print-directory clock-report
+  step vt_share make --no-print-directory vt-share
+}
+
+# The lane's layout comes first, since the top reads its views and GDS. The
+# lane's sign-off run and the top's layout then go side by side, and the top
+# is signed off once the lane's run stands, which its check 'levels' reads.
+if lane_layout; then
+  step lane_signoff signoff run signoff/ohp_lane.toml &
+  lane_signoff_job=$!
+  top_layout
+  top_layout_status=$?
+  wait $lane_signoff_job
+  lane_checks
+  if [ $top_layout_status -eq 0 ]; then
+    step top_signoff signoff run signoff/hochtor_ohp.toml
+    top_checks
+    flat_checks
+  fi
+fi
+
+# ---------------------------------------------------------------- tally
+expected="lane_layout lane_views lane_signoff lane_gray lane_scan lane_xcheck lane_floorplan
+          top_layout top_signoff top_scan top_xcheck rtl_xcheck flat_timing clock_report vt_share"
+passed=0
+failed=0
+for name in $expected; do
+  if [ ! -f "$LOG_DIR/$name.status" ]; then
+    echo "FAIL $name: not run, a step it needs failed"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r status seconds < "$LOG_DIR/$name.status"
+  line=""
+  case $name in
+    *_signoff) line=" $(verdict "$name")" ;;
+  esac
+  if [ "$status" -eq 0 ] && { [ -z "$line" ] || [[ $line == *"SIGNOFF PASS"* ]]; }; then
+    echo "PASS $name ($seconds s)$line"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($seconds s, exit $status)$line, log $LOG_DIR/$name.log"
+    grep -E '^(FAIL|ERROR)|fail ' "$LOG_DIR/$name.log" | head -20 | sed 's/^/     /'
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
