@@ -98,3 +98,15 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
+
+# ============================================================================
+# Routing and GDS
+# ============================================================================
+
+export SKIP_REPORT_METRICS = 1
+
+# The lane's GDS is merged into the top's. The memories are abstracts with
+# no layout of their own.
+export LANE_GDS        ?= $(PROJECT_DIR)/build/flow_lane/results/asap7/ohp_lane/base/6_final.gds
+export ADDITIONAL_GDS   = $(LANE_GDS)
+export GDS_ALLOW_EMPTY  = fake.*

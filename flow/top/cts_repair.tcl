@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 # Memory clock pins
 # ============================================================================
 
+set memory_buffers 0
 foreach entry $memory_clock_pins {
   lassign $entry iterm clock
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -78,9 +79,31 @@ foreach entry $memory_clock_pins {
   if {$best eq ""} {
     utl::error FLW 51 "no $clock register tree leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
+
+  # A memory clock pin straight on a leaf loaded it to 440 ps of slew and
+  # clocked that leaf's registers 170 ps late. Each pin gets a buffer of
+  # the leaf's own size on the leaf's input net instead, so the memory is
+  # clocked at the depth of the registers and the leaf keeps its load.
+  set leaf_buffer ""
+  foreach candidate [$best getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set leaf_buffer [$candidate getInst]
+    }
+  }
+  set parent [[$leaf_buffer getFirstInput] getNet]
+  set memory [$iterm getInst]
+  set name   "memclk_[incr memory_buffers]"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer getFirstInput] connect $parent
+  [$buffer getFirstOutput] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
 }
-utl::info FLW 52 "[llength $memory_clock_pins] memory clock pins hung on register tree leaves"
+global_connect
+utl::info FLW 52 "[llength $memory_clock_pins] memory clock pins on buffers beside register tree leaves"
 
 # ============================================================================
 # Repair on the built tree

@@ -38,6 +38,13 @@ proc outline::up { value grid } {
   return [format %.3f [expr {ceil($value / $grid - 1e-6) * $grid}]]
 }
 
+# Rounds a memory origin up to the track phase of the corner's memory edge
+proc outline::on_phase { value } {
+  variable memory_edge
+  variable track
+  return [expr {$memory_edge + [up [expr {$value - $memory_edge}] $track]}]
+}
+
 # ============================================================================
 # Plan
 # ============================================================================
@@ -94,13 +101,16 @@ proc outline::plan { sizes } {
   set top_y    [up [expr {$middle_y + $deskew_h + $tier_gap}] $track]
   set corner_top [expr {$top_y + $deskew_h}]
 
+  # Every memory of the bottom tier starts on the same phase of the M4 track
+  # grid as the deskew macros of the upper tiers. Off that phase, the router
+  # found no clean access to the M4 pins of lane 0's pair.
   set x $memory_edge
   dict set result trace [list [format %.3f $x] $bottom_y MY]
-  set x [expr {$x + $trace_w + $pin_channel}]
+  set x [on_phase [expr {$x + $trace_w + $pin_channel}]]
   dict set result gcc0_extract [list [format %.3f $x] $bottom_y R0]
-  set x [expr {$x + $gcc0_w + $memory_gap}]
+  set x [on_phase [expr {$x + $gcc0_w + $memory_gap}]]
   dict set result gcc0_insert [list [format %.3f $x] $bottom_y MY]
-  set x [expr {$x + $gcc0_w + $pin_channel}]
+  set x [on_phase [expr {$x + $gcc0_w + $pin_channel}]]
   set pair_x(0) $x
   set pair_y(0) $bottom_y
   if {$x + $pitch - $memory_gap > $notch_x - $memory_edge} {

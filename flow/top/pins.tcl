@@ -32,18 +32,22 @@ array set wire_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 
 # Places ports in order along one edge from a start coordinate at a pitch.
 # Edges: south (y 0), notch_south (y notch_y), west (x 0), notch_west (x notch_x).
+# Pins on the notch edges stop short of the edge. The router takes the notch
+# as an obstruction, and a pin that touches it breaks the end-of-line and
+# short rules with no wire to mend them.
 proc place_row { ports edge layer start pitch } {
   global track wire_width notch_x notch_y
   lassign $track($layer) offset grid
-  set depth 0.4
+  set depth   0.4
+  set setback 0.1
   set position $start
   foreach port $ports {
     set on_track [expr {$offset + round(($position - $offset) / $grid) * $grid}]
     switch $edge {
       south       { set location [list $on_track [expr {$depth / 2}]] }
-      notch_south { set location [list $on_track [expr {$notch_y - $depth / 2}]] }
+      notch_south { set location [list $on_track [expr {$notch_y - $setback - $depth / 2}]] }
       west        { set location [list [expr {$depth / 2}] $on_track] }
-      notch_west  { set location [list [expr {$notch_x - $depth / 2}] $on_track] }
+      notch_west  { set location [list [expr {$notch_x - $setback - $depth / 2}] $on_track] }
     }
     if {$edge in {south notch_south}} {
       set size [list $wire_width($layer) $depth]

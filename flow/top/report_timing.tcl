@@ -1,5 +1,5 @@
 # ============================================================================
-# report_timing.tcl : placed timing of the top, slow corner
+# report_timing.tcl : timing of one top stage, slow corner
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -19,9 +19,23 @@ foreach memory {fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32} {
 read_liberty $::env(LANE_VIEWS)/ohp_lane_slow.lib
 
 read_db $::env(TOP_RESULTS)/$stage.odb
+
+# From the clock tree on, port budgets count from the built tree
+if {[scan $stage %d] >= 4} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/hochtor_ohp_func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[scan $stage %d] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+set spef $::env(TOP_RESULTS)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # ============================================================================
 # Slack per clock
