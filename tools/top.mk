@@ -55,7 +55,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(THREADS) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-picture top-grt top-ci lane-check-floorplan top-clean
+.PHONY: top-synth top-floorplan top-place top-picture top-grt top-route top-final top-ci lane-check-floorplan top-clean
 
 # ============================================================================
 # Synthesis
@@ -140,6 +140,20 @@ top-grt: top-place
 	sed -n '/GRT-0096/,/GRT-9011/p' $(TOP_LOGS)/5_1_grt.log
 	python3 flow/top/congestion_map.py $(TOP_RESULTS)/5_1_grt.def $(TOP_REPORTS)/congestion.rpt \
 	  $(TOP_REPORTS)/congestion.png --lef $(TOP_BLOCK_LEFS)
+
+# Detailed route, fill and the final database with the lane's GDS merged
+TOP_LANE_GDS ?= $(abspath $(BUILD))/flow_lane/results/asap7/ohp_lane/base/6_final.gds
+
+top-route: top-grt
+	$(TOP_ORFS) LANE_GDS=$(TOP_LANE_GDS) route
+	$(call top_def,5_route)
+	grep -E 'DRT-0199|Number of violations' $(TOP_LOGS)/5_2_route.log | tail -3
+
+top-final: top-route
+	$(TOP_ORFS) LANE_GDS=$(TOP_LANE_GDS) finish
+	TOP_RESULTS=$(TOP_RESULTS) TOP_STAGE=6_final TOP_OUT=$(TOP_CHECKS) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  $(PNR) -exit flow/top/report_timing.tcl 2>&1 | tee $(TOP_LOGS)/6_final_timing.log
+	ls -l $(TOP_RESULTS)/6_final.gds
 
 # ============================================================================
 # Checks
