@@ -46,6 +46,8 @@ top_13   global route, stopped           core +51.4 ps   0         +18.8 ps  4,8
 top_14   global route, receive pins      core +81.2 ps   0         +18.8 ps  2,831       n/r      die 67,967 um2
 top_15   global route, M6, M7 reserve    core +54.2 ps   0         +19.9 ps  380         n/r      die 67,967 um2
 top_16   detailed route of run 14        core +81.2 ps   0         +18.8 ps  2,831       4,802    die 67,967 um2
+top_17   detailed route, notch pins      n/r             n/r       n/r       5,451       937      die 67,967 um2
+top_18   final, first GDS                core +10.1 ps   0         +28.1 ps  3,105       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 and later is the placed figure after the flow's
