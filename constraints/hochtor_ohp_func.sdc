@@ -31,7 +31,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Drivers, loads and derates
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's own timing views are written without the driving cell, which
+# the timer would count into every arc of the view
+if {![info exists top_views] || !$top_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 set_timing_derate -early -cell_delay 0.95
@@ -68,8 +72,11 @@ set_output_delay {*}$core_outside -max 400.0 [get_ports oduc_tx_ready]
 set_output_delay {*}$core_outside -min 0.0   [get_ports oduc_tx_ready]
 
 # ---------------------------------------------------------------- line receive
+# No register of the top runs on a receive clock, so the receive budgets
+# count from the rx_clk pin, as the lane's do. Flat timing then reads them
+# the same way as this level, where the lanes are views.
 foreach lane {0 1 2 3 4 5 6 7} {
-  set rx_outside [at_mean_arrival rx_clk$lane]
+  set rx_outside [list -clock rx_clk$lane]
   set line_rx_in [get_ports "line_rx${lane}_data* line_rx${lane}_valid"]
   set_input_delay {*}$rx_outside -max 550.0 $line_rx_in
   set_input_delay {*}$rx_outside -min 0.0   $line_rx_in
@@ -98,7 +105,11 @@ for {set chain 0} {$chain < 27} {incr chain} {
     2 - 25  { set chain_clock tx_clk }
     26      { set chain_clock apb_clk }
   }
-  set chain_outside [at_mean_arrival $chain_clock]
+  if {[string match rx_clk* $chain_clock]} {
+    set chain_outside [list -clock $chain_clock]
+  } else {
+    set chain_outside [at_mean_arrival $chain_clock]
+  }
   set_input_delay  {*}$chain_outside -max 200.0 [get_ports "scan_in\[$chain\]"]
   set_input_delay  {*}$chain_outside -min 0.0   [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$chain_outside -max 200.0 [get_ports "scan_out\[$chain\]"]

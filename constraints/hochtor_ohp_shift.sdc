@@ -59,9 +59,10 @@ set_output_delay {*}$core_outside -max 2000.0 $core_out
 set_output_delay {*}$core_outside -min 0.0    $core_out
 
 # ---------------------------------------------------------------- rx_clk ports
+# Receive ports count from the rx_clk pin, as in the functional mode
 foreach lane {0 1 2 3 4 5 6 7} {
-  set rx_outside [at_mean_arrival rx_clk$lane]
-  set rx_in [get_ports "line_rx${lane}_data* line_rx${lane}_valid rx_rst_n$lane"]
+  set rx_outside [list -clock rx_clk$lane]
+  set rx_in [get_ports "line_rx${lane}_data* line_rx${lane}_valid"]
   set_input_delay {*}$rx_outside -max 2000.0 $rx_in
   set_input_delay {*}$rx_outside -min 0.0    $rx_in
 }
@@ -91,7 +92,11 @@ for {set chain 0} {$chain < 27} {incr chain} {
     2 - 25  { set chain_clock tx_clk }
     26      { set chain_clock apb_clk }
   }
-  set chain_outside [at_mean_arrival $chain_clock]
+  if {[string match rx_clk* $chain_clock]} {
+    set chain_outside [list -clock $chain_clock]
+  } else {
+    set chain_outside [at_mean_arrival $chain_clock]
+  }
   set_input_delay  {*}$chain_outside -max 2000.0 [get_ports "scan_in\[$chain\]"]
   set_input_delay  {*}$chain_outside -min 0.0    [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$chain_outside -max 2000.0 [get_ports "scan_out\[$chain\]"]
@@ -110,6 +115,20 @@ set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_c
 
 # The tx_pace Gray count keeps its 600 ps limit in every mode
 set_max_delay -ignore_clock_latency 600.0 -from [get_clocks tx_clk] -to [get_clocks core_clk]
+
+# In shift the tester changes the APB reset once per pattern, and with the
+# synchronizers bypassed the port reaches the core side's synchronizer of
+# that reset. The shift period bounds this path.
+set_max_delay -ignore_clock_latency 10000.0 -from [get_ports apb_rst_n] -to [get_clocks core_clk]
+
+# The receive resets are asynchronous in every mode, as the lanes take them
+# (their own constraints bound them and give them no hold check)
+set_max_delay -ignore_clock_latency 10000.0 -from [get_ports rx_rst_n*]
+set_false_path -hold -from [get_ports rx_rst_n*]
+
+# Test mode bypasses the reset synchronizers, so their capture flops drive
+# nothing during shift, and their removal check has no meaning
+set_false_path -hold -to [get_pins {u_reset_ctrl.u_*_sync.capture*/RESETN}]
 
 # Synchronizers resolve what arrives early, so crossings have no hold check
 set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
