@@ -99,6 +99,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
+# Repair aims at 80% of the slew and capacitance limits. Nets that repair
+# met on estimated wires broke the 320 ps slew limit on extracted ones (130
+# scan enable pins behind one inverter in run 18).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ============================================================================
 # Routing and GDS
 # ============================================================================

@@ -116,6 +116,12 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree was built before the memory buffers, and the deskew slices beside
+# the corner's memories came out up to 75 ps later than the median register.
+# The tree is evened out once more with the lanes' own insertion counted.
+repair_clock_tree -max_skew 60 -judge_by skew -rounds 3
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -18,8 +18,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # The first M5 pair stands clear of the west edge, whose M4 line pins broke
-# the end-of-line keep-out against its via stacks at an offset of 0.3 um
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
+# the end-of-line keep-out against its via stacks at an offset of 0.3 um. At
+# a pitch of 5.4 um each deskew macro met only one or two pairs, and its
+# supply drop reached 2.3% of the 2% share.
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 

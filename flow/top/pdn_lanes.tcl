@@ -189,3 +189,77 @@ foreach net_name {VDD VSS} {
 }
 
 utl::info FLW 41 "lane grid: $cut_wires M5 and M6 straps cut, $cut_vias vias removed, $new_straps M7 straps and $new_vias vias added"
+
+# ============================================================================
+# Rows and gaps without logic
+# ============================================================================
+
+# The rail along the south edge loses most of its vias to the pins there,
+# and the 4 um gaps between south-leg lanes hold no M5 strap where the strap
+# pitch misses them, so that row and the gaps hold no logic. Endcaps and
+# taps keep their places.
+proc block_logic { x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] &&
+        [$cell yMin] < $y1 && [$cell yMax] > $y0 && [$cell xMin] < $x1 && [$cell xMax] > $x0} {
+      lappend fixed [list [$cell xMin] [$cell xMax]]
+    }
+  }
+  set start $x0
+  set count 0
+  foreach interval [lsort -integer -index 0 $fixed] {
+    lassign $interval left right
+    if {$left > $start} {
+      odb::dbBlockage_create $block $start $y0 $left $y1
+      incr count
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$start < $x1} {
+    odb::dbBlockage_create $block $start $y0 $x1 $y1
+    incr count
+  }
+  return $count
+}
+
+set die_box    [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set blockages  0
+
+# South-leg lanes from west to east, and the notch edge above them
+set south_lanes [lsort -integer -index 1 [lmap lane $lanes {
+  lassign $lane inst x0 y0 x1 y1
+  if {$y0 > [expr {[$die_box yMin] + 40 * $row_height}]} {
+    continue
+  }
+  list $inst $x0 $y0 $x1 $y1
+}]]
+set notch_y 0
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point point_x point_y
+  if {$point_x > [$die_box xMin] && $point_x < [$die_box xMax] &&
+      $point_y > [$die_box yMin] && $point_y < [$die_box yMax]} {
+    set notch_x $point_x
+    set notch_y $point_y
+  }
+}
+
+# First row of the die; the row under the south notch edge is cut back by
+# rows.tcl
+incr blockages [block_logic [$die_box xMin] [$die_box yMin] [$die_box xMax] [expr {[$die_box yMin] + $row_height}]]
+
+# Gaps between neighbouring south-leg lanes
+foreach west [lrange $south_lanes 0 end-1] east [lrange $south_lanes 1 end] {
+  lassign $west inst west_x0 west_y0 west_x1 west_y1
+  lassign $east inst east_x0 east_y0 east_x1 east_y1
+  foreach {y0 y1} [list $west_y0 $west_y1] {
+    for {set y $y0} {$y < $y1} {incr y $row_height} {
+      incr blockages [block_logic $west_x1 $y $east_x0 [expr {min($y + $row_height, $y1)}]]
+    }
+  }
+}
+
+utl::info FLW 42 "$blockages placement blockages over edge rows and lane gaps"
