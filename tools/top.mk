@@ -55,7 +55,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(THREADS) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-picture top-grt top-route top-final top-ci lane-check-floorplan top-clean
+.PHONY: top-synth top-floorplan top-place top-picture top-grt top-route top-final top-views handoff top-ci lane-check-floorplan top-clean
 
 # ============================================================================
 # Synthesis
@@ -77,7 +77,7 @@ $(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tool
 # Layout
 # ============================================================================
 
-TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,config.mk floorplan.tcl outline.tcl macros.tcl pins.tcl scan_swap.tcl \
+TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,config.mk floorplan.tcl outline.tcl macros.tcl pins.tcl rows.tcl scan_swap.tcl \
                        pdn.tcl pdn_lanes.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl)
 
 # The flow takes this netlist as it stands and would not notice a new one,
@@ -154,6 +154,37 @@ top-final: top-route
 	TOP_RESULTS=$(TOP_RESULTS) TOP_STAGE=6_final TOP_OUT=$(TOP_CHECKS) LANE_VIEWS=$(TOP_LANE_VIEWS) \
 	  $(PNR) -exit flow/top/report_timing.tcl 2>&1 | tee $(TOP_LOGS)/6_final_timing.log
 	ls -l $(TOP_RESULTS)/6_final.gds
+
+# Views of the final top, one corner a session
+TOP_VIEWS := $(TOP_BUILD)/views
+
+top-views:
+	mkdir -p $(TOP_VIEWS)
+	pids=""; \
+	for corner in slow typical fast; do \
+	  TOP_RESULTS=$(TOP_RESULTS) TOP_CORNER=$$corner TOP_OUT=$(TOP_VIEWS) LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  $(PNR) -exit flow/top/abstract.tcl > $(TOP_VIEWS)/abstract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -3 $(TOP_VIEWS)/abstract_*.log; exit 1; fi
+	ls -l $(TOP_VIEWS)
+
+# Hand-off set of both levels: GDS, LEF, Liberty, netlist, parasitics and
+# constraints, gathered from the final runs
+HANDOFF := $(abspath $(BUILD))/handoff
+
+handoff: top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ohp_lane $(HANDOFF)/hochtor_ohp
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(HANDOFF)/ohp_lane/
+	cp $(TOP_LANE_VIEWS)/ohp_lane.lef $(TOP_LANE_VIEWS)/ohp_lane_slow.lib $(TOP_LANE_VIEWS)/ohp_lane_typical.lib \
+	   $(TOP_LANE_VIEWS)/ohp_lane_fast.lib $(HANDOFF)/ohp_lane/
+	cp constraints/ohp_lane.sdc constraints/ohp_lane_func.sdc constraints/ohp_lane_shift.sdc $(HANDOFF)/ohp_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/hochtor_ohp/
+	cp $(TOP_VIEWS)/hochtor_ohp.lef $(TOP_VIEWS)/hochtor_ohp_*.lib $(HANDOFF)/hochtor_ohp/
+	cp constraints/hochtor_ohp_func.sdc constraints/hochtor_ohp_shift.sdc $(HANDOFF)/hochtor_ohp/
+	$(MAKE) --no-print-directory lane-gray > $(HANDOFF)/ohp_lane/gray_report.txt
+	ls -l $(HANDOFF)/*
 
 # ============================================================================
 # Checks
