@@ -17,9 +17,8 @@ worked concrete cases through the plan and reported only faults that they could 
 findings (R1 to R12). The revised plan was reviewed again and gave five more cases (S1 to S5). The fix of each is part
 of the specification.
 
-The layout then changed the plan in two places (L1 and L2), each after a run on the real lane outline had shown the
-planned floorplan to fail. These two changes were checked by the runs named in their rows, not by an independent
-review.
+The layout then changed the plan in three places (L1 to L3), each after a run on the real layout had shown the plan
+to fail. These changes were checked by the runs named in their rows, not by an independent review.
 
 The findings are listed below. A finding marked "fixed in the design" is handled in the RTL, one marked "settled in
 the specification" by a size, budget or floorplan rule, and one marked "changed in the layout" by the floorplan and
@@ -185,6 +184,17 @@ pin scripts. The cover column names the testbench run (``+test=NAME``) or the fl
        13,200 um2 against 10,763 um2.
      - top run 08, floorplan check of channel widths
      - changed in the layout
+   * - L3
+     - No register of the top runs on rx_clk0 to rx_clk7, so the top's receive budgets count from the clock pin,
+       while the lane counted its receive budgets from the mean arrival at its own registers, 153 to 183 ps after
+       its pin at SS. A line word that changes at the pin edge, as the budget allows, then breaks hold at the lane's
+       input registers by about 160 ps.
+     - serious
+     - The lane's receive ports count from its rx_clk pin as well (600 ps latest, the pin edge earliest), so the
+       lane delays its receive inputs by its own tree. The top's constraints name the rx_clk pin for these ports, so
+       flat timing reads them as the top does.
+     - lane run 10; lane sign-off slack; top sign-off slack; flat timing in both modes
+     - settled in the specification
 
 Status of the covering runs
 ===========================

@@ -34,7 +34,8 @@ apb_clk     100 MHz      control fabric         clock of the APB4 interconnect
 
 The block's clock trees and their insertion delays are given in the specification, section 8.5. The port budgets count
 from the mean clock arrival at the block's port registers (section 8.4 there), so the chip's clock tree must balance
-the framer's registers to that arrival.
+the framer's registers to that arrival. The line receive budgets count from the rx_clk<k> pin, since the block has no
+receive register outside the lanes, so a line word may change at the rx_clk<k> edge at the block pin.
 
 Each domain has one active-low reset: core_rst_n, rx_rst_n0 to rx_rst_n7, tx_rst_n and apb_rst_n. Assertion is
 asynchronous and release is synchronized inside the block, so the chip may drive them from any domain. The clocks of a

@@ -16,7 +16,8 @@ Top ports
 ---------
 
 The ports of hochtor_ohp are listed below. Budgets are external delays counted from the mean clock arrival at the port
-registers (the specification, section 8.4). Lane k's line ports and clocks repeat for k = 0 to 7.
+registers (the specification, section 8.4). The receive ports have no port register in the top, so their budget counts
+from the rx_clk<k> pin. Lane k's line ports and clocks repeat for k = 0 to 7.
 
 ======================  =====  ====  ============  ==========  ==========================================================
 Port                    Width  Dir   Clock         Budget      Description
@@ -73,8 +74,8 @@ rx_clk                  1      in                              receive clock
 rx_rst_n                1      in    async                     receive reset, synchronized inside the lane
 tx_clk                  1      in                              transmit clock
 tx_srst_n               1      in    tx_clk        669 ps      transmit reset, synchronous, active low
-line_rx_data            128    in    rx_clk        550 ps      line word
-line_rx_valid           1      in    rx_clk        550 ps      line word valid
+line_rx_data            128    in    rx_clk        600 ps      line word (budget from the rx_clk pin)
+line_rx_valid           1      in    rx_clk        600 ps      line word valid (budget from the rx_clk pin)
 line_tx_data            128    out   tx_clk        490 ps      line word
 line_tx_valid           1      out   tx_clk        490 ps      line word valid
 sys_rx_data             128    out   core_clk      489 ps      aligned receive word

@@ -498,7 +498,9 @@ Middle  33.6 um   deskew pairs of lanes 1, 2, 3 and 4
 Top     33.6 um   deskew pairs of lanes 5, 6 and 7, then a 23 um margin beside the notch edge for registers
 ======  ========  ===========================================================================================
 
-Four deskew pairs fill a tier across the corner, which leaves a pin channel of 5.144 um in each pair. The pairs of the
+Four deskew pairs fill a tier across the corner, which leaves a pin channel of 5.144 um in each pair. Every memory
+of the bottom tier starts on the same phase of the 48 nm M4 track grid as the pairs above (0.48 um plus a multiple of
+the pitch), because off that phase the router found no clean access to the M4 pins of lane 0's pair (top run 17). The pairs of the
 far lanes 4 and 7 take the slots nearest the inner corner. The trace and GCC0 macros see a few accesses per frame, so
 they stand farthest out. A corner grown eastward at the height of the south leg would hold two tiers and be about
 140 um wide (13,200 um2), against 10,763 um2 for this one.
@@ -526,7 +528,8 @@ Pins
 ----
 
 The lane has its pins on M5 on its north and south edges, in the same order in all lanes. The pins of the top are
-placed as follows.
+placed as given in the next table. Pins on the notch edges stop 0.1 um short of the edge, because the router takes the
+notch as an obstruction and a pin touching it breaks the end-of-line rule (top run 17).
 
 ==============================================  ===================================================================
 Pins                                            Place
@@ -559,11 +562,16 @@ Power grid
 
 The lane grid has M1 and M2 rails, M5 straps at a pitch of 2.7 um and M6 straps at 10.8 um, and its supply pins are
 the M6 straps. The M5 pitch was halved from 5.4 um because the line port buffers along the south edge drew the static
-drop on VSS to 1.04% there (lane run 09). The wider M6 pitch leaves most of the M6 band to the top. The top has the same rails and a mesh of M5
-and M6 straps at 5.4 um outside the lanes, and adds M7 straps 0.544 um wide at a pitch of 10.8 um over the whole die.
-It stops there, because the top is limited to M1 to M7. The M7 straps reach the lanes' M6 pins and the memories' M4
-pins through vias. The supply pins of the top are the M7 straps, and its power is fed at points on them at the pitch
-of the chip grid above.
+drop on VSS to 1.04% there (lane run 09). The wider M6 pitch leaves most of the M6 band to the top. The rails of the
+lane's first and last rows reach only 6 of the 25 M5 straps, because the pins stand on M5 across the strap columns,
+so these two rows hold no logic (lane run 11).
+
+The top has the same rails, M5 straps at 2.7 um and M6 straps at 5.4 um outside the lanes, and M7 straps 0.544 um wide
+at a pitch of 10.8 um over the whole die. It stops there, because the top is limited to M1 to M7. The M7 straps reach
+the lanes' M6 pins and the memories' M4 pins through vias. At 5.4 um each deskew macro met only one or two M5 strap
+pairs. The rail under the south notch edge reaches no M5 strap, so that row is cut back to the corner. The first row
+of the die and the 4 um gaps between south-leg lanes, where the strap pitch can miss the gap, hold no logic (top run
+19). The supply pins of the top are the M7 straps, and sign-off feeds the grid over all of them.
 
 Sizes and margins
 =================
