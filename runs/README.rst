@@ -48,6 +48,8 @@ top_15   global route, M6, M7 reserve    core +54.2 ps   0         +19.9 ps  380
 top_16   detailed route of run 14        core +81.2 ps   0         +18.8 ps  2,831       4,802    die 67,967 um2
 top_17   detailed route, notch pins      n/r             n/r       n/r       5,451       937      die 67,967 um2
 top_18   final, first GDS                core +10.1 ps   0         +28.1 ps  3,105       0        die 67,967 um2
+top_19   final, grid and tree            core +15.1 ps   0         +23.8 ps  3,785       0        die 67,967 um2
+top_20   final, routed repair            core +13.3 ps   0         +15.8 ps  3,785       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 and later is the placed figure after the flow's

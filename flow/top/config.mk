@@ -111,6 +111,9 @@ export CAP_MARGIN  = 20
 
 export SKIP_REPORT_METRICS = 1
 
+# Limits and timing are repaired once more on the extracted detailed route
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+
 # The lane's GDS is merged into the top's. The memories are abstracts with
 # no layout of their own.
 export LANE_GDS        ?= $(PROJECT_DIR)/build/flow_lane/results/asap7/ohp_lane/base/6_final.gds
