@@ -78,7 +78,7 @@ $(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tool
 # ============================================================================
 
 TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,config.mk floorplan.tcl outline.tcl macros.tcl pins.tcl rows.tcl scan_swap.tcl \
-                       pdn.tcl pdn_lanes.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl)
+                       pdn.tcl pdn_lanes.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl route_repair.tcl)
 
 # The flow takes this netlist as it stands and would not notice a new one,
 # a new lane view or a new floorplan script, so any of them clears every
@@ -127,9 +127,9 @@ define top_picture
 	python3 flow/top/palette_png.py $(TOP_BUILD)/$(notdir $(3:.png=.bmp)) $(3)
 endef
 
-top-picture: $(TOP_RESULTS)/3_6_place_repair_timing.def $(TOP_LANE_PLACED)/6_final.def
+top-picture: $(TOP_RESULTS)/6_final.def $(TOP_LANE_PLACED)/6_final.def
 	mkdir -p doc/images $(TOP_BUILD)
-	$(call top_picture,$(TOP_CELL_LEFS) $(TOP_BLOCK_LEFS),$(TOP_RESULTS)/3_6_place_repair_timing.def,doc/images/hochtor_ohp_placed.png,0)
+	$(call top_picture,$(TOP_CELL_LEFS) $(TOP_BLOCK_LEFS),$(TOP_RESULTS)/6_final.def,doc/images/hochtor_ohp_final.png,0)
 	$(call top_picture,$(TOP_CELL_LEFS),$(TOP_LANE_PLACED)/6_final.def,doc/images/ohp_lane_final.png,1)
 
 # Clock tree and global route on the placed database, for the overflow
