@@ -50,6 +50,8 @@ top_17   detailed route, notch pins      n/r             n/r       n/r       5,4
 top_18   final, first GDS                core +10.1 ps   0         +28.1 ps  3,105       0        die 67,967 um2
 top_19   final, grid and tree            core +15.1 ps   0         +23.8 ps  3,785       0        die 67,967 um2
 top_20   final, routed repair            core +13.3 ps   0         +15.8 ps  3,785       0        die 67,967 um2
+top_21   final, scan enable case lifted  core +13.3 ps   0         +15.8 ps  3,785       0        die 67,967 um2
+top_22   final, repair limit 270 ps      core +13.2 ps   0         +15.8 ps  3,785       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 and later is the placed figure after the flow's

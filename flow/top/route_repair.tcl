@@ -7,5 +7,17 @@
 # scan enables of the deskew clock gates), so the routed design is repaired
 # on its own parasitics and routed and extracted again.
 set ::clock_tree_built 1
-repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+
+# The functional constraints hold scan_en at 0, and the timer gives a
+# constant net no slew, so repair left the scan enable tree alone (41 pins
+# over the limit in run 20). The case is lifted for this repair. Hold on the
+# scan paths is left to the earlier repairs and met in shift mode.
+unset_case_analysis [get_ports scan_en]
+
+# This repair calls repair_design only where a limit is broken on its own
+# extraction, which read these nets up to 7% faster than sign-off, so it
+# works to a slew limit of 270 ps here. Sign-off keeps the libraries' limit.
+set_max_transition 270 [current_design]
+repair_routed_timing -skip_hold -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin 20 -cap_margin 20]
+set_case_analysis 0 [get_ports scan_en]
