@@ -23,8 +23,9 @@ set_clock_uncertainty -hold  8.0   [all_clocks]
 # Mode
 # ============================================================================
 
-# Scan shift and the reset bypass are off in functional mode
+# Scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizers are in use
 set_case_analysis 0 [get_ports test_mode]
 
 # ============================================================================
@@ -124,8 +125,11 @@ for {set chain 0} {$chain < 27} {incr chain} {
 # their own domain, so they get no clock. The bound keeps assertion within one
 # period of that domain.
 set_max_delay -ignore_clock_latency 888.9  -from [get_ports core_rst_n]
+# Transmit reset, one tx_clk period
 set_max_delay -ignore_clock_latency 1216.1 -from [get_ports tx_rst_n]
+# APB reset, one apb_clk period
 set_max_delay -ignore_clock_latency 10000  -from [get_ports apb_rst_n]
+# Receive resets, one rx_clk period
 set_max_delay -ignore_clock_latency 1216.0 -from [get_ports rx_rst_n*]
 
 # Assertion has no hold requirement, because release is synchronized
@@ -154,5 +158,7 @@ set_max_delay -ignore_clock_latency 600.0 -from [get_clocks tx_clk] -to [get_clo
 
 # Synchronizers resolve what arrives early, so crossings have no hold check
 set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+# No hold check into apb_clk and tx_clk synchronizers
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {apb_clk tx_clk}]
+# No hold check into the tx_pace Gray bank
 set_false_path -hold -from [get_clocks tx_clk]   -to [get_clocks core_clk]

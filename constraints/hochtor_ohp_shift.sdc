@@ -20,8 +20,9 @@ set_clock_uncertainty -hold  8.0   [all_clocks]
 # Mode
 # ============================================================================
 
-# Shift with every clock gate open and every reset taken from its port
+# Shift with every clock gate open
 set_case_analysis 1 [get_ports scan_en]
+# Every reset taken from its port
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
@@ -110,7 +111,9 @@ for {set chain 0} {$chain < 27} {incr chain} {
 # The crossing paths stay in the netlist during shift. They keep the
 # functional bounds, because the wires are the same in both modes.
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+# Responses, interrupt and core reset into apb_clk
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Core reset and reset handshake into tx_clk
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # The tx_pace Gray count keeps its 600 ps limit in every mode
@@ -124,6 +127,7 @@ set_max_delay -ignore_clock_latency 10000.0 -from [get_ports apb_rst_n] -to [get
 # The receive resets are asynchronous in every mode, as the lanes take them
 # (their own constraints bound them and give them no hold check)
 set_max_delay -ignore_clock_latency 10000.0 -from [get_ports rx_rst_n*]
+# Receive reset assertion has no hold requirement
 set_false_path -hold -from [get_ports rx_rst_n*]
 
 # Test mode bypasses the reset synchronizers, so their capture flops drive
@@ -132,5 +136,7 @@ set_false_path -hold -to [get_pins {u_reset_ctrl.u_*_sync.capture*/RESETN}]
 
 # Synchronizers resolve what arrives early, so crossings have no hold check
 set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+# No hold check into apb_clk and tx_clk synchronizers
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {apb_clk tx_clk}]
+# No hold check into the tx_pace Gray bank
 set_false_path -hold -from [get_clocks tx_clk]   -to [get_clocks core_clk]

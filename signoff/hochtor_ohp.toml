@@ -70,7 +70,7 @@ model = ["rtl/macro_models/fakeram7_256x32.sv"]
 [[macro]]
 name = "ohp_lane"
 lef  = "$lane_views/ohp_lane.lef"
-gds  = "build/flow_lane/results/6_final.gds"
+gds  = "build/flow_lane/results/asap7/ohp_lane/base/6_final.gds"
 lib  = { slow = "$lane_views/ohp_lane_slow.lib", typical = "$lane_views/ohp_lane_typical.lib", fast = "$lane_views/ohp_lane_fast.lib" }
 
 # ---------------------------------------------------------------- scan
@@ -79,8 +79,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement"
 
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tx_rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the reset synchronizers are bypassed so that scan drives each reset from its port"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tx_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "each reset is captured asynchronously and reaches its domain through two plain synchronizer stages and the reset pipelines"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.core_pipe[8][2]", "u_reset_ctrl.tx_pipe[8][2]", "u_reset_ctrl.u_apb_sync.stage2"]
+reason = "the top's own synchronized resets, brought into the other side of each crossing through a synchronizer there"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n*"]
+to     = ["u_lane*.rx_rst_n"]
+reason = "each lane synchronizes its own receive reset, which the lane's sign-off run checks inside the lane"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.acknowledge_toggle", "u_apb_slave.request_toggle", "u_reg_master.core_irq", "u_tx_pace.count_gray"]
+reason = "APB handshake toggles and the interrupt level, one synchronizer each; the tx_pace count in a Gray code that changes one bit per tx_clk cycle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.held_write", "u_apb_slave.held_address", "u_apb_slave.held_wdata", "u_apb_slave.held_strobe"]
+reason = "the APB request, held until the core side has seen the request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.result_error", "u_apb_slave.result_rdata"]
+reason = "the APB response, held until the APB side has seen the acknowledge toggle"
+
 # ---------------------------------------------------------------- structure
 [[allow]]
 what   = "unread_input"
 names  = ["apb_penable"]
 reason = "the APB slave takes an access on psel, since the master holds every signal until pready; an access whose setup cycle fell inside a reset is then still served"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "the block serves every access whatever its protection type, as the interface specification states"
