@@ -34,11 +34,11 @@ signoff_partial() {
 
 # Steps in order, each group stopping at its first failure
 lane_signoff() {
-  step lane_signoff signoff_partial signoff/ohp_lane.toml --only lock,design,bench,mutants --out "$CI_DIR/signoff_lane"
+  step lane_signoff signoff_partial signoff/ohp_lane.toml --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_lane"
 }
 
 top_signoff() {
-  step top_signoff signoff_partial signoff/hochtor_ohp.toml --only lock,design,bench,mutants --out "$CI_DIR/signoff_top"
+  step top_signoff signoff_partial signoff/hochtor_ohp.toml --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_top"
 }
 
 lane_flow() {
