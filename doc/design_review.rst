@@ -201,12 +201,11 @@ Status of the covering runs
 
 All twelve bench runs pass at EB_DEPTH 12, in Verilator and in the sign-off bench check, so every bench run named in
 the table passes at that depth. They also pass at depths 6 and 8, which run as a step of continuous integration. The
-benches catch 29 of 30 mutants and 20 of 20 in control logic at the lane, and 28 of 30 and 19 of 20 at the top.
+benches catch 29 of 30 mutants and 20 of 20 in control logic at the lane, and 30 of 30 and 19 of 20 at the top.
 
-The floorplan check of utilization and channel widths passes (R6, R9, top runs 08 to 10). The lane passed the sign-off
-checks of slack, clocks, electrical, placement, grid and routing on its routed layout (R7 and R10 for the lane), and
-its Gray pointer buses measured within their bounds (R5). The top has been placed and globally routed once, and its
-overflow (R6, L1) is still open. Flat timing of the hierarchy, the top's skew and insertion reports (R7) and the IR
-check (R10) have not been run. The sign-off crossing check (S2) passes on the routed lane, after the reset
-synchronizer was changed to carry both edges of the reset through two plain stages (lane run 08). It has not been run
-at the top.
+The floorplan check of utilization and channel widths passes (R6, R9). The lane's whole sign-off run passes (lane run
+11), with its crossings (S2), IR drop and grid (R10) and slack in both modes. Its Gray pointer buses measured within
+their bounds (R5, ``runs/gray_report.txt``). The top is routed with no violation after the changes of L1 to L3, and
+its whole sign-off run passes (top run 22), with the crossings (S2), IR drop (R10) and slack in both modes. Flat timing of the hierarchy passes in both modes at both corners, and the clock report puts all
+core_clk and tx_clk registers within 62 and 66 ps of skew and 481 and 523 ps of insertion (R7,
+``runs/flat_timing.txt`` and ``runs/clock_report.txt``).

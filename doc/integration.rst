@@ -74,7 +74,8 @@ is timed as a test mode. Capture runs with test_mode high and scan_en low and is
 Views handed over
 =================
 
-The views below are handed over for each level (ohp_lane and hochtor_ohp) from one full run.
+The views below are handed over for each level (ohp_lane and hochtor_ohp) from one full run. ``make handoff``
+gathers them under ``build/handoff/``.
 
 =====================  ==========================================================================================
 View                   Contents
@@ -82,7 +83,7 @@ View                   Contents
 Database               routed design
 GDS                    layout, lanes merged into the top
 LEF                    abstract with the outline, pins and obstructions
-Liberty                timing of the slow (SS) and fast (FF) corners, one file a corner
+Liberty                timing of the slow (SS), typical (TT) and fast (FF) corners, one file a corner
 Netlist                Verilog of the routed design
 SPEF                   extracted parasitics of each corner
 SDC                    constraints of the func and shift modes
@@ -102,7 +103,7 @@ The chip must honour the rules below.
   The ODUCn framer is placed in the notch.
 - The line pins of lanes 0 to 4 are on the south edge below their lanes, and those of lanes 5 to 7 on the west edge,
   each group with its rx_clk<k> and rx_rst_n<k> pins. The PHY connections approach from those edges.
-- The ODUCn pins are on the two notch edges. Each lane's transmit slice is across the inner channel from its lane. Of
+- The ODUCn pins are on the two notch edges, each ending 0.1 um inside the edge. Each lane's transmit slice is across the inner channel from its lane. Of
   the 1,024 receive data pins, 645 sit on the west notch edge below lane 5, 189 above lane 5's M6 band and 190 on the
   south notch edge, and the receive valid, sof and ready pins sit on the south notch edge at the inner corner. core_clk enters on the south notch edge at the inner
   corner, tx_clk and tx_rst_n at the southwest corner of the die, and the APB, interrupt, core and APB resets and
@@ -118,12 +119,6 @@ Open items
 
 The following were open when these notes were last revised.
 
-- The lane is routed at EB_DEPTH 12 and passed the sign-off checks of slack, clocks, electrical, placement, grid and
-  routing, and its routed netlist was proved equal to the RTL. Power, IR drop, DRC and LVS have not been run on it,
-  and the crossing check has not yet passed.
-- The top is placed and globally routed once. Its global route still overflows (3,958), hold at the lanes' line_rx
-  inputs is not met after global route, and the receive port budget needs a decision before the clock tree is tuned.
-  The top has no clock tree built to its targets, no detailed route and no GDS.
-- No full sign-off run has been made at either level, so none of the views listed in section 6 is final.
-- Every top figure rests on lane views and on typical-only memory views, and timing and power that involve the SRAM
-  macros remain estimates.
+- Timing and power that involve the SRAM macros rest on their typical-only views and remain estimates.
+- The sign-off DRC check samples windows of the die (351 of 1,755 at the top); the rest of the die has not been
+  through the deck.

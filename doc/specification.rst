@@ -34,8 +34,8 @@ at EB_DEPTH 12 are listed below (section 8.8).
 =============  =============  ===================  ==================  ====================  =======================
 Level          Module         Instances            Synthesized cells   Cells in the layout   Outline
 =============  =============  ===================  ==================  ====================  =======================
-Top            hochtor_ohp    one                  23,162 of its own   33,094, placed        L in 443.61 x 384.21 um
-Lane           ohp_lane       u_lane0 to u_lane7   12,410 each         17,688 each, routed   66.258 x 72.36 um
+Top            hochtor_ohp    one                  23,671 of its own   45,575, routed        L in 443.61 x 384.21 um
+Lane           ohp_lane       u_lane0 to u_lane7   12,433 each         19,013 each, routed   66.258 x 72.36 um
 =============  =============  ===================  ==================  ====================  =======================
 
 Lane k carries instance k, which is bits 128k+127 to 128k of the 1,024-bit ODUCn words.
@@ -689,8 +689,20 @@ about 0.49 ps per um of repeated wire, the trunk reaches lane 4 in about 160 ps.
 so that all core_clk sinks lie within the 100 ps skew. The tx_clk trunk runs about 420 um from the die's southwest
 corner to lane 4 and has the same budget.
 
-The lane's core tree measured 201 ps of insertion and 16 ps of skew in the sign-off clock check (lane run 06). The
-top's trunks have not yet been built to these targets.
+The trees were measured flat at SS on the extracted layouts of lane run 11 and top run 22 (``make clock-report``),
+from the pins named above to every register, as given in the next table.
+
+==============================  ================  ==========  ==========
+Tree                            Latency           Skew        Insertion
+==============================  ================  ==========  ==========
+core_clk, 32,182 registers      418 to 481 ps     62 ps       481 ps
+tx_clk, 1,393 registers         457 to 523 ps     66 ps       523 ps
+rx_clk<k>, 2,196 registers      197 to 220 ps     17 ps       220 ps
+==============================  ================  ==========  ==========
+
+The top's tree is built by the tree builder with a 100 ps skew bound, after which the memory clock pins hang on
+buffers of their leaf's size beside the register tree, and the tree is evened out once more with the lanes' own
+insertion counted (top run 19). The lane's core tree takes 203 to 216 ps of the 595 ps.
 
 Static IR drop and power
 ------------------------
@@ -768,20 +780,19 @@ planned lane size, so the lane is built at depth 12.
 The lane outline follows from 58% placement utilization. With scan flops and taps the netlist takes 2,714 um2 at the
 floorplan, so the core must be at least 4,679 um2. At an aspect of 10 to 11 and on whole rows and sites that is 266
 rows of 1,207 sites, a core of 65.178 x 71.82 um, and one row and ten sites of margin give the outline of 66.258 x
-72.36 um. Global placement holds 58.3% of the outline (top run 09). The routed lane holds 17,688 cells at 69%, after
-scan, clock tree, repair and hold buffers (lane run 06).
+72.36 um. Global placement holds 58.3% of the outline (top run 09). The routed lane holds 19,013 cells at 71%, after
+scan, clock tree, repair and 5,141 hold buffers, about 1,300 of them on the receive inputs (lane run 11).
 
-The top's own logic synthesizes to 23,162 cells, besides the eight lanes and 19 macros. It includes the registers on
-the 2,048-bit interface to the lanes. After placement and its timing repair the top holds 33,094 cells, taps left out
-(top run 10). The hold repair after global route has not converged. It stopped at its buffer limit with 10,616 hold
-buffers and hold still failing at the lanes' line_rx inputs, so the top's final count is open. The deskew macros'
-inputs also need about 63 ps of hold with derate and uncertainty, which is an estimate from the typical macro views.
+The top's own logic synthesizes to 23,671 cells, besides the eight lanes and 19 macros. It includes the registers on
+the 2,048-bit interface to the lanes. The routed top holds 45,575 cells (top run 22), of which 12,118 are hold
+buffers, most of them on the ODUCn transmit inputs, whose earliest change is the mean clock arrival, and between
+registers of unequal clock arrival. The deskew macros' inputs need about 63 ps of hold with derate and uncertainty,
+an estimate from the typical macro views.
 
-The block holds about 8 x 17,700 + 33,100 = 174,700 cells before the top's clock tree and hold repair, against the
-planned 192,000. All top figures rest on lane views and typical-only memory views and are estimates.
+The block holds 8 x 19,013 + 45,575 = 197,679 cells, against the planned 192,000.
 
-At most 28% of the cells may be SLVT, and LVT is unrestricted. The SLVT share has not been measured yet. The channels
-of the top are at most 12 um wide.
+At most 28% of the cells may be SLVT, and LVT is unrestricted. The routed block has 2.2% SLVT and 1.7% LVT cells
+(``make vt-share``). The channels of the top are at most 12 um wide.
 
 Overhead engine load
 --------------------

@@ -1,4 +1,25 @@
 name,figure,value
+hochtor_ohp,bench_cycles,10309
+hochtor_ohp,bench_dropped_words,0
+hochtor_ohp,bench_rx_words_pct,73.121
+hochtor_ohp,bench_tx_latency_max_ps,15013
+hochtor_ohp,bench_tx_latency_min_ps,13766
+hochtor_ohp,bench_tx_level_max,9
+hochtor_ohp,bench_tx_level_min,8
+hochtor_ohp,bench_tx_words_pct,73.101
+hochtor_ohp,cell_area_um2,5941.29
+hochtor_ohp,core_area_um2,170439
+hochtor_ohp,die_area_um2,170439
+hochtor_ohp,excepted_endpoints,485
+hochtor_ohp,exceptions,27
+hochtor_ohp,hold_slack_ns,0.010315
+hochtor_ohp,max_delays_ns,13.921
+hochtor_ohp,period_ns,0.8889
+hochtor_ohp,power_mw,271.97
+hochtor_ohp,setup_slack_ns,0.019351
+hochtor_ohp,synth_cells,23671
+hochtor_ohp,timed_endpoints,42929
+hochtor_ohp,wire_length_um,809078
 ohp_lane,bench_cycles,10309
 ohp_lane,bench_dropped_words,0
 ohp_lane,bench_rx_words_pct,73.121

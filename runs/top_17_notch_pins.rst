@@ -25,19 +25,19 @@ Three faults of run 16 were taken up before this run, with the lane of run
 Detailed routing ended with 937 violations, none at the notch ports. They
 fell into three groups.
 
-==================================  =====  ====================================
-Place                               Count  Kind
-==================================  =====  ====================================
-Pins of lane 0's east deskew macro  293    short, spacing and end-of-line on M4,
-(x = 74.9 um)                              between the pin wires and the
-                                           macro's supply shapes
-West edge, line pins of lanes 5-7   260    end-of-line keep-out on M4 against
-                                           the via stacks of the first M5 strap
-Corner top and the channel below    163    end-of-line and cut spacing on M2 to
-lane 5 (55 to 95 um, 110 to 145 um)        M5, where global route had its
-                                           tightest area
-Elsewhere                           221    scattered end-of-line and cut spacing
-==================================  =====  ====================================
+======================================  =====  =====================================
+Place                                   Count  Kind
+======================================  =====  =====================================
+Pins of lane 0's east deskew macro      293    short, spacing and end-of-line on M4,
+(x = 74.9 um)                                  between the pin wires and the
+                                               macro's supply shapes
+West edge, line pins of lanes 5-7       260    end-of-line keep-out on M4 against
+                                               the via stacks of the first M5 strap
+Corner top and the channel below        163    end-of-line and cut spacing on M2 to
+lane 5 (55 to 95 um, 110 to 145 um)            M5, where global route had its
+                                               tightest area
+Elsewhere                               221    scattered end-of-line and cut spacing
+======================================  =====  =====================================
 
 The deskew macros of the upper tiers start on one phase of the 48 nm M4
 grid (0.48 um plus a multiple of the pitch). The bottom tier placed its
