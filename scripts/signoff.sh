@@ -8,6 +8,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 LOG_DIR=build/signoff_steps
+
+# Thread counts of the recorded runs (lane run 11, top run 22). Detailed
+# routing and placement are repeated exactly only with the same counts.
+LANE_THREADS=6
+TOP_THREADS=8
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
 
@@ -32,7 +37,7 @@ verdict() {
 
 # ---------------------------------------------------------------- lane
 lane_layout() {
-  step lane_layout make --no-print-directory lane-final &&
+  step lane_layout make --no-print-directory lane-final THREADS=$LANE_THREADS &&
   step lane_views make --no-print-directory lane-views
 }
 
@@ -45,7 +50,7 @@ lane_checks() {
 
 # ---------------------------------------------------------------- top
 top_layout() {
-  step top_layout make --no-print-directory top-final
+  step top_layout make --no-print-directory top-final THREADS=$TOP_THREADS
 }
 
 top_checks() {
