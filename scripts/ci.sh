@@ -11,18 +11,8 @@ CI_DIR=build/ci
 rm -rf "$CI_DIR"
 mkdir -p "$CI_DIR"
 
-# ---------------------------------------------------------------- step runner
-# A step passes on exit status 0 alone; its log and status stay in CI_DIR
-step() {
-  local name=$1
-  shift
-  local start
-  start=$(date +%s)
-  "$@" > "$CI_DIR/$name.log" 2>&1
-  local status=$?
-  echo "$status $(( $(date +%s) - start ))" > "$CI_DIR/$name.status"
-  return $status
-}
+STEP_DIR=$CI_DIR
+source scripts/steps.sh
 
 # A partial sign-off run passes on its own exit status and verdict line
 signoff_partial() {
@@ -82,23 +72,4 @@ top_flow
 # ---------------------------------------------------------------- tally
 expected="model_tests model_vectors floorplan_check_tests scan_shift_tests xcheck_tests xcheck_rtl flat_tests lane_signoff top_signoff bench_depth6 bench_depth8
           lane_flow_gp lane_early lane_floorplan lane_views top_synth top_early"
-passed=0
-failed=0
-for name in $expected; do
-  if [ ! -f "$CI_DIR/$name.status" ]; then
-    echo "FAIL $name: not run, an earlier step of its group failed"
-    failed=$((failed + 1))
-    continue
-  fi
-  read -r status seconds < "$CI_DIR/$name.status"
-  if [ "$status" -eq 0 ]; then
-    echo "PASS $name ($seconds s)"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name ($seconds s, exit $status), log $CI_DIR/$name.log"
-    grep -E '^(FAIL|SIGNOFF|ERROR)|fail ' "$CI_DIR/$name.log" | head -20 | sed 's/^/     /'
-    failed=$((failed + 1))
-  fi
-done
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally "$expected"

@@ -8,32 +8,16 @@ set -u
 cd "$(dirname "$0")/.."
 
 LOG_DIR=build/signoff_steps
+rm -rf "$LOG_DIR"
+mkdir -p "$LOG_DIR"
 
 # Thread counts of the recorded runs (lane run 11, top run 22). Detailed
 # routing and placement are repeated exactly only with the same counts.
 LANE_THREADS=6
 TOP_THREADS=8
-rm -rf "$LOG_DIR"
-mkdir -p "$LOG_DIR"
 
-# ---------------------------------------------------------------- step runner
-# A step passes on exit status 0 alone; its log and status stay in LOG_DIR
-step() {
-  local name=$1
-  shift
-  local start
-  start=$(date +%s)
-  "$@" > "$LOG_DIR/$name.log" 2>&1
-  local status=$?
-  echo "$status $(( $(date +%s) - start ))" > "$LOG_DIR/$name.status"
-  return $status
-}
-
-# A whole sign-off run passes only on SIGNOFF PASS, which the tally reads
-# from its log. OPEN leaves the level not signed off, with exit status 0.
-verdict() {
-  grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$LOG_DIR/$1.log" | tail -1
-}
+STEP_DIR=$LOG_DIR
+source scripts/steps.sh
 
 # ---------------------------------------------------------------- lane
 lane_layout() {
@@ -86,27 +70,4 @@ fi
 # ---------------------------------------------------------------- tally
 expected="lane_layout lane_views lane_signoff lane_gray lane_scan lane_xcheck lane_floorplan
           top_layout top_signoff top_scan top_xcheck rtl_xcheck flat_timing clock_report vt_share"
-passed=0
-failed=0
-for name in $expected; do
-  if [ ! -f "$LOG_DIR/$name.status" ]; then
-    echo "FAIL $name: not run, a step it needs failed"
-    failed=$((failed + 1))
-    continue
-  fi
-  read -r status seconds < "$LOG_DIR/$name.status"
-  line=""
-  case $name in
-    *_signoff) line=" $(verdict "$name")" ;;
-  esac
-  if [ "$status" -eq 0 ] && { [ -z "$line" ] || [[ $line == *"SIGNOFF PASS"* ]]; }; then
-    echo "PASS $name ($seconds s)$line"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name ($seconds s, exit $status)$line, log $LOG_DIR/$name.log"
-    grep -E '^(FAIL|ERROR)|fail ' "$LOG_DIR/$name.log" | head -20 | sed 's/^/     /'
-    failed=$((failed + 1))
-  fi
-done
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+tally "$expected" "lane_signoff top_signoff"
