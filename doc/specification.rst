@@ -846,4 +846,26 @@ All twelve runs pass at EB_DEPTH 12 in Verilator and in the sign-off bench check
 receive, 73.101 on transmit and no dropped words. They also pass at depths 6 and 8. Those two depths are a step of
 the project's continuous integration rather than extra benches of sign-off, because the sign-off mutant check reads the
 RTL without an extra bench's macro definitions. The benches catch 29 of 30 mutants and 20 of 20 in control logic at
-the lane, and 28 of 30 and 19 of 20 at the top, against bars of 26 and 14.
+the lane, and 30 of 30 and 19 of 20 at the top, against bars of 26 and 14.
+
+Beside the sign-off command, the project checks the routed layouts with its own scripts, listed below.
+
+=======================  =========================================================================================
+Check                    What it shows
+=======================  =========================================================================================
+Scan shift               a random stream shifted through every chain of the routed lane (3 chains) and top (27
+                         chains, lanes included) in shift mode, every bit compared
+Four-state check         no one-bit control output of the top or the lane is unknown after reset, on the RTL and
+                         on the routed netlists, whose flops start unknown
+Flat timing              setup and hold of the whole hierarchy, both netlists with each lane copy's parasitics,
+                         both modes at SS and FF
+Clock report             skew and insertion of core_clk and tx_clk from the block pin and of each rx_clk from its
+                         lane pin, to every register (section 8.5)
+Gray bus report          delay and spread of every Gray pointer bus in the lane at SS and FF (section 5.3)
+SLVT share               the share of SLVT cells over the lanes and the top (section 8.8)
+Floorplan check          utilization, channel widths, keep-outs, pin sides, macro orientation, chains and layers
+=======================  =========================================================================================
+
+Each of these scripts was seen to fail on a bad input: the scan shift, four-state, flat timing, clock, SLVT and
+floorplan checks in their tests, and the Gray bus report on a layout copy with one pointer source flop moved to the far
+corner of the lane (lane run 03).
