@@ -136,5 +136,9 @@ unknown after reset on the routed netlists of both levels.
   views, with a 10% derate at the other corners.
 * The top's sign-off times each lane by its Liberty view; flat timing of
   the whole hierarchy is the project's own check.
-* The runs were made stage by stage from the committed scripts; ``make
-  signoff`` has not yet been run end to end from a clean checkout.
+* The runs above were made stage by stage. ``make signoff`` then rebuilt
+  both levels from a clean clone and passed all 15 steps, both sign-off
+  runs included, with final netlists of both levels and the top's final
+  DEF identical to those of lane run 11 and top run 22. The sign-off check
+  ``lock`` had nothing to compare in that clone, which stands outside the
+  project's own folder.

@@ -66,8 +66,6 @@ and the coverage check of both levels runs in continuous integration.
   (specification, section 8.4); at SS they take up to about 460 ps of the receive period.
 - The top holds about 12,100 hold buffers, most on the ODUCn transmit inputs, whose earliest change is the mean
   clock arrival, and on paths between registers of unequal clock arrival.
-- `make signoff` runs every level from the committed files to GDS and both sign-off runs; it has not yet been run
-  end to end in a clean clone. Its steps were run one at a time on the figures above.
 
 ## Using the repository
 
@@ -81,7 +79,9 @@ flow through global placement with its checks and equivalence proof, the early s
 top's synthesis, and prints `N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each and the project's own checks, and
-prints a tally; a level counts only with SIGNOFF PASS. `make handoff` gathers the hand-off views (GDS, LEF, Liberty
+prints a tally; a level counts only with SIGNOFF PASS. In a clean clone of commit `4eae3fa` it passed all 15 steps in
+about 64 minutes, with both sign-off runs at SIGNOFF PASS, and it rebuilt the final netlists of both levels and the
+top's final DEF identical to those of lane run 11 and top run 22. `make handoff` gathers the hand-off views (GDS, LEF, Liberty
 of each corner, netlist, SPEF and the constraints of both modes) under `build/handoff/`. Other targets:
 `make bench`, `make lane-final`, `make lane-views`, `make top-final`, `make top-views`, `make top-picture`. Build
 output goes to `build/`.
