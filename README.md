@@ -76,7 +76,8 @@ The test command is:
 It runs the model tests, the tests of the project's own checks, the four-state check on the RTL, the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, the benches at depths 6 and 8, the lane
 flow through global placement with its checks and equivalence proof, the early sign-off runs of both levels and the
-top's synthesis, and prints `N passed, N failed`.
+top's synthesis, and prints `N passed, N failed`. On commit `7b5cef9` it passed all 17 steps in a clean clone with an
+empty home folder in about 11 minutes.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each and the project's own checks, and
 prints a tally; a level counts only with SIGNOFF PASS. In a clean clone of commit `4eae3fa` it passed all 15 steps in
