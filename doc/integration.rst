@@ -120,5 +120,5 @@ Open items
 The following were open when these notes were last revised.
 
 - Timing and power that involve the SRAM macros rest on their typical-only views and remain estimates.
-- The sign-off DRC check samples windows of the die (351 of 1,755 at the top); the rest of the die has not been
-  through the deck.
+- The sign-off DRC check runs the deck on a draw of windows of the die (351 of 1,755 at the top). Five draws have
+  passed, but the windows drawn are not listed, so part of the die may not have been through the deck.

@@ -128,10 +128,9 @@ unknown after reset on the routed netlists of both levels.
 3. What was not run or is estimated
 ===================================
 
-* The DRC deck ran on sampled windows of each die (36 of 56 in the lane,
-  351 of 1,755 in the top); the remaining windows have not been through
-  the deck. Markers of the rules that stock blocks break too are not
-  judged.
+* The DRC deck ran on a draw of windows of each die (36 of 56 in the lane,
+  351 of 1,755 in the top). Four further draws are in section 4. Markers
+  of the rules that stock blocks break too are not judged.
 * Timing and power that involve the SRAM macros rest on their typical-only
   views, with a 10% derate at the other corners.
 * The top's sign-off times each lane by its Liberty view; flat timing of
@@ -142,3 +141,55 @@ unknown after reset on the routed netlists of both levels.
   DEF identical to those of lane run 11 and top run 22. The sign-off check
   ``lock`` had nothing to compare in that clone, which stands outside the
   project's own folder.
+
+4. Further DRC draws
+====================
+
+The DRC check runs the deck on a draw of windows, and ``--seed`` draws
+others. After the full pass, the check alone was run again on the same
+GDS files (the SHA-256 sums that the two sign-off reports list) with four
+more seeds at each level::
+
+    signoff run signoff/ohp_lane.toml    --only drc --seed N
+    signoff run signoff/hochtor_ohp.toml --only drc --seed N
+
+Every draw passed, as the next table shows. The markers of the rules
+that stock blocks break too differ from draw to draw, since they follow
+the windows drawn.
+
+=============  =============  ===================  =============  ===================
+Seed           Lane windows   Lane stock markers   Top windows    Top stock markers
+=============  =============  ===================  =============  ===================
+default, run   36 of 56       21,533               351 of 1,755   193,678
+2              36 of 56       21,816               351 of 1,755   193,366
+3              36 of 56       22,066               351 of 1,755   195,446
+4              36 of 56       21,720               351 of 1,755   194,640
+5              36 of 56       21,994               351 of 1,755   189,147
+=============  =============  ===================  =============  ===================
+
+The command does not list which windows a draw holds, and draws may
+overlap, so the share of each die that has now been through the deck is
+not known beyond one draw's share.
+
+5. Extra benches at other depths, tried again
+=============================================
+
+The benches at EB_DEPTH 6 and 8 run as a CI step of their own. To see
+whether the sign-off command can now hold them, a scratch configuration
+that includes the top's and adds an extra bench with the macro definition
+``OHP_EB_DEPTH=6`` (runs ``tx_reset_phase`` and ``workload``) was run with
+``--only bench,mutants``. The scratch configuration was not kept. The bench check
+passed all its runs, the depth-6 runs included, but the mutant check's
+baseline failed::
+
+    PASS  bench        25 of 25 items passed, 247 s
+    ERROR mutants      0 of 1 items passed, 308 s
+            error run: with no mutant on, run test=tx_reset_phase of
+            hochtor_ohp_tb does not pass on the RTL as Yosys reads it:
+            BENCH FAIL, after: BENCH ERROR 3756760 ps: restart 0, first
+            read: lane 0 TX_LEVEL level 10 max 10, bound 2 to 9
+
+A buffer of depth 6 cannot hold 10 words, so the RTL that the mutant
+check simulates is still built at the default depth of 12, without the
+extra bench's definition. The benches at depths 6 and 8 stay a CI step
+of the project's own.

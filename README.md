@@ -52,11 +52,13 @@ and the coverage check of both levels runs in continuous integration.
 
 ## Open items
 
-- The sign-off DRC check ran the deck on sampled windows of each die (36 of 56 in the lane, 351 of 1,755 in the
-  top); the other windows have not been through the deck.
+- The sign-off DRC check runs the deck on a draw of windows of each die (36 of 56 in the lane, 351 of 1,755 in
+  the top). Five draws have passed at each level on the signed-off GDS files (`runs/full_pass.rst`, section 4). The
+  command does not list the windows drawn, so part of each die may not have been through the deck.
 - Timing and power that involve the SRAM macros rest on their typical-only views and are estimates.
 - The benches at depths 6 and 8 run as the project's own CI step, not as sign-off extra benches, because the
-  sign-off mutant check reads the RTL without an extra bench's macro definitions.
+  sign-off mutant check reads the RTL without an extra bench's macro definitions. Tried again with version 1.6d
+  of the command, the result was the same (`runs/full_pass.rst`, section 5).
 - The bench runs take about 100 s together against the 40 s that sign-off recommends; trace acceptance alone
   needs three multiframes (234 us of simulated time).
 - Known weakness: if every lane loses the same number of words at once, each framer keeps its stale count
