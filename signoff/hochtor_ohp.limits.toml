@@ -86,3 +86,7 @@ min = 73.0
 [[goal]]
 figure = "bench_dropped_words"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 170440

@@ -32,3 +32,7 @@ name = "tx_clk"
 modes = ["func"]
 period_ns = 1.2161
 uncertainty_ns = [0.008, 0.0365]
+
+[[goal]]
+figure = "die_area_um2"
+max = 4795
