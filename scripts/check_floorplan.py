@@ -16,6 +16,7 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 MEMORIES = {"fakeregfile_128x64", "fakeram7_64x256", "fakeram7_256x32"}
 CHAIN_CLOCKS = {24: "core_clk", 25: "tx_clk", 26: "apb_clk"}
 LANE_CHAIN_CLOCKS = {0: "core_clk", 1: "rx_clk", 2: "tx_clk"}
+SPARE_PREFIX = "spare_"
 LANE_SOUTH_PINS = r"(line_(rx|tx)_|rx_clk$|rx_rst_n$|tx_clk$|tx_srst_n$)"
 LANE_PIN_LAYER = "M5"
 LANE_BAND_FROM = 0.3
@@ -502,7 +503,11 @@ def judge_chains(design, directions, chain_clocks):
             faults.append(f"chain {chain} holds {len(foreign)} flops not on {clock}, first {foreign[0]}")
         chained.update(flops)
         counts[chain] = len(flops)
-    loose = sorted(scan_flops - chained)
+    # Spare flops stay off the chains until an ECO takes them
+    spares = {n for n in scan_flops if n.startswith(SPARE_PREFIX)}
+    if spares & chained:
+        faults.append(f"{len(spares & chained)} spare flops on a chain, first {sorted(spares & chained)[0]}")
+    loose = sorted(scan_flops - chained - spares)
     if loose:
         faults.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
     return faults, counts

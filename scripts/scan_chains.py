@@ -439,8 +439,13 @@ def trace_module(module, masters, chain_count, problems):
     links = []
     own_flops = 0
     plain_flops = 0
+    spare_flops = 0
     for instance in module.instances:
         role = instance.model.kind
+        # Spare flops for later ECOs are on no chain, with every input tied
+        if role == "scan_flop" and instance.name.startswith("spare_"):
+            spare_flops += 1
+            continue
         if role == "scan_flop":
             output = "QN" if "QN" in instance.model.pins else "Q"
             links.append({"instance": instance, "input": "SI", "output": output,
@@ -557,6 +562,7 @@ def trace_module(module, masters, chain_count, problems):
                         + (f", off every chain: {', '.join(missing[:5])}" if missing else ""))
     module.chains = chains
     module.scan_flops = total_flops
+    module.spare_flops = spare_flops
     module.plain_flops = plain_flops + sum(instance.model.netlist.plain_flops for instance in module.instances
                                            if instance.model.netlist is not None)
     return chains

@@ -58,7 +58,7 @@ export POST_PDN_TCL       = $(LANE_DIR)/top_band.tcl
 export PLACE_DENSITY          = 0.66
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(LANE_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(LANE_DIR)/post_global_place.tcl
 
 # ============================================================================
 # Repair and clock tree
@@ -67,6 +67,13 @@ export POST_GLOBAL_PLACE_TCL  = $(LANE_DIR)/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
+
+# The clock trees are built from LVT buffers. With the RVT ones of lane run
+# 11 the receive tree took 218 to 225 ps of insertion for 2,212 sinks at the
+# tree builder's estimate, against 179 to 188 ps, and every receive input
+# needs as much hold delay as the tree has insertion.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 40
 
 # Port budgets follow the built tree, so the constraints are read again
 # after it and repair runs there

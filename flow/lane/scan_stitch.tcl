@@ -99,18 +99,58 @@ proc chain_units {insts second_stage} {
   return $units
 }
 
-# Bands of rows from north to south, alternating direction
+# Clock gate that drives a flop's clock pin, or "free" for the plain tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+  }
+  return free
+}
+
+# Bands of rows from north to south, alternating direction. The flops behind
+# one clock gate follow each other, from the place of the first one met. A
+# scan path between two gated branches crosses clock paths that are not
+# shared, and in lane run 11 almost every such hop in the elastic buffers
+# took a hold buffer (2,946 of the lane's 5,141).
 proc serpentine {units band} {
   set keyed {}
+  set first [dict create]
   foreach unit $units {
     lassign [[lindex $unit 0] getLocation] x y
     set row [expr {-($y / $band)}]
     set along [expr {($row % 2) == 0 ? $x : -$x}]
-    lappend keyed [list $row $along $unit]
+    set gate [clock_gate [lindex $unit 0]]
+    if {$gate ne "free"} {
+      if {![dict exists $first $gate]} {
+        dict set first $gate [list $row $along]
+      }
+      lassign [dict get $first $gate] first_row first_along
+      if {$row < $first_row || ($row == $first_row && $along < $first_along)} {
+        dict set first $gate [list $row $along]
+      }
+    }
+    lappend keyed [list $row $along $gate $unit]
+  }
+  set grouped {}
+  foreach entry $keyed {
+    lassign $entry row along gate unit
+    set group_place [list $row $along]
+    if {$gate ne "free"} {
+      set group_place [dict get $first $gate]
+    }
+    lappend grouped [list {*}$group_place $row $along $unit]
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered {*}[lindex $entry 2]
+  set sorted [lsort -integer -index 3 $grouped]
+  set sorted [lsort -integer -index 2 $sorted]
+  set sorted [lsort -integer -index 1 $sorted]
+  foreach entry [lsort -integer -index 0 $sorted] {
+    lappend ordered {*}[lindex $entry 4]
   }
   return $ordered
 }

@@ -82,7 +82,7 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_lanes.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 export TNS_END_PERCENT = 100
 

@@ -45,6 +45,22 @@ proc clock_source { iterm } {
   return ""
 }
 
+# Clock gate that drives a clock pin directly, or empty for the plain tree.
+# A scan path between two gated branches crosses clock paths that are not
+# shared, and in top run 22 such hops in the deskew slices took about 2,200
+# hold buffers.
+proc clock_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver getName]
+  }
+  return ""
+}
+
 # ============================================================================
 # Flops by domain
 # ============================================================================
@@ -111,17 +127,35 @@ proc chain_position { x y } {
 foreach clock [array names chain_of_clock] {
   set chain $chain_of_clock($clock)
   set keyed {}
+  array unset first_key
   foreach entry $flops($clock) {
     lassign $entry inst x y
     lassign [chain_position $x $y] part way across
     set row   [expr {$way / $band}]
     set along [expr {$row % 2 ? $die_y - $across : $across}]
-    lappend keyed [list [expr {($part * 1000 + $row) * 10000000 + $along}] $inst]
+    set key [expr {($part * 1000 + $row) * 10000000 + $along}]
+    set gate [clock_gate $inst]
+    if {$gate ne "" && (![info exists first_key($gate)] || $key < $first_key($gate))} {
+      set first_key($gate) $key
+    }
+    lappend keyed [list $key $gate $inst]
   }
-  set ordered [lsort -integer -index 0 $keyed]
+
+  # The flops behind one clock gate follow each other from the place of the
+  # first one met, so that a scan path seldom joins two gated branches
+  set grouped {}
+  foreach entry $keyed {
+    lassign $entry key gate inst
+    set group_key $key
+    if {$gate ne ""} {
+      set group_key $first_key($gate)
+    }
+    lappend grouped [list $group_key $key $inst]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $grouped]]
   set chain_insts {}
   foreach entry $ordered {
-    lappend chain_insts [lindex $entry 1]
+    lappend chain_insts [lindex $entry 2]
   }
   if {[llength $chain_insts] == 0} {
     utl::error FLW 21 "chain $chain ($clock) has no flops"
