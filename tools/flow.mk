@@ -72,8 +72,12 @@ lane-units:
 # ============================================================================
 
 # The flow is told to take this netlist as it stands and would not notice a
-# new one, so a new netlist clears every stage after it
-$(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH)/ohp_lane.v constraints/ohp_lane.sdc
+# new one or a new layout script, so either clears every stage after it
+LANE_LAYOUT_SCRIPTS = $(filter-out flow/lane/ci_checks.tcl flow/lane/gray_report.tcl flow/lane/report_timing.tcl \
+                        flow/lane/abstract.tcl flow/lane/write_def.tcl flow/lane/write_netlist.tcl, \
+                        $(wildcard flow/lane/*.tcl)) flow/lane/config.mk flow/common/spares.tcl
+
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH)/ohp_lane.v constraints/ohp_lane.sdc $(LANE_LAYOUT_SCRIPTS)
 	rm -rf $(LANE_RESULTS)
 	mkdir -p $(LANE_RESULTS)
 	cp $(LANE_SYNTH)/ohp_lane.v $(LANE_RESULTS)/1_2_yosys.v
@@ -136,6 +140,7 @@ endef
 
 lane-views:
 	$(call lane_views,$${LANE_STAGE:-6_final},$(LANE_VIEWS))
+	@$(call view_stamp,$(VIEWS_BUILT)/ohp_lane,lane partition,lane-views,$${LANE_STAGE:-6_final},$(addprefix $(LANE_VIEWS)/,$(call view_files,ohp_lane)))
 	ls -l $(LANE_VIEWS)
 
 # ============================================================================

@@ -41,8 +41,10 @@ top_check_floorplan = python3 scripts/check_floorplan.py $(1) \
 # The tree builder spends skew on timing unless a limit bounds it. The
 # stock tree gave 242 ps of core_clk skew and 351 ps of tx_clk skew, and
 # the hold repair behind it thousands of buffers. The limit is the
-# floorplan's 100 ps over all sinks.
-TOP_CTS_ARGS = -max_skew 100
+# floorplan's 100 ps over all sinks. The ODUCn transmit input registers get
+# a latency before the tree (cts_memory_clocks.tcl), which the builder turns
+# into skew.
+TOP_CTS_ARGS = -max_skew 100 -latency_as_skew
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -55,7 +57,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(THREADS) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-picture top-grt top-route top-final top-views handoff top-ci lane-check-floorplan top-clean
+.PHONY: top-synth top-floorplan top-place top-picture top-grt top-route top-final top-views top-ci lane-check-floorplan top-clean
 
 # ============================================================================
 # Synthesis
@@ -78,7 +80,8 @@ $(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tool
 # ============================================================================
 
 TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,config.mk floorplan.tcl outline.tcl macros.tcl pins.tcl rows.tcl scan_swap.tcl \
-                       pdn.tcl pdn_lanes.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl route_repair.tcl)
+                       pdn.tcl pdn_lanes.tcl post_global_place.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl \
+                       route_repair.tcl) flow/common/spares.tcl
 
 # The flow takes this netlist as it stands and would not notice a new one,
 # a new lane view or a new floorplan script, so any of them clears every
@@ -167,24 +170,8 @@ top-views:
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then tail -3 $(TOP_VIEWS)/abstract_*.log; exit 1; fi
+	@$(call view_stamp,$(VIEWS_BUILT)/hochtor_ohp,top level,top-views,6_final,$(addprefix $(TOP_VIEWS)/,$(call view_files,hochtor_ohp)))
 	ls -l $(TOP_VIEWS)
-
-# Hand-off set of both levels: GDS, LEF, Liberty, netlist, parasitics and
-# constraints, gathered from the final runs
-HANDOFF := $(abspath $(BUILD))/handoff
-
-handoff: top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ohp_lane $(HANDOFF)/hochtor_ohp
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef $(HANDOFF)/ohp_lane/
-	cp $(TOP_LANE_VIEWS)/ohp_lane.lef $(TOP_LANE_VIEWS)/ohp_lane_slow.lib $(TOP_LANE_VIEWS)/ohp_lane_typical.lib \
-	   $(TOP_LANE_VIEWS)/ohp_lane_fast.lib $(HANDOFF)/ohp_lane/
-	cp constraints/ohp_lane.sdc constraints/ohp_lane_func.sdc constraints/ohp_lane_shift.sdc $(HANDOFF)/ohp_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/hochtor_ohp/
-	cp $(TOP_VIEWS)/hochtor_ohp.lef $(TOP_VIEWS)/hochtor_ohp_*.lib $(HANDOFF)/hochtor_ohp/
-	cp constraints/hochtor_ohp_func.sdc constraints/hochtor_ohp_shift.sdc $(HANDOFF)/hochtor_ohp/
-	$(MAKE) --no-print-directory lane-gray > $(HANDOFF)/ohp_lane/gray_report.txt
-	ls -l $(HANDOFF)/*
 
 # ============================================================================
 # Checks
