@@ -26,7 +26,6 @@ lane_layout() {
 }
 
 lane_checks() {
-  step lane_gray make --no-print-directory lane-gray
   step lane_scan make --no-print-directory lane-scan-shift
   step lane_xcheck make --no-print-directory lane-xcheck
   step lane_floorplan make --no-print-directory lane-check-floorplan
@@ -45,6 +44,7 @@ top_checks() {
 
 # ---------------------------------------------------------------- both levels
 flat_checks() {
+  step gray_report make --no-print-directory gray-report
   step flat_timing make --no-print-directory flat-timing
   step clock_report make --no-print-directory clock-report
   step vt_share make --no-print-directory vt-share
@@ -68,6 +68,6 @@ if lane_layout; then
 fi
 
 # ---------------------------------------------------------------- tally
-expected="lane_layout lane_views lane_signoff lane_gray lane_scan lane_xcheck lane_floorplan
-          top_layout top_signoff top_scan top_xcheck rtl_xcheck flat_timing clock_report vt_share"
+expected="lane_layout lane_views lane_signoff lane_scan lane_xcheck lane_floorplan
+          top_layout top_signoff top_scan top_xcheck rtl_xcheck gray_report flat_timing clock_report vt_share"
 tally "$expected" "lane_signoff top_signoff"
