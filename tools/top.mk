@@ -41,10 +41,8 @@ top_check_floorplan = python3 scripts/check_floorplan.py $(1) \
 # The tree builder spends skew on timing unless a limit bounds it. The
 # stock tree gave 242 ps of core_clk skew and 351 ps of tx_clk skew, and
 # the hold repair behind it thousands of buffers. The limit is the
-# floorplan's 100 ps over all sinks. The ODUCn transmit input registers get
-# a latency before the tree (cts_memory_clocks.tcl), which the builder turns
-# into skew.
-TOP_CTS_ARGS = -max_skew 100 -latency_as_skew
+# floorplan's 100 ps over all sinks.
+TOP_CTS_ARGS = -max_skew 100
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) \
