@@ -22,7 +22,8 @@ source scripts/steps.sh
 # ---------------------------------------------------------------- lane
 lane_layout() {
   step lane_layout make --no-print-directory lane-final THREADS=$LANE_THREADS &&
-  step lane_views make --no-print-directory lane-views
+  step lane_views make --no-print-directory lane-views &&
+  step lane_sdc make --no-print-directory standalone-sdc-lane
 }
 
 lane_checks() {
@@ -33,7 +34,9 @@ lane_checks() {
 
 # ---------------------------------------------------------------- top
 top_layout() {
-  step top_layout make --no-print-directory top-final THREADS=$TOP_THREADS
+  step top_layout make --no-print-directory top-final THREADS=$TOP_THREADS &&
+  step top_views make --no-print-directory top-views &&
+  step top_sdc make --no-print-directory standalone-sdc-top
 }
 
 top_checks() {
@@ -53,6 +56,8 @@ flat_checks() {
 # The lane's layout comes first, since the top reads its views and GDS. The
 # lane's sign-off run and the top's layout then go side by side, and the top
 # is signed off once the lane's run stands, which its check 'levels' reads.
+# Each level's views and standalone constraints are built before its own
+# sign-off run, whose check 'rebuilt' compares them with views/.
 if lane_layout; then
   step lane_signoff signoff run signoff/ohp_lane.toml &
   lane_signoff_job=$!
@@ -68,6 +73,6 @@ if lane_layout; then
 fi
 
 # ---------------------------------------------------------------- tally
-expected="lane_layout lane_views lane_signoff lane_scan lane_xcheck lane_floorplan
-          top_layout top_signoff top_scan top_xcheck rtl_xcheck gray_report flat_timing clock_report vt_share"
+expected="lane_layout lane_views lane_sdc lane_signoff lane_scan lane_xcheck lane_floorplan
+          top_layout top_views top_sdc top_signoff top_scan top_xcheck rtl_xcheck gray_report flat_timing clock_report vt_share"
 tally "$expected" "lane_signoff top_signoff"
