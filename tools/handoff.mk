@@ -67,23 +67,36 @@ view_raw_ohp_lane    = $(LANE_VIEWS)
 view_raw_hochtor_ohp = $(TOP_VIEWS)
 
 # The stamped copies that lane-views and top-views leave, once each is found
-# whole and no older than the view it was made from
+# whole and no older than the view it was made from, and the standalone
+# constraints of both levels, none older than its netlist or source
 views:
 	@$(foreach level,ohp_lane hochtor_ohp,$(foreach view,$(call view_files,$(level)), \
 	  stamped=$(VIEWS_BUILT)/$(level)/$(view); raw=$(view_raw_$(level))/$(view); \
 	  if [ ! -s $$stamped ]; then echo "FAIL views: $$stamped is missing, run make lane-views or top-views"; exit 1; fi; \
 	  if [ $$raw -nt $$stamped ]; then echo "FAIL views: $$stamped is older than $$raw"; exit 1; fi;))
+	@$(foreach level,ohp_lane hochtor_ohp,$(foreach mode,$(SDC_MODES), \
+	  files=$$(ls $(VIEWS_BUILT)/constraints/$(level)_$(mode).sdc $(VIEWS_BUILT)/constraints/$(level)_$(mode)_*.sdc 2>/dev/null); \
+	  if [ -z "$$files" ]; then echo "FAIL views: no $(mode) constraints of $(level), run make $(sdc_target_$(level))"; exit 1; fi; \
+	  for file in $$files; do \
+	    for input in $(sdc_netlist_$(level)) constraints/$(level)_$(mode).sdc; do \
+	      if [ $$input -nt $$file ]; then echo "FAIL views: $$file is older than $$input"; exit 1; fi; \
+	    done; \
+	  done;))
 	@$(foreach level,ohp_lane hochtor_ohp, \
 	  mkdir -p $(VIEWS_COMMITTED)/$(level) && rm -f $(VIEWS_COMMITTED)/$(level)/*.lef $(VIEWS_COMMITTED)/$(level)/*.lib && \
 	  cp $(addprefix $(VIEWS_BUILT)/$(level)/,$(call view_files,$(level))) $(VIEWS_COMMITTED)/$(level)/ || exit 1;)
-	@ls -l $(VIEWS_COMMITTED)/ohp_lane $(VIEWS_COMMITTED)/hochtor_ohp
+	@mkdir -p $(VIEWS_COMMITTED)/constraints && rm -f $(VIEWS_COMMITTED)/constraints/*.sdc && \
+	  cp $(foreach level,ohp_lane hochtor_ohp,$(foreach mode,$(SDC_MODES), \
+	    $(wildcard $(VIEWS_BUILT)/constraints/$(level)_$(mode).sdc $(VIEWS_BUILT)/constraints/$(level)_$(mode)_*.sdc))) \
+	    $(VIEWS_COMMITTED)/constraints/
+	@ls -l $(VIEWS_COMMITTED)/ohp_lane $(VIEWS_COMMITTED)/hochtor_ohp $(VIEWS_COMMITTED)/constraints
 
 # ============================================================================
 # Hand-off set
 # ============================================================================
 
-# Reports and constraints read the sign-off netlists and parasitics of this
-# build, as the sign-off runs left them
+# Reports read the sign-off netlists and parasitics of this build, as the
+# sign-off runs left them
 HANDOFF_INPUTS = FLAT_LANE_NETLIST=$(HANDOFF_SIGNOFF)/ohp_lane/layout/final.v \
                  FLAT_LANE_SPEF=$(HANDOFF_SIGNOFF)/ohp_lane/parasitics/CORNER.spef \
                  FLAT_TOP_NETLIST=$(HANDOFF_SIGNOFF)/hochtor_ohp/layout/final.v \
@@ -132,7 +145,7 @@ handoff:
 	    echo "FAIL handoff: sign-off $$level extracted '$$extracted', the hand-off takes '$(HANDOFF_RC)'"; exit 1; fi; \
 	done
 	$(MAKE) --no-print-directory top-views
-	$(MAKE) --no-print-directory standalone-sdc SDC_VIEWS=$(HANDOFF)/constraints SDC_LANE_VIEWS=$(LANE_VIEWS) $(HANDOFF_INPUTS)
+	$(MAKE) --no-print-directory standalone-sdc SDC_VIEWS=$(HANDOFF)/constraints
 	for level in ohp_lane hochtor_ohp; do \
 	  for mode in func shift; do \
 	    ls $(HANDOFF)/constraints/$${level}_$${mode}*.sdc > /dev/null || { echo "FAIL handoff: no $$mode constraints of $$level"; exit 1; }; \
@@ -147,7 +160,7 @@ handoff:
 	  $(MAKE) --no-print-directory clock-report $(HANDOFF_INPUTS); } > $(HANDOFF)/reports/clock_report.txt
 	{ printf '%s\n' $(HANDOFF_PLAN); \
 	  for file in $(HANDOFF)/*/constraints/*.sdc; do \
-	    echo "$${file#$(HANDOFF)/}|-|make standalone-sdc on the sign-off netlists|"; \
+	    echo "$${file#$(HANDOFF)/}|-|make standalone-sdc on layout stage 6_final|"; \
 	  done; } | python3 scripts/handoff_manifest.py manifest --root $(HANDOFF) -
 	cat $(HANDOFF)/MANIFEST.txt
 

@@ -7,33 +7,47 @@ SDC_JOBS     ?= 4
 SDC_THREADS  ?= 1
 SDC_TIMEOUT  ?= 1800
 SDC_BUILD    ?= $(abspath $(BUILD))/standalone_sdc
-SDC_VIEWS    ?= views/constraints
+SDC_VIEWS    ?= $(VIEWS_BUILT)/constraints
 SDC_LEVELS   ?= ohp_lane hochtor_ohp
 SDC_MODES    ?= func shift
 SDC_CORNERS  ?= slow fast
 SDC_LIMIT_PS ?= 0.1
 
-# The top is timed as sign-off times it, with the lane's Liberty views
-SDC_LANE_VIEWS ?= build/flow_lane/views
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# Each level's own final layout, which stands before its sign-off run. The
+# flow extracts once, so both corners read the same parasitics.
+SDC_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+SDC_LANE_SPEF    ?= $(LANE_RESULTS)/6_final.spef
+SDC_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+SDC_TOP_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+
+# The top is timed with the lane's Liberty views, as its layout was
+SDC_LANE_VIEWS ?= $(TOP_LANE_VIEWS)
 
 # ============================================================================
 # Levels
 # ============================================================================
 
 # One run is LEVEL-MODE-CORNER
-SDC_RUNS = $(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(level)-$(mode)-$(corner))))
+sdc_runs = $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CORNERS),$(1)-$(mode)-$(corner)))
+SDC_RUNS = $(foreach level,$(SDC_LEVELS),$(call sdc_runs,$(level)))
 
 sdc_level  = $(word 1,$(subst -, ,$(1)))
 sdc_mode   = $(word 2,$(subst -, ,$(1)))
 sdc_corner = $(word 3,$(subst -, ,$(1)))
 
-sdc_netlist_ohp_lane    = $(FLAT_LANE_NETLIST)
-sdc_netlist_hochtor_ohp = $(FLAT_TOP_NETLIST)
-sdc_spef_ohp_lane       = $(FLAT_LANE_SPEF)
-sdc_spef_hochtor_ohp    = $(FLAT_TOP_SPEF)
+sdc_target_ohp_lane     = standalone-sdc-lane
+sdc_target_hochtor_ohp  = standalone-sdc-top
+sdc_netlist_ohp_lane    = $(SDC_LANE_NETLIST)
+sdc_netlist_hochtor_ohp = $(SDC_TOP_NETLIST)
+sdc_spef_ohp_lane       = $(SDC_LANE_SPEF)
+sdc_spef_hochtor_ohp    = $(SDC_TOP_SPEF)
 
 sdc_netlist    = $(sdc_netlist_$(call sdc_level,$(1)))
-sdc_spef       = $(subst CORNER,$(FLAT_RC_$(call sdc_corner,$(1))),$(sdc_spef_$(call sdc_level,$(1))))
+sdc_spef       = $(sdc_spef_$(call sdc_level,$(1)))
 sdc_libs       = $(FLAT_LIBS_$(call sdc_corner,$(1)))
 sdc_macro_libs = $(FLAT_MACRO_LIBS) $(if $(filter hochtor_ohp,$(call sdc_level,$(1))),$(SDC_LANE_VIEWS)/ohp_lane_$(call sdc_corner,$(1)).lib)
 sdc_source     = constraints/$(call sdc_level,$(1))_$(call sdc_mode,$(1)).sdc
@@ -42,21 +56,33 @@ sdc_name       = $(call sdc_level,$(1))_$(call sdc_mode,$(1))_$(call sdc_corner,
 sdc_written    = $(firstword $(wildcard $(SDC_VIEWS)/$(call sdc_name,$(1)).sdc) \
                              $(SDC_VIEWS)/$(call sdc_level,$(1))_$(call sdc_mode,$(1)).sdc)
 
-.PHONY: standalone-sdc standalone-sdc-check
+.PHONY: standalone-sdc standalone-sdc-lane standalone-sdc-top standalone-sdc-check
 
 # ============================================================================
 # Writing
 # ============================================================================
 
-# One session for each level, mode and corner, at most SDC_JOBS side by side
+# One session for each mode and corner of a level, at most SDC_JOBS side by
+# side, then the level's files into SDC_VIEWS
+define sdc_write_level
+rm -rf $(SDC_BUILD)/write/$(1)
+mkdir -p $(SDC_BUILD)/write/$(1) $(SDC_VIEWS)
+$(MAKE) --no-print-directory -j $(SDC_JOBS) $(addprefix sdc-write-,$(call sdc_runs,$(1)))
+$(foreach mode,$(SDC_MODES),$(call sdc_install,$(1),$(mode)))
+endef
+
 standalone-sdc:
-	@rm -rf $(SDC_BUILD)/write
-	@mkdir -p $(SDC_BUILD)/write $(SDC_VIEWS)
-	@$(MAKE) --no-print-directory -j $(SDC_JOBS) $(addprefix sdc-write-,$(SDC_RUNS))
-	@$(foreach level,$(SDC_LEVELS),$(foreach mode,$(SDC_MODES),$(call sdc_install,$(level)_$(mode))))
+	@$(MAKE) --no-print-directory standalone-sdc-lane
+	@$(MAKE) --no-print-directory standalone-sdc-top
+
+standalone-sdc-lane:
+	@$(call sdc_write_level,ohp_lane)
+
+standalone-sdc-top:
+	@$(call sdc_write_level,hochtor_ohp)
 
 sdc-write-%:
-	@$(call sdc_write_session,$*,$(call sdc_source,$*),$(SDC_BUILD)/write/$(call sdc_name,$*).sdc,)
+	@$(call sdc_write_session,$*,$(call sdc_source,$*),$(SDC_BUILD)/write/$(call sdc_level,$*)/$(call sdc_name,$*).sdc,)
 
 # One writing session: run, constraints read, file written, timer dump
 define sdc_write_session
@@ -64,7 +90,8 @@ define sdc_write_session
 	SDC_DESIGN=$(call sdc_level,$(1)) SDC_MODE=$(call sdc_mode,$(1)) SDC_CORNER=$(call sdc_corner,$(1)) \
 	SDC_LIBS="$(call sdc_libs,$(1))" SDC_MACRO_LIBS="$(call sdc_macro_libs,$(1))" \
 	SDC_NETLIST=$(call sdc_netlist,$(1)) SDC_SPEF=$(call sdc_spef,$(1)) SDC_SOURCE=$(2) \
-	SDC_OUT=$(3) SDC_DUMP=$(4) \
+	SDC_OUT=$(3) SDC_DUMP=$(4) SDC_TARGET=$(sdc_target_$(call sdc_level,$(1))) \
+	SDC_BUILD_ROOT=$(abspath $(BUILD)) \
 	timeout $(SDC_TIMEOUT) $(SDC_STA) -exit -threads $(SDC_THREADS) scripts/write_standalone_sdc.tcl > $$log 2>&1; \
 	code=$$?; \
 	echo "---- $(1) write from $(2): exit $$code after $$(( $$(date +%s) - start )) s, log $$log"; \
@@ -75,20 +102,21 @@ endef
 # The corners of one level and mode share a file where everything below the
 # banner is the same. The banner then names the parasitics of each corner.
 define sdc_install
-	files="$(foreach corner,$(SDC_CORNERS),$(SDC_BUILD)/write/$(1)_$(corner).sdc)"; \
-	rm -f $(SDC_VIEWS)/$(1).sdc $(foreach corner,$(SDC_CORNERS),$(SDC_VIEWS)/$(1)_$(corner).sdc); \
+	write=$(SDC_BUILD)/write/$(1); \
+	files="$(foreach corner,$(SDC_CORNERS),$(SDC_BUILD)/write/$(1)/$(1)_$(2)_$(corner).sdc)"; \
+	rm -f $(SDC_VIEWS)/$(1)_$(2).sdc $(foreach corner,$(SDC_CORNERS),$(SDC_VIEWS)/$(1)_$(2)_$(corner).sdc); \
 	first=$$(echo $$files | cut -d' ' -f1); alike=1; \
-	sed '1,/^$$/d' $$first > $(SDC_BUILD)/write/body.first; \
+	sed '1,/^$$/d' $$first > $$write/body.first; \
 	for file in $$files; do \
-	  sed '1,/^$$/d' $$file > $(SDC_BUILD)/write/body.other; \
-	  cmp -s $(SDC_BUILD)/write/body.first $(SDC_BUILD)/write/body.other || alike=0; \
+	  sed '1,/^$$/d' $$file > $$write/body.other; \
+	  cmp -s $$write/body.first $$write/body.other || alike=0; \
 	done; \
 	if [ $$alike -eq 1 ] && [ $(words $(SDC_CORNERS)) -gt 1 ]; then \
 	  { sed '/^$$/q' $$first | sed -e '$$d' -e '/^# Parasitics, /d' \
 	      -e '2s/_$(firstword $(SDC_CORNERS))\.sdc :/.sdc :/' -e '2s/, [a-z]* corner$$/, every corner/'; \
 	    for file in $$files; do grep '^# Parasitics, ' $$file; done; \
-	    echo; cat $(SDC_BUILD)/write/body.first; } > $(SDC_VIEWS)/$(1).sdc; \
-	  echo "installed $(SDC_VIEWS)/$(1).sdc for $(SDC_CORNERS)"; \
+	    echo; cat $$write/body.first; } > $(SDC_VIEWS)/$(1)_$(2).sdc; \
+	  echo "installed $(SDC_VIEWS)/$(1)_$(2).sdc for $(SDC_CORNERS)"; \
 	else \
 	  for file in $$files; do cp $$file $(SDC_VIEWS)/; echo "installed $(SDC_VIEWS)/$$(basename $$file)"; done; \
 	fi;
@@ -99,13 +127,13 @@ endef
 # ============================================================================
 
 # For each level, mode and corner the flat timing script runs once with the
-# source constraints and once with the written ones, on the same netlist,
-# parasitics and libraries. Worst slack and total negative slack of every
-# path group, setup and hold, must agree within SDC_LIMIT_PS (the script
-# prints them to 0.1 ps), and the worst-path reports must be the same. Both
-# constraint sets are also read by the writing script, and the constraints
-# that the timer then holds must be the same, which covers the ports and
-# paths that no worst path shows.
+# source constraints and once with the written ones, on the netlist,
+# parasitics and libraries that the writing sessions read. Worst slack and
+# total negative slack of every path group, setup and hold, must agree
+# within SDC_LIMIT_PS (the script prints them to 0.1 ps), and the worst-path
+# reports must be the same. Both constraint sets are also read by the
+# writing script, and the constraints that the timer then holds must be the
+# same, which covers the ports and paths that no worst path shows.
 standalone-sdc-check:
 	@rm -rf $(SDC_BUILD)/check
 	@mkdir -p $(SDC_BUILD)/check
