@@ -1,0 +1,3 @@
+# ============================================================================
+# hochtor_ohp.edits : top edits of the null ECO, none
+# ============================================================================

@@ -1,0 +1,3 @@
+# ============================================================================
+# ohp_lane.edits : lane edits of the null ECO, none
+# ============================================================================

@@ -1,0 +1,151 @@
+# ============================================================================
+# hochtor_ohp_eco.toml : sign-off configuration of a top level ECO
+# ============================================================================
+
+# The ECO keeps the top's name, so that its figures are held to the
+# release's row of the sign-off record
+include  = "signoff/hochtor_ohp.limits.toml"
+name     = "hochtor_ohp"
+design   = "design.json"
+patience = 4
+
+# make eco-signoff passes the build folder, the ECO's name and the lane that
+# the top merges, with the lane's own sign-off report
+[vars]
+build       = "build"
+eco         = "none"
+lane_views  = "build/flow_lane/views"
+lane_gds    = "build/flow_lane/results/asap7/ohp_lane/base/6_final.gds"
+lane_report = "build/signoff/ohp_lane/report.json"
+
+[files]
+synth = "$build/flow_top/synth/hochtor_ohp.v"
+def   = "$build/eco/$eco/flow_top/results/asap7/hochtor_ohp/base/6_final.def"
+gds   = "$build/eco/$eco/flow_top/results/asap7/hochtor_ohp/base/6_final.gds"
+
+# ---------------------------------------------------------------- frozen
+# An ECO starts from its copy of the released top. Only the nets that it
+# touches may change, so a real ECO lists them, and any new cell, under
+# except.
+[frozen]
+start  = "$build/eco/$eco/release/hochtor_ohp/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+except = []
+reason = "an ECO on the routed top reroutes only the nets that its edit list touches and moves no released cell or macro"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/hochtor_ohp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hochtor_ohp_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets beyond the specification's
+# The ODUCn handshake signals that run against the data take the budget of
+# the framer's own direction
+[[timing.port]]
+name     = "oduc_rx_ready"
+modes    = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "oduc_tx_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ---------------------------------------------------------------- memories
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macro_models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macro_models/fakeram7_256x32.sv"]
+
+# ---------------------------------------------------------------- lane partition
+[[macro]]
+name   = "ohp_lane"
+lef    = "$lane_views/ohp_lane.lef"
+gds    = "$lane_gds"
+lib    = { slow = "$lane_views/ohp_lane_slow.lib", typical = "$lane_views/ohp_lane_typical.lib", fast = "$lane_views/ohp_lane_fast.lib" }
+report = "$lane_report"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "tx_rst_n", "apb_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the reset synchronizers are bypassed so that scan drives each reset from its port"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "tx_rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "each reset is captured asynchronously and reaches its domain through two plain synchronizer stages and the reset pipelines"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.core_pipe[8][2]", "u_reset_ctrl.tx_pipe[8][2]", "u_reset_ctrl.u_apb_sync.stage2"]
+reason = "the top's own synchronized resets, brought into the other side of each crossing through a synchronizer there"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n*"]
+to     = ["u_lane*.rx_rst_n"]
+reason = "each lane synchronizes its own receive reset, which the lane's sign-off run checks inside the lane"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.acknowledge_toggle", "u_apb_slave.request_toggle", "u_reg_master.core_irq", "u_tx_pace.count_gray"]
+reason = "APB handshake toggles and the interrupt level, one synchronizer each; the tx_pace count in a Gray code that changes one bit per tx_clk cycle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.held_write", "u_apb_slave.held_address", "u_apb_slave.held_wdata", "u_apb_slave.held_strobe"]
+reason = "the APB request, held until the core side has seen the request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.result_error", "u_apb_slave.result_rdata"]
+reason = "the APB response, held until the APB side has seen the acknowledge toggle"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB slave takes an access on psel, since the master holds every signal until pready; an access whose setup cycle fell inside a reset is then still served"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "the block serves every access whatever its protection type, as the interface specification states"
