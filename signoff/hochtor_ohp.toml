@@ -14,6 +14,41 @@ synth = "build/flow_top/synth/hochtor_ohp.v"
 def   = "build/flow_top/results/asap7/hochtor_ohp/base/6_final.def"
 gds   = "build/flow_top/results/asap7/hochtor_ohp/base/6_final.gds"
 
+# ---------------------------------------------------------------- committed views
+# make top-views and make standalone-sdc-top build these, and make views
+# commits them
+[[rebuilt]]
+committed = "views/hochtor_ohp/hochtor_ohp.lef"
+built     = "build/views/hochtor_ohp/hochtor_ohp.lef"
+
+[[rebuilt]]
+committed = "views/hochtor_ohp/hochtor_ohp_slow.lib"
+built     = "build/views/hochtor_ohp/hochtor_ohp_slow.lib"
+
+[[rebuilt]]
+committed = "views/hochtor_ohp/hochtor_ohp_typical.lib"
+built     = "build/views/hochtor_ohp/hochtor_ohp_typical.lib"
+
+[[rebuilt]]
+committed = "views/hochtor_ohp/hochtor_ohp_fast.lib"
+built     = "build/views/hochtor_ohp/hochtor_ohp_fast.lib"
+
+[[rebuilt]]
+committed = "views/constraints/hochtor_ohp_func_slow.sdc"
+built     = "build/views/constraints/hochtor_ohp_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/hochtor_ohp_func_fast.sdc"
+built     = "build/views/constraints/hochtor_ohp_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/hochtor_ohp_shift_slow.sdc"
+built     = "build/views/constraints/hochtor_ohp_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/hochtor_ohp_shift_fast.sdc"
+built     = "build/views/constraints/hochtor_ohp_shift_fast.sdc"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

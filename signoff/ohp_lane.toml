@@ -10,6 +10,41 @@ synth = "build/flow_lane/synth/ohp_lane.v"
 def   = "build/flow_lane/results/asap7/ohp_lane/base/6_final.def"
 gds   = "build/flow_lane/results/asap7/ohp_lane/base/6_final.gds"
 
+# ---------------------------------------------------------------- committed views
+# make lane-views and make standalone-sdc-lane build these, and make views
+# commits them
+[[rebuilt]]
+committed = "views/ohp_lane/ohp_lane.lef"
+built     = "build/views/ohp_lane/ohp_lane.lef"
+
+[[rebuilt]]
+committed = "views/ohp_lane/ohp_lane_slow.lib"
+built     = "build/views/ohp_lane/ohp_lane_slow.lib"
+
+[[rebuilt]]
+committed = "views/ohp_lane/ohp_lane_typical.lib"
+built     = "build/views/ohp_lane/ohp_lane_typical.lib"
+
+[[rebuilt]]
+committed = "views/ohp_lane/ohp_lane_fast.lib"
+built     = "build/views/ohp_lane/ohp_lane_fast.lib"
+
+[[rebuilt]]
+committed = "views/constraints/ohp_lane_func_slow.sdc"
+built     = "build/views/constraints/ohp_lane_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/ohp_lane_func_fast.sdc"
+built     = "build/views/constraints/ohp_lane_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/ohp_lane_shift_slow.sdc"
+built     = "build/views/constraints/ohp_lane_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/constraints/ohp_lane_shift_fast.sdc"
+built     = "build/views/constraints/ohp_lane_shift_fast.sdc"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
