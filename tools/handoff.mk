@@ -4,8 +4,8 @@
 
 HANDOFF          := $(abspath $(BUILD))/handoff
 HANDOFF_SIGNOFF  := $(BUILD)/signoff
-HANDOFF_LANE_RUN ?= lane run 11
-HANDOFF_TOP_RUN  ?= top run 22
+HANDOFF_LANE_RUN ?= lane run 12
+HANDOFF_TOP_RUN  ?= top run 26
 HANDOFF_RC       ?= SS TT FF
 
 VIEWS_BUILT     := $(abspath $(BUILD))/views
