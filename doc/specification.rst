@@ -441,7 +441,10 @@ Top         26            apb_clk      apb_slave
 
 The lane has LANE_CHAINS (3) chains and the top SCAN_CHAINS (27). In RTL the scan_out of the lane is tied low and its
 scan_in is unread, and the top passes the lane chains through and ties chains 24 to 26 low. The chains are stitched in
-the layout.
+the layout after global placement, by location, and the flops behind one clock gate follow each other in a chain.
+A scan path between two gated branches would cross clock paths that are not shared and need a hold buffer, which was
+the case for nearly every elastic buffer and deskew flop before this order (lane run 12, top run 25). No chain ends
+on a synchronizer's first stage, and the spare flops are on no chain.
 
 Floorplan
 =========
@@ -573,6 +576,44 @@ pairs. The rail under the south notch edge reaches no M5 strap, so that row is c
 of the die and the 4 um gaps between south-leg lanes, where the strap pitch can miss the gap, hold no logic (top run
 19). The supply pins of the top are the M7 straps, and sign-off feeds the grid over all of them.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a metal-only ECO finds gates and flops in place. They are placed in groups
+after global placement and legalized with the rest. Every input is tied low through a tie cell of the group, and
+every output is left open. The gates and tie cells are dont_touch, so repair leaves them alone. The flops join their
+domain's clock tree and no scan chain. Each group holds the cells in the next table.
+
+===========  =====  ======================================================
+Cell         Count  Note
+===========  =====  ======================================================
+NAND2x2      2
+NOR2x1       2
+INVx2        2
+BUFx4        1
+AOI22x1      1
+OAI22x1      1
+XOR2x1       1
+SDFHx1       1      for each clock the group serves
+TIELOx1      2      one for the gates, one for the flops
+===========  =====  ======================================================
+
+The groups are spread as the next table gives. Names are spare_<group>_gate<n>, spare_<group>_<clock> and
+spare_<group>_tie_gates or _tie_flops, so a script finds them by name.
+
+===========  ======  ===================================================================  ======================  =====
+Level        Groups  Places                                                               Flops                   Cells
+===========  ======  ===================================================================  ======================  =====
+ohp_lane     16      centres of a 4 x 4 grid over the core                                core_clk, rx_clk and    240
+                                                                                          tx_clk in every group
+hochtor_ohp  34      two in the inner channel beside each lane, one in the outer channel  core_clk in every       454
+                     of each lane, two in the channel below each west-leg lane, four in   group, tx_clk in the
+                     the corner between the bottom and middle memory tiers                eight outer ones,
+                                                                                          apb_clk in the corner
+===========  ======  ===================================================================  ======================  =====
+
+That is 1.4% of the lane's cells and 1.0% of the top's own.
+
 Sizes and margins
 =================
 
@@ -689,20 +730,24 @@ about 0.49 ps per um of repeated wire, the trunk reaches lane 4 in about 160 ps.
 so that all core_clk sinks lie within the 100 ps skew. The tx_clk trunk runs about 420 um from the die's southwest
 corner to lane 4 and has the same budget.
 
-The trees were measured flat at SS on the extracted layouts of lane run 11 and top run 22 (``make clock-report``),
+The trees were measured flat at SS on the extracted layouts of lane run 12 and top run 26 (``make clock-report``),
 from the pins named above to every register, as given in the next table.
 
 ==============================  ================  ==========  ==========
 Tree                            Latency           Skew        Insertion
 ==============================  ================  ==========  ==========
-core_clk, 32,182 registers      418 to 481 ps     62 ps       481 ps
-tx_clk, 1,393 registers         457 to 523 ps     66 ps       523 ps
-rx_clk<k>, 2,196 registers      197 to 220 ps     17 ps       220 ps
+core_clk, 32,344 registers      354 to 406 ps     52 ps       406 ps
+tx_clk, 1,529 registers         430 to 470 ps     41 ps       470 ps
+rx_clk<k>, 2,212 registers      155 to 179 ps     13 ps       179 ps
 ==============================  ================  ==========  ==========
+
+The lanes' core_clk registers lie at 373 to 396 ps and the top's own at 354 to 406 ps, so the lane-to-top buses see
+no systematic offset between the levels.
 
 The top's tree is built by the tree builder with a 100 ps skew bound, after which the memory clock pins hang on
 buffers of their leaf's size beside the register tree, and the tree is evened out once more with the lanes' own
-insertion counted (top run 19). The lane's core tree takes 203 to 216 ps of the 595 ps.
+insertion counted (top run 19). The lane's trees are built from LVT buffers, and its core tree takes about 179 ps
+of the 595 ps (lane run 12).
 
 Static IR drop and power
 ------------------------
@@ -780,19 +825,46 @@ planned lane size, so the lane is built at depth 12.
 The lane outline follows from 58% placement utilization. With scan flops and taps the netlist takes 2,714 um2 at the
 floorplan, so the core must be at least 4,679 um2. At an aspect of 10 to 11 and on whole rows and sites that is 266
 rows of 1,207 sites, a core of 65.178 x 71.82 um, and one row and ten sites of margin give the outline of 66.258 x
-72.36 um. Global placement holds 58.3% of the outline (top run 09). The routed lane holds 19,013 cells at 71%, after
-scan, clock tree, repair and 5,141 hold buffers, about 1,300 of them on the receive inputs (lane run 11).
+72.36 um. Global placement holds 58.3% of the outline (top run 09). The routed lane holds 16,064 cells at 66%, after
+scan, clock tree, repair, 240 spare cells and 2,021 hold buffers, 1,476 of them on the receive inputs (lane run 12).
 
 The top's own logic synthesizes to 23,671 cells, besides the eight lanes and 19 macros. It includes the registers on
-the 2,048-bit interface to the lanes. The routed top holds 45,575 cells (top run 22), of which 12,118 are hold
-buffers, most of them on the ODUCn transmit inputs, whose earliest change is the mean clock arrival, and between
-registers of unequal clock arrival. The deskew macros' inputs need about 63 ps of hold with derate and uncertainty,
-an estimate from the typical macro views.
+the 2,048-bit interface to the lanes. The routed top holds 43,078 cells (top run 26), of which 454 are spare cells
+and 9,035 are hold buffers.
 
-The block holds 8 x 19,013 + 45,575 = 197,679 cells, against the planned 192,000.
+The block holds 8 x 16,064 + 43,078 = 171,590 cells, against the planned 192,000. The difference is repair that the
+earlier layouts carried and these do not need, above all hold buffers (next section); no logic was cut.
 
-At most 28% of the cells may be SLVT, and LVT is unrestricted. The routed block has 2.2% SLVT and 1.7% LVT cells
-(``make vt-share``). The channels of the top are at most 12 um wide.
+Hold repair
+-----------
+
+Hold is met at every corner with 8 ps of uncertainty and 5% OCV, and the flow's repair aims at 20 ps of slack. The
+fast corner binds. ``make hold-classes`` follows each hold buffer to the endpoints it serves and sorts the buffers by
+cause (``runs/hold_classes.txt``). The classes that follow from this specification's budgets stay, and are given in
+the next table with their counts on lane run 12 and top run 26.
+
+=================================  =======  =====================================================================
+Class                              Buffers  Reason
+=================================  =======  =====================================================================
+Lane receive inputs                1,476    the line receive budget lets data change at the rx_clk pin edge
+                                            (section 8.4), and the input registers are clocked at the end of the
+                                            lane's receive tree, 110 to 115 ps after the pin at FF
+Lane system transmit inputs        189      the budget counts from the mean arrival with a minimum input delay of
+                                            0, and the input registers sit up to 13 ps after the mean at FF
+Top ODUCn transmit inputs          5,661    as above; the input registers behind the tx_dist clock gates are
+                                            clocked up to 37 ps after the mean at FF
+Top deskew and other memories      1,844    the memories' clock pins hang on the register tree after the
+                                            registers that drive them, and their typical-only views carry a 10%
+                                            derate
+Top APB inputs                     100      budget from the mean arrival, minimum input delay 0
+=================================  =======  =====================================================================
+
+The rest, 356 buffers in the lane and 1,430 at the top, serve scan shift and register-to-register paths whose need
+is a few picoseconds or none, and come from the repair's 20 ps aim. Stitching the scan chains along clock gates
+(section 6) removed most of that class.
+
+At most 28% of the cells may be SLVT, and LVT is unrestricted. The routed block has 1.2% SLVT cells
+(``make vt-share``, lane run 12 and top run 26). The channels of the top are at most 12 um wide.
 
 Overhead engine load
 --------------------
@@ -814,6 +886,85 @@ accesses take turns with the engine, and at the APB rate (one access in about 60
 copy and check of a newly accepted trace adds 58 cycles for that lane. The engine therefore keeps up in steady
 operation. The margin is thinnest in a frame in which several lanes accept a new trace under heavy APB traffic, and
 tx_late records any miss.
+
+Engineering change orders
+=========================
+
+The released design's RTL and flow scripts are not edited for a change, so make always rebuilds the released
+databases. An engineering change order (ECO) is a round of edits on a copy of the routed database of either level.
+Each ECO is a folder eco/NAME that contains the files below.
+
+=====================  ==================================================================================
+File                   Content
+=====================  ==================================================================================
+rtl.patch              RTL and bench changes, applied with patch -p1 to a copy under build/eco/NAME/rtl
+ohp_lane.edits         edits of the lane partition
+hochtor_ohp.edits      edits of the top
+=====================  ==================================================================================
+
+An edit list holds one edit a line, written as a Tcl list. The whole list is checked against the database before the
+first edit. An unknown instance, pin, net or master, a supply pin, or a new cell in a metal-only round stops the round,
+and nothing is written. The edits are listed below.
+
+===================================  ====================================================================
+Edit                                 Effect
+===================================  ====================================================================
+net NAME                             creates a net
+connect INSTANCE PIN NET             moves the pin onto the net
+disconnect INSTANCE PIN              leaves the pin open
+reroute NET                          routes the net anew, with its pins unchanged
+cell MASTER NAME X Y {PIN NET ...}   places a new cell near X, Y (in um), functional round only
+===================================  ====================================================================
+
+Rounds
+------
+
+The metal-only round connects spare cells (section 7). It reads the copied database, its constraints and the flow's
+parasitics at the slow and fast corners, and then removes the fillers. The edits are applied inside an incremental
+global route. Only the touched nets lose their wires, and the router then routes them in detail. The fillers are
+placed again and the supply connections applied before the database, DEF, netlist and parasitics are written. The
+flow's GDS merge then streams the DEF, at the top with the lane's GDS. Spare cells and their tie nets are dont_touch,
+so the round clears that flag only while a pin changes.
+
+The functional round adds cells. Every released cell is locked while the placer legalizes the new ones, and then gets
+back its own status. Routing and output are those of the metal-only round.
+
+The make targets are listed below. ECO names the folder (default none), and ECO_ROUND chooses metal or functional.
+
+====================================  ==========================================================================
+Target                                Step
+====================================  ==========================================================================
+eco-lane, eco-top                     copy of the released 6_final files, patched RTL copy, round, GDS merge
+eco-lane-diff, eco-top-diff           netlist, DEF sections, parasitics and GDS compared with the release
+eco-signoff-lane, eco-signoff-top     sign-off of the ECO's layout
+====================================  ==========================================================================
+
+Sign-off of an ECO
+------------------
+
+signoff/ohp_lane_eco.toml and signoff/hochtor_ohp_eco.toml contain the locked limits and checks of their level, read
+the ECO's results and keep the level's name, so a run is held to the release's figures in runs/signoff.csv. Their
+[frozen] table starts from the copy of the released DEF. It keeps ports, pins, pin order, outline, placement, base
+layers and clock tree, and every routing layer (M1 to M6 in the lane, M1 to M7 at the top). Every pin of ASAP7 is on
+M1, so each pin that an ECO connects changes M1 vias. A real ECO therefore lists its touched nets, its new cells and the
+fillers beside them under except, and a functional ECO also drops base_layers from keep. A functional ECO also needs a
+design description that names the patched RTL copy and its new synthesized netlist, which the configurations do not
+yet have.
+
+Null ECO
+--------
+
+The null ECO (eco/none) gives back the release. The results below compare each output with the release, with tool
+and date lines removed.
+
+=====  ==========  =======  ====================  ===========  ====  ===============================================
+Level  Round       Netlist  DEF, every section    Parasitics   GDS   Sign-off
+=====  ==========  =======  ====================  ===========  ====  ===============================================
+lane   metal       same     same                  same         same  NULL_ECO_LANE_SIGNOFF
+lane   functional  same     same                  same         same  not run
+top    metal       same     same                  same         same  NULL_ECO_TOP_SIGNOFF
+top    functional  same     same                  same         same  not run
+=====  ==========  =======  ====================  ===========  ====  ===============================================
 
 Verification
 ============

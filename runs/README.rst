@@ -8,7 +8,8 @@ Runs
 
 Every layout run that decided something has a record in this folder
 (``lane_NN_*.rst`` for the partition, ``top_NN_*.rst`` for the top). The
-table below lists them. Timing is the functional mode at the slow corner with
+table below lists them. ``full_pass.rst`` records the first sign-off of both
+levels and ``closure.rst`` the closure work after it, finding by finding. Timing is the functional mode at the slow corner with
 5% derates and the specification's uncertainty; hold is at the fast corner on
 routed lanes and at the slow corner on placed databases. Placed figures rest
 on estimated wires and ideal clocks, and every top figure rests on lane views
@@ -30,6 +31,8 @@ lane_08  final, reset synchronizer       core +48.3 ps   0         +15.3 ps  0  
 lane_09  final, M5 straps at 2.7 um      core +89.2 ps   0         +16.5 ps  0           0        66.3 x 72.4 um, 69%
 lane_10  sign-off, receive budgets       core +35.7 ps   0         +25.6 ps  0           0        66.3 x 72.4 um, 71%
 lane_11  sign-off PASS, edge rows        core +46.3 ps   0         +16.9 ps  0           0        66.3 x 72.4 um, 71%
+lane_12  sign-off PASS, scan order,      core +52.6 ps   0         +18.1 ps  0           0        66.3 x 72.4 um, 66%
+         LVT trees, spares
 top_01   placement, placeholder lanes    core -6.3 ps    -233 ps   +3.1 ps   n/r         n/r      68,262 um2 design
 top_02   placement, placeholder lanes    core -59.9 ps   -10.4 ns  +1.1 ps   n/r         n/r      68,256 um2 design
 top_03   placement, repair               core -7.8 ps    -45.5 ps  +19.9 ps  n/r         n/r      69,240 um2 design
@@ -52,10 +55,15 @@ top_19   final, grid and tree            core +15.1 ps   0         +23.8 ps  3,7
 top_20   final, routed repair            core +13.3 ps   0         +15.8 ps  3,785       0        die 67,967 um2
 top_21   final, scan enable case lifted  core +13.3 ps   0         +15.8 ps  3,785       0        die 67,967 um2
 top_22   final, repair limit 270 ps      core +13.2 ps   0         +15.8 ps  3,785       0        die 67,967 um2
+top_23   global route, pairs by leg      n/r             n/r       n/r       6,845       n/r      die 67,967 um2
+top_24   final, early transmit inputs    core -9.1 ps    -14.7 ps  +45.9 ps  4,346       0        die 67,967 um2
+top_25   final, scan order, spares       core +17.7 ps   0         +14.7 ps  4,343       0        die 67,967 um2
+top_26   final, routed setup aim 20 ps   core +28.3 ps   0         +13.9 ps  4,343       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
-The WNS of top runs 08 and later is the placed figure after the flow's
-repair. After the global-route repair of run 10, setup was +0.1 ps and hold
+The WNS of top runs 08 to 22 is the placed figure after the flow's repair,
+and that of runs 24 to 26 the flow's final report on the routed top, with
+hold at the slow corner as the flow reports it. After the global-route repair of run 10, setup was +0.1 ps and hold
 -136.4 ps at the lanes' receive inputs; after that of run 14, -4.7 ps and
 -141.8 ps (see their records). Run 15 lowered the overflow count but raised
 the router's estimate of what detailed routing cannot fill, so the flow stays
