@@ -174,9 +174,10 @@ if {$stage ni {2_floorplan}} {
     incr on_chain $count
   }
 
+  # Spare flops stay off the chains until an ECO takes them
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }
