@@ -55,8 +55,10 @@ apb_pslverr             1      out   apb_clk       4.0 ns      transfer error
 irq                     1      out   apb_clk       4.0 ns      interrupt, active high, level
 scan_en                 1      in    static                    scan enable, also the test enable of every clock gate
 test_mode               1      in    static                    test mode, bypasses the reset synchronizers
-scan_in                 27     in    chain clock   2.0 ns      scan chain inputs (budget in shift)
-scan_out                27     out   chain clock   2.0 ns      scan chain outputs (budget in shift)
+scan_in                 27     in    chain clock   200 ps      scan chain inputs, 2.0 ns in shift
+scan_out                27     out   chain clock   200 ps      scan chain outputs, 2.0 ns in shift
+VDD                     1                                      power, 0.70 V typical, M7 straps at a pitch of 10.8 um
+VSS                     1                                      ground, M7 straps between the VDD straps
 ======================  =====  ====  ============  ==========  ==========================================================
 
 Lane ports
@@ -97,6 +99,8 @@ scan_en                 1      in    static                    scan enable
 test_mode               1      in    static                    test mode
 scan_in                 3      in    chain clock   55%         scan chain inputs, chain j on the clock of lane chain j
 scan_out                3      out   chain clock   55%         scan chain outputs
+VDD                     1                                      power, M6 straps
+VSS                     1                                      ground, M6 straps
 ======================  =====  ====  ============  ==========  ==========================================================
 
 Word transfers
