@@ -524,8 +524,8 @@ over them.
 Each west leg lane's line bus leaves its south edge into the channel below it and runs west there and on the M6 band
 of the lane below. Lane k's slice of the ODUCn transmit bus enters on the notch edge directly across the inner channel
 from lane k, with its input register in the channel. The ODUCn receive bus leaves the corner in three shares sized to
-the tracks that each route offers: 645 pins on the west notch edge below lane 5, 189 on M6 from just above lane 5's
-band, and 190 on M7 along the south notch edge (top run 14).
+the tracks that each route offers: 645 pins on the west notch edge below lane 5, 190 on M6 from just above lane 5's
+band, and 189 on M7 along the south notch edge (top run 14).
 
 Pins
 ----
@@ -546,8 +546,8 @@ core_clk, oduc_tx_valid, oduc_tx_sof,           south notch edge at the inner co
 oduc_tx_ready
 oduc_rx_valid, oduc_rx_sof, oduc_rx_ready       south notch edge at the inner corner (M7)
 oduc_rx_data, 645 bits                          west notch edge below lane 5 (M6 and M4)
-oduc_rx_data, 189 bits                          west notch edge above lane 5's M6 band (M6)
-oduc_rx_data, 190 bits                          south notch edge (M7)
+oduc_rx_data, 190 bits                          west notch edge above lane 5's M6 band (M6)
+oduc_rx_data, 189 bits                          south notch edge (M7)
 APB with apb_clk, irq, core_rst_n, apb_rst_n,   west edge of the corner above the trace macro (M4)
 scan_en, test_mode, scan chains 24 to 26
 ==============================================  ===================================================================
@@ -612,7 +612,7 @@ hochtor_ohp  34      two in the inner channel beside each lane, one in the outer
                                                                                           apb_clk in the corner
 ===========  ======  ===================================================================  ======================  =====
 
-That is 1.4% of the lane's cells and 1.0% of the top's own.
+That is 1.49% of the lane's cells and 1.05% of the top's own (lane run 12, top run 26).
 
 Sizes and margins
 =================

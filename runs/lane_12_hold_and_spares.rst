@@ -6,8 +6,11 @@ Lane run 12: scan order by clock gate, LVT trees, spare cells
 ========
 
 Lane run 11 held 5,141 hold buffers among its 19,013 cells. Following each
-buffer to the pin it serves sorted them as below (fast corner, the flow's
-routed database).
+buffer to the pin it serves in the routed DEF sorted them as below. The
+class report that came later (``make hold-classes``), which sorts whole
+chains and times them at the fast corner, gives 1,515 on the receive inputs
+where this count gives 1,512, and 1,476 after the change where it gives
+1,498.
 
 ==============================================  =======  ===================================
 Endpoint                                        Buffers  Reading
