@@ -954,15 +954,18 @@ yet have.
 Null ECO
 --------
 
-The null ECO (eco/none) gives back the release. The results below compare each output with the release, with tool
-and date lines removed.
+The null ECO (eco/none) gives back the release. ``make signoff`` applied it with the metal-only round to both levels
+of release 1.0 (lane run 12, top run 26) in a clean clone of commit aedf76b, and the functional round was run once on
+lane run 11 and top run 22. The results below compare each output with the release, with tool and date lines removed.
 
 =====  ==========  =======  ====================  ===========  ====  ===============================================
 Level  Round       Netlist  DEF, every section    Parasitics   GDS   Sign-off
 =====  ==========  =======  ====================  ===========  ====  ===============================================
-lane   metal       same     same                  same         same  NULL_ECO_LANE_SIGNOFF
+lane   metal       same     same                  same         same  SIGNOFF PASS with the release bars, frozen 13 of
+                                                                     13 and record 23 of 23 judged
 lane   functional  same     same                  same         same  not run
-top    metal       same     same                  same         same  NULL_ECO_TOP_SIGNOFF
+top    metal       same     same                  same         same  SIGNOFF PASS with the release bars, frozen 14 of
+                                                                     14 and record 23 of 23 judged
 top    functional  same     same                  same         same  not run
 =====  ==========  =======  ====================  ===========  ====  ===============================================
 

@@ -8,10 +8,12 @@ transmit distribution, the APB register access and all 19 SRAM macros.
 
 ![Final top layout: the L outline with lanes 0 to 4 along the south leg, lanes 5 to 7 up the west leg and the memories in the corner](doc/images/hochtor_ohp_final.png)
 
-**Status: signed off at the locked outline.** Both levels are laid out at full size to GDS (171,590 cells: 8 x 16,064
+**Status: release 1.0, signed off at the locked outline.** Both levels are laid out at full size to GDS (171,590 cells: 8 x 16,064
 in the lanes and 43,078 in the top, of which 8 x 240 + 454 are spare cells for metal-only ECOs). The whole sign-off
-run of each level, in both modes at the slow, typical and fast corners, gives SIGNOFF PASS: the lane with 27 checks
-passed, the top with TOP_CHECKS, each with the outline goal judged. The project's own checks (flat timing, clock trees,
+run of each level with the release bars, in both modes at the slow, typical and fast corners, gives SIGNOFF PASS in a
+clean clone of commit `aedf76b`: the lane with 28 checks passed, the top with 30, each with the outline goal, the
+committed views and the sign-off record judged. The lock check has no locked folder to compare in a clean clone; in
+the work tree it passes, and the lane's release run there passed 29 checks. This is release 1.0 (`doc/release.rst`). The project's own checks (flat timing, clock trees,
 scan shift, four-state check, Gray report of both levels, SLVT share, floorplan check) pass on the same layouts. The
 figures come from lane run 12 and top run 26, built from the layout scripts of commit `c655db2`, and the sign-off
 verdicts from the runs named in each row; figures that involve the SRAM macros rest on their typical-only views and
@@ -26,8 +28,8 @@ are estimates. `runs/closure.rst` compares them with the first full pass.
 | Dropped words | 0 | 0 | bench `workload` |
 | Transmit latency, top input register to buffer write | at most 7 core cycles | 4 cycles, asserted in the RTL | every bench run |
 | Transmit buffer level | EB_DEPTH/2 to EB_DEPTH/2 + 3 (derived) | 8 to 9 at depth 12 | bench `tx_reset_phase` |
-| Sign-off, lane (`ohp_lane`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lane run 12, `runs/lane_12` |
-| Sign-off, top (`hochtor_ohp`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, TOP_CHECKS | top run 26, `runs/top_26` |
+| Sign-off, lane (`ohp_lane`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | lane run 12, `runs/lane_12` |
+| Sign-off, top (`hochtor_ohp`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | top run 26, `runs/top_26` |
 | Lane setup and hold, extracted, every mode and corner | 0 ps or better | +52.6 ps, +18.1 ps | sign-off, lane run 12 |
 | Top setup and hold, extracted, every mode and corner | 0 ps or better | +18.0 ps, +13.1 ps | sign-off, top run 26 |
 | Flat timing of the hierarchy, both modes, SS and FF | 0 ps or better | +7.2 ps setup, +11.1 ps hold | `make flat-timing`, `runs/flat_timing.txt` |
@@ -69,7 +71,10 @@ and the coverage check of both levels runs in continuous integration. The closur
   the top). Five draws passed at each level on the full pass's GDS files (`runs/full_pass.rst`, section 4); the
   closure's GDS files passed the default draw. The command does not list the windows drawn, so part of each die may
   not have been through the deck.
-- Timing and power that involve the SRAM macros rest on their typical-only views and are estimates.
+- Timing and power that involve the SRAM macros rest on their typical-only views and are estimates. The sign-off
+  power of the top (271.8 mW on the workload at TT) adds the specification's fixed memory power (69 mW, which the
+  locked limits give for the drop) to the memories' own Liberty power (110.1 mW), so it and the top's static drop
+  count the memories twice and are pessimistic.
 - The benches at depths 6 and 8 run as the project's own CI step, not as sign-off extra benches, because the
   sign-off mutant check reads the RTL without an extra bench's macro definitions (`runs/full_pass.rst`, section 5).
 - The bench runs take about 54 to 67 s together against the 40 s that sign-off recommends; trace acceptance alone
@@ -87,16 +92,20 @@ The test command is:
 It runs the model tests, the tests of the project's own checks, the four-state check on the RTL, the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, the benches at depths 6 and 8, the lane
 flow through global placement with its checks and equivalence proof, the early sign-off runs of both levels and the
-top's synthesis, and prints `N passed, N failed`. On commit `7b5cef9` it passed all 17 steps in a clean clone with an
-empty home folder in about 11 minutes.
+top's synthesis, and prints `N passed, N failed`. On commit `be51d9c` it passed all 18 steps in a clean clone with an
+empty home folder in about 14 minutes.
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command on each and the project's own checks, and
-prints a tally; a level counts only with SIGNOFF PASS. In a clean clone of commit `4eae3fa` it passed all 15 steps in
-about 64 minutes, with both sign-off runs at SIGNOFF PASS, and it rebuilt the final netlists of both levels and the
-top's final DEF identical to those of lane run 11 and top run 22. `make handoff` gathers the hand-off views (GDS, LEF, Liberty
-of each corner, netlist, SPEF and the constraints of both modes) under `build/handoff/`. Other targets:
-`make bench`, `make lane-final`, `make lane-views`, `make top-final`, `make top-views`, `make top-picture`. Build
-output goes to `build/`.
+`make signoff` rebuilds both levels to GDS, builds their views and standalone constraints, applies every ECO under
+`eco/` to copies of the released layouts (the null ECO must give them back unchanged), runs the sign-off command on
+each level and each ECO and the project's own checks, and prints a tally; a level counts only with SIGNOFF PASS.
+`SIGNOFF_ARGS=--release` runs the sign-off with the release bars. In a clean clone of commit `aedf76b`, `make signoff SIGNOFF_ARGS=--release` passed all 24 steps in about three hours,
+with every sign-off run at SIGNOFF PASS (lane 28 checks, top 30, null ECO lane 28 and top 30 with frozen judged); the
+top's ECO run took two and a half hours of it, with its DRC at four jobs. It rebuilt both levels' final netlists and
+DEF files identical to those of lane run 12 and top run 26. `make handoff` then gathers the
+hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, the standalone constraints of both modes and the
+reports, with a manifest) under `build/handoff/`, and `make views` copies the text views into `views/`. Other
+targets: `make bench`, `make lane-final`, `make lane-views`, `make top-final`, `make top-views`, `make top-picture`,
+`make gray-report`, `make hold-classes`, `make eco-lane`, `make eco-top`. Build output goes to `build/`.
 
 Tools needed: the `signoff` command (sign-off; only SIGNOFF PASS signs off), and the synthesis, layout,
 simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), together
@@ -107,9 +116,11 @@ with OpenROAD-flow-scripts and its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Veri
 | `rtl/` | SystemVerilog RTL: `common/`, `lane/`, `top/`, and own models of the three memory macros |
 | `tb/`, `model/`, `tests/` | testbench, scan shift and four-state benches, Python reference model, test inputs (`tests/cases/`) |
 | `constraints/` | SDC of both levels and both modes, and the flat-timing additions |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, repair and report scripts of both levels |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, repair, ECO and report scripts of both levels |
 | `scripts/` | CI and sign-off step runners, floorplan check, chain tracer, flat timing, clock report, SLVT share |
 | `tools/` | make includes, synthesis script and equivalence wrapper, tool versions |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and the release notes |
+| `eco/` | engineering change orders: RTL patch and edit lists, the null ECO `none` |
+| `views/` | committed LEF, Liberty and standalone SDC of both levels, generated by `make views` |
 | `runs/` | table and records of the layout runs, `signoff.csv` |
