@@ -614,6 +614,66 @@ hochtor_ohp  34      two in the inner channel beside each lane, one in the outer
 
 That is 1.49% of the lane's cells and 1.05% of the top's own (lane run 12, top run 26).
 
+Hold repair
+-----------
+
+Hold is met at every corner with 8 ps of uncertainty and 5% OCV, and the fast corner binds. Hold is repaired once,
+on the routed design with the flow's own extraction of its wires, by a scripted stage at the end of detailed routing
+at both levels (``flow/common/routed_hold.tcl``; at the top it follows the routed setup repair). The steps before it
+repair setup only, so there are no buffers from earlier stages to take out.
+
+The repair may use the delay cells HB1xp67 to HB4xp67 (RVT) besides the buffers. The kit's don't-use list bars them,
+and every other step keeps that bar, so placement, the clock trees and setup repair never use them. The stage lifts it
+for its hold repair alone and sets it again. At the fast corner an HB4xp67 adds 35 to 42 ps for the area of a BUFx4,
+which adds 14 to 17 ps. New and resized cells are legalized with every other cell locked, the wires of their nets are
+removed, and the incremental global route and the detailed router build those nets again.
+
+The aim follows from the correlation between the flow's parasitics and sign-off's at the fast corner. On the final
+layouts of lane run 12 and top run 26 every hold endpoint was timed twice in one timer, with the same netlist and
+constraints, once on the flow's extraction and once on sign-off's. The next table gives sign-off's slack less the
+flow's, over the endpoints with less than 60 ps of slack in the flow.
+
+=========  =========  ==========  =================  ===========  ========
+Level      Endpoints  Worst       Worst under 40 ps  1st centile  Median
+=========  =========  ==========  =================  ===========  ========
+ohp_lane   10,316     -4.3 ps     -4.3 ps            -2.6 ps      -0.7 ps
+top        15,086     -15.0 ps    -6.2 ps            -5.8 ps      -0.7 ps
+=========  =========  ==========  =================  ===========  ========
+
+Flat timing of the hierarchy times a lane's own paths on the top's clock trunk, and release 1.0 lost up to 2 ps there
+at the top (13.1 ps alone, 11.1 ps flat) and up to 6 ps inside the lane. The aim is therefore 12 ps in the lane (4.3 +
+6, rounded up) and 10 ps at the top (6.2 + 2, rounded up). The placement estimate was also compared in the lane: it
+reads up to 12 ps better than sign-off (1st centile 7.7 ps), so a repair before routing would need about 12 ps more
+aim for the same result.
+
+Release 1.0 repaired hold after the clock tree and again after global routing, with an aim of 20 ps, on estimated
+wires, and with buffers alone. Its two largest classes and what is done at their cause are given in the next table.
+
+==============================  ===========  ===================================================================
+Class (release 1.0)             Buffers      Cause and remedy
+==============================  ===========  ===================================================================
+Lane receive inputs             1,476 a      The line receive budget lets data change at the rx_clk pin edge
+                                lane         (section 8.4), and the input registers are clocked at the end of
+                                             the receive tree, 110 to 115 ps after the pin at FF, so each input
+                                             needs about 100 ps. The repair after the clock tree timed that tree
+                                             on estimated clock wires and added 170 ps a chain in eleven
+                                             buffers. The routed repair sees the real tree, and three or four
+                                             delay cells cover the need. An earlier branch of the receive tree
+                                             for the 129 input registers, within the 80 ps skew target, would cut
+                                             about one cell an input, and would move the same hold need onto
+                                             the paths from these registers. It was not tried.
+Top ODUCn transmit inputs       5,661        The budget counts from the mean core_clk arrival with a minimum
+                                             input delay of 0, and the input registers behind the tx_dist clock
+                                             gates are clocked up to 37 ps after that mean at FF. An earlier
+                                             clock for them (top run 24) was undone by the tree's evening-out
+                                             repair. One delay cell covers most of these inputs.
+==============================  ===========  ===================================================================
+
+The remaining classes of release 1.0 keep their causes: the lane's system transmit inputs and the top's APB inputs
+(budget from the mean arrival, minimum input delay 0), the top's memories (clock pins on the register tree after the
+registers that drive them, typical-only views with a 10% derate), and scan shift. ``make hold-classes`` follows each
+hold cell to the endpoints it serves and sorts the cells by class (``runs/hold_classes.txt``).
+
 Sizes and margins
 =================
 
@@ -834,34 +894,6 @@ and 9,035 are hold buffers.
 
 The block holds 8 x 16,064 + 43,078 = 171,590 cells, against the planned 192,000. The difference is repair that the
 earlier layouts carried and these do not need, above all hold buffers (next section); no logic was cut.
-
-Hold repair
------------
-
-Hold is met at every corner with 8 ps of uncertainty and 5% OCV, and the flow's repair aims at 20 ps of slack. The
-fast corner binds. ``make hold-classes`` follows each hold buffer to the endpoints it serves and sorts the buffers by
-cause (``runs/hold_classes.txt``). The classes that follow from this specification's budgets stay, and are given in
-the next table with their counts on lane run 12 and top run 26.
-
-=================================  =======  =====================================================================
-Class                              Buffers  Reason
-=================================  =======  =====================================================================
-Lane receive inputs                1,476    the line receive budget lets data change at the rx_clk pin edge
-                                            (section 8.4), and the input registers are clocked at the end of the
-                                            lane's receive tree, 110 to 115 ps after the pin at FF
-Lane system transmit inputs        189      the budget counts from the mean arrival with a minimum input delay of
-                                            0, and the input registers sit up to 13 ps after the mean at FF
-Top ODUCn transmit inputs          5,661    as above; the input registers behind the tx_dist clock gates are
-                                            clocked up to 37 ps after the mean at FF
-Top deskew and other memories      1,844    the memories' clock pins hang on the register tree after the
-                                            registers that drive them, and their typical-only views carry a 10%
-                                            derate
-Top APB inputs                     100      budget from the mean arrival, minimum input delay 0
-=================================  =======  =====================================================================
-
-The rest, 356 buffers in the lane and 1,430 at the top, serve scan shift and register-to-register paths whose need
-is a few picoseconds or none, and come from the repair's 20 ps aim. Stitching the scan chains along clock gates
-(section 6) removed most of that class.
 
 At most 28% of the cells may be SLVT, and LVT is unrestricted. The routed block has 1.2% SLVT cells
 (``make vt-share``, lane run 12 and top run 26). The channels of the top are at most 12 um wide.
