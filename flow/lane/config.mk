@@ -65,8 +65,17 @@ export POST_GLOBAL_PLACE_TCL  = $(LANE_DIR)/post_global_place.tcl
 # ============================================================================
 
 export TNS_END_PERCENT        = 100
-export HOLD_SLACK_MARGIN      = 20
-export SETUP_SLACK_MARGIN     = 0
+
+# Repair aims at 60 ps of setup slack. The binding paths run from the
+# core_srst_n input, whose budget counts from the mean clock arrival, through
+# its fanout tree to the synchronous resets; aimed at 0 they kept +38.5 ps at
+# sign-off in lane run 13.
+export SETUP_SLACK_MARGIN     = 60
+
+# Hold is repaired once, on the routed and extracted design. The global
+# route step's repair gets a hold margin far below any slack, so it repairs
+# setup alone.
+export HOLD_SLACK_MARGIN      = -1000
 
 # The clock trees are built from LVT buffers. With the RVT ones of lane run
 # 11 the receive tree took 218 to 225 ps of insertion for 2,212 sinks at the
@@ -92,3 +101,14 @@ export FASTROUTE_TCL          = $(LANE_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(LANE_DIR)/cell_limits.tcl
 
 export SKIP_REPORT_METRICS    = 1
+
+# ============================================================================
+# Hold repair on the routed design
+# ============================================================================
+
+# The aim covers the flow's extraction against sign-off's at the fast corner
+# (up to 4.3 ps worse there) and the loss inside a lane in flat timing (4 to
+# 6 ps). The delay cells serve this repair alone.
+export ROUTED_HOLD_MARGIN     = 12
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/common/routed_hold.tcl

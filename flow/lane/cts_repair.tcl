@@ -9,6 +9,6 @@ read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

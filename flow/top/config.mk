@@ -96,8 +96,12 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_memory_clocks.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
+
+# Hold is repaired once, on the routed and extracted design. The global
+# route step's repair gets a hold margin far below any slack, so it repairs
+# setup alone.
+export HOLD_SLACK_MARGIN      = -1000
 
 # Repair aims at 80% of the slew and capacitance limits. Nets that repair
 # met on estimated wires broke the 320 ps slew limit on extracted ones (130
@@ -111,8 +115,15 @@ export CAP_MARGIN  = 20
 
 export SKIP_REPORT_METRICS = 1
 
-# Limits and timing are repaired once more on the extracted detailed route
+# Limits and setup are repaired once more on the extracted detailed route,
+# then hold (route_repair.tcl ends with routed_hold.tcl)
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+
+# The hold aim covers the flow's extraction against sign-off's at the fast
+# corner (up to 6.2 ps worse there on ends under 40 ps) and the top's loss in
+# flat timing (2 ps). The delay cells serve this repair alone.
+export ROUTED_HOLD_MARGIN = 10
+export HOLD_DELAY_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The lane's GDS is merged into the top's. The memories are abstracts with
 # no layout of their own.

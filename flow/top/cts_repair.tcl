@@ -122,6 +122,6 @@ estimate_parasitics -placement
 repair_clock_tree -max_skew 60 -judge_by skew -rounds 3
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -27,3 +27,6 @@ set_max_transition 270 [current_design]
 repair_routed_timing -skip_hold -setup_margin 20 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin 20 -cap_margin 20]
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold last, on the wires that stay
+source [file join [file dirname [info script]] .. common routed_hold.tcl]

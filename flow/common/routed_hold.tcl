@@ -1,0 +1,165 @@
+# ============================================================================
+# routed_hold.tcl : hold repair on the routed, extracted design
+# ============================================================================
+
+# Hold is repaired here only, on extracted wires. After the tree, the
+# lane's receive inputs read -180 ps at the fast corner on estimated clock
+# wires against -112 ps once routed (lane run 13).
+set block     [ord::get_db_block]
+set ::hold_aim $::env(ROUTED_HOLD_MARGIN)
+set hold_lib_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+proc routed_hold_report { title } {
+  set failing 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {$::hold_aim - 0.001}]] {
+    incr failing
+  }
+  utl::info FLW 90 [format "%-7s fast hold %8.2f ps, slow setup %8.2f ps, %d ends under %.1f ps" $title \
+    [worst_slack -min -corner fast] [worst_slack -max -corner slow] $failing $::hold_aim]
+}
+
+# ============================================================================
+# Parasitics of the routed wires
+# ============================================================================
+
+# The timer takes the extraction through a SPEF, once for each corner
+proc routed_hold_extract { path } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $path
+  foreach corner {slow fast} {
+    read_spef -corner $corner $path
+  }
+}
+
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+routed_hold_extract $::env(RESULTS_DIR)/5_2_route_before_hold.spef
+routed_hold_report before
+
+# ============================================================================
+# Delay cells for hold
+# ============================================================================
+
+# The delay cells are barred in every other step, so placement, the clock
+# tree and setup repair never use them
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# ROUTED_HOLD_ARGS carries the router's own options for this repair, set
+# with the tool settings
+unset_dont_use $hold_lib_cells
+repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
+set_dont_use $hold_lib_cells
+
+# A memory's data pins stand 144 nm apart on M4. Hold cells that repair
+# puts beside them left the router with end-of-line violations at the pins
+# in top run 27, so each cell that drives a memory pin goes 3 um further
+# out before it is legalized.
+set macro_clearance [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[dict exists $before $inst]} {
+    continue
+  }
+  set macro ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[string match fake* [[[$load getInst] getMaster] getName]]} {
+          set macro [$load getInst]
+        }
+      }
+    }
+  }
+  if {$macro eq ""} {
+    continue
+  }
+  set box [$macro getBBox]
+  lassign [$inst getLocation] x y
+  if {$x >= [$box xMax]} {
+    set x [expr {max($x, [$box xMax] + $macro_clearance)}]
+  } elseif {$x < [$box xMin]} {
+    set x [expr {min($x, [$box xMin] - $macro_clearance)}]
+  } elseif {$y >= [$box yMax]} {
+    set y [expr {max($y, [$box yMax] + $macro_clearance)}]
+  } else {
+    set y [expr {min($y, [$box yMin] - $macro_clearance)}]
+  }
+  $inst setLocation $x $y
+}
+
+# Only new, resized and moved cells are legalized; every other cell is locked
+# around the placer and then given back its own status
+set changed {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst]} {
+    lappend changed $inst
+  } elseif {[lrange [dict get $before $inst] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+dict for {inst state} $before {
+  if {[lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst state} $before {
+  $inst setPlacementStatus [lindex $state 2]
+}
+
+# ============================================================================
+# Routing of the changed nets
+# ============================================================================
+
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 91 "[llength $changed] cells new or resized, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# The incremental route can stop with a few violations beside the memory
+# pins, where the new cells crowd the inputs; another route goes on from it
+proc routed_hold_violations { report } {
+  set count 0
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+detailed_route {*}$::all_args
+for {set round 2} {$round <= 4 && [routed_hold_violations $drc_report] > 0} {incr round} {
+  utl::info FLW 92 "[routed_hold_violations $drc_report] violations left, route round $round"
+  detailed_route {*}$::all_args
+}
+if {[routed_hold_violations $drc_report] > 0} {
+  utl::error FLW 93 "[routed_hold_violations $drc_report] violations left after the hold cells were routed"
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+routed_hold_extract $::env(RESULTS_DIR)/5_2_route_after_hold.spef
+routed_hold_report after
