@@ -29,12 +29,19 @@ SYNTH := $(shell command -v gatesyn)
 # value set in the design's configuration, so make sets it here.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# laypnr's repair_timing -hold pads endpoints that already meet the aim,
+# unless -hold_missed_only is given. On the routed lane of run 14 that
+# padding took the repair from 614 to 873 cells and left the receive inputs
+# at a median of 76 ps instead of 24 ps.
+ROUTED_HOLD_ARGS = -hold_missed_only
+
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(LANE_CONFIG) \
             WORK_HOME=$(LANE_BUILD) \
             OPENROAD_EXE=$(PNR) \
             SYNTH_NETLIST_FILES=$(LANE_SYNTH)/ohp_lane.v \
             DONT_USE_CELLS='$(LANE_DONT_USE)' \
+            ROUTED_HOLD_ARGS='$(ROUTED_HOLD_ARGS)' \
             NUM_CORES=$(THREADS) \
             -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
@@ -75,7 +82,8 @@ lane-units:
 # new one or a new layout script, so either clears every stage after it
 LANE_LAYOUT_SCRIPTS = $(filter-out flow/lane/ci_checks.tcl flow/lane/gray_report.tcl flow/lane/report_timing.tcl \
                         flow/lane/abstract.tcl flow/lane/write_def.tcl flow/lane/write_netlist.tcl, \
-                        $(wildcard flow/lane/*.tcl)) flow/lane/config.mk flow/common/spares.tcl
+                        $(wildcard flow/lane/*.tcl)) flow/lane/config.mk flow/common/spares.tcl \
+                      flow/common/routed_hold.tcl
 
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_SYNTH)/ohp_lane.v constraints/ohp_lane.sdc $(LANE_LAYOUT_SCRIPTS)
 	rm -rf $(LANE_RESULTS)
