@@ -35,6 +35,7 @@ proc routed_hold_extract { path } {
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 routed_hold_extract $::env(RESULTS_DIR)/5_2_route_before_hold.spef
+write_db $::env(RESULTS_DIR)/5_2_route_before_hold.odb
 routed_hold_report before
 
 # ============================================================================
@@ -55,41 +56,62 @@ unset_dont_use $hold_lib_cells
 repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
 set_dont_use $hold_lib_cells
 
-# A memory's data pins stand 144 nm apart on M4. Hold cells that repair
-# puts beside them left the router with end-of-line violations at the pins
-# in top run 27, so each cell that drives a memory pin goes 3 um further
-# out before it is legalized.
-set macro_clearance [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+# Repair put some delay cells beside the driver of a long memory data net,
+# where an HB1xp67 then drove 120 um of wire (0.95 ns of slew in top run
+# 27). A memory's data pins also stand 144 nm apart on M4, and delay cells
+# right beside them left the router with end-of-line violations there. Each
+# chain of new cells that ends on a memory pin is therefore placed in a row
+# straight out from that pin, its last cell 3 um from the memory, so the
+# original driver keeps the long wire.
+set unit      [$block getDbUnitsPerMicron]
+set clearance [expr {round(3.0 * $unit)}]
+set step      [expr {round(1.5 * $unit)}]
 foreach inst [$block getInsts] {
-  if {[dict exists $before $inst]} {
+  if {![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
-  set macro ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[string match fake* [[[$load getInst] getMaster] getName]]} {
-          set macro [$load getInst]
+  set box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {![$pin isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set distance 0
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
         }
       }
+      if {$driver eq "" || [dict exists $before $driver]} {
+        break
+      }
+      set offset [expr {$clearance + $distance * $step}]
+      set x [expr {round($pin_x)}]
+      set y [expr {round($pin_y)}]
+      if {$pin_x >= [$box xMax] - $unit} {
+        set x [expr {[$box xMax] + $offset}]
+      } elseif {$pin_x <= [$box xMin] + $unit} {
+        set x [expr {[$box xMin] - $offset}]
+      } elseif {$pin_y >= [$box yMax] - $unit} {
+        set y [expr {[$box yMax] + $offset}]
+      } else {
+        set y [expr {[$box yMin] - $offset}]
+      }
+      $driver setLocation $x $y
+      incr distance
+      set net [[$driver getFirstInput] getNet]
     }
   }
-  if {$macro eq ""} {
-    continue
-  }
-  set box [$macro getBBox]
-  lassign [$inst getLocation] x y
-  if {$x >= [$box xMax]} {
-    set x [expr {max($x, [$box xMax] + $macro_clearance)}]
-  } elseif {$x < [$box xMin]} {
-    set x [expr {min($x, [$box xMin] - $macro_clearance)}]
-  } elseif {$y >= [$box yMax]} {
-    set y [expr {max($y, [$box yMax] + $macro_clearance)}]
-  } else {
-    set y [expr {min($y, [$box yMin] - $macro_clearance)}]
-  }
-  $inst setLocation $x $y
 }
+
+# Limits on the new nets, then hold once more where that took delay away
+repair_design
+unset_dont_use $hold_lib_cells
+repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
+set_dont_use $hold_lib_cells
 
 # Only new, resized and moved cells are legalized; every other cell is locked
 # around the placer and then given back its own status
@@ -163,3 +185,4 @@ if {[routed_hold_violations $drc_report] > 0} {
 
 routed_hold_extract $::env(RESULTS_DIR)/5_2_route_after_hold.spef
 routed_hold_report after
+report_check_types -max_slew -max_capacitance -violators

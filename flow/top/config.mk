@@ -96,7 +96,11 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_memory_clocks.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 0
+
+# Repair aims at 40 ps of setup before routing. The deskew skid clock-gate
+# enables from oduc_rx_ready bind; aimed at 0 they kept -18.2 ps after the
+# routed repair in top run 29, against +25.7 ps in run 27.
+export SETUP_SLACK_MARGIN     = 40
 
 # Hold is repaired once, on the routed and extracted design. The global
 # route step's repair gets a hold margin far below any slack, so it repairs
@@ -120,9 +124,13 @@ export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 
 # The hold aim covers the flow's extraction against sign-off's at the fast
-# corner (up to 6.2 ps worse there on ends under 40 ps) and the top's loss in
-# flat timing (2 ps). The delay cells serve this repair alone.
-export ROUTED_HOLD_MARGIN = 10
+# corner (up to 6.2 ps worse there on ends under 40 ps), the ODUCn transmit
+# inputs, which sign-off read 13.8 ps worse than the flow in top run 30, and
+# the top's loss in flat timing (2 ps). The port budgets' reference register
+# differs between this flow's two-corner sessions and sign-off's, so the aim
+# holds for every path (6,678 cells in top run 31). The delay cells serve
+# this repair alone.
+export ROUTED_HOLD_MARGIN = 25
 export HOLD_DELAY_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The lane's GDS is merged into the top's. The memories are abstracts with

@@ -19,12 +19,12 @@ unset_case_analysis [get_ports scan_en]
 # works to a slew limit of 270 ps here. Sign-off keeps the libraries' limit.
 set_max_transition 270 [current_design]
 
-# Setup is repaired to 20 ps. The deskew skid clock gates, which
+# Setup is repaired to 30 ps. The deskew skid clock gates, which
 # oduc_rx_ready enables, are clocked about 170 ps ahead of the registers, so
 # the ready input has about 160 ps to reach them. In top run 25 that path
 # kept +6.7 ps at sign-off and -1.7 ps in flat timing, where the mean
 # arrival that the input budget counts from includes the lanes' registers.
-repair_routed_timing -skip_hold -setup_margin 20 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+repair_routed_timing -skip_hold -setup_margin 30 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin 20 -cap_margin 20]
 set_case_analysis 0 [get_ports scan_en]
 
