@@ -16,6 +16,10 @@ mkdir -p "$LOG_DIR"
 LANE_THREADS=6
 TOP_THREADS=8
 
+# Jobs of each ECO sign-off run, which goes beside the next level's work. At
+# four, the top's took 2.5 h of the release 1.0 run.
+ECO_SIGNOFF_THREADS=6
+
 # Options of both sign-off runs, such as --release
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
@@ -70,7 +74,7 @@ eco_signoff() {
   local level=$1
   local name
   for name in $ECOS; do
-    step eco_${name}_${level}_signoff make --no-print-directory eco-signoff-$level ECO=$name
+    step eco_${name}_${level}_signoff make --no-print-directory eco-signoff-$level ECO=$name THREADS=$ECO_SIGNOFF_THREADS
   done
 }
 
