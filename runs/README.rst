@@ -59,6 +59,16 @@ top_23   global route, pairs by leg      n/r             n/r       n/r       6,8
 top_24   final, early transmit inputs    core -9.1 ps    -14.7 ps  +45.9 ps  4,346       0        die 67,967 um2
 top_25   final, scan order, spares       core +17.7 ps   0         +14.7 ps  4,343       0        die 67,967 um2
 top_26   final, routed setup aim 20 ps   core +28.3 ps   0         +13.9 ps  4,343       0        die 67,967 um2
+lane_13  sign-off, routed hold stage     core +38.5 ps   0         +16.7 ps  2 tracks    0        66.3 x 72.4 um, 64%
+lane_14  sign-off slack, setup aim 60    core +89.7 ps   0         +13.9 ps  2 tracks    0        66.3 x 72.4 um
+lane_15  sign-off PASS, no hold padding  core +95.4 ps   0         +11.7 ps  2 tracks    0        66.3 x 72.4 um, 65%
+top_27   final (third try), slack        core +45.6 ps   0         +2.3 ps   10,809      0        die 67,967 um2
+top_29   detailed route, stopped         see record      n/r       n/r       see record  n/r      die 67,967 um2
+top_30   final, slack                    core +3.4 ps    0         -5.3 ps   2,989       0        die 67,967 um2
+top_31   sign-off, skid clock delay      core +18.8 ps   0         +1.0 ps   4,966       0        die 67,967 um2
+top_32   route stopped, memory pins      n/r             n/r       n/r       4,966       25       die 67,967 um2
+top_33   route stopped, memory pins      n/r             n/r       n/r       4,966       61       die 67,967 um2
+top_34   route stopped, short            n/r             n/r       n/r       3,386       1 short  die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 to 22 is the placed figure after the flow's repair,
@@ -70,3 +80,8 @@ the router's estimate of what detailed routing cannot fill, so the flow stays
 on the settings of run 14. The lane row of run 06 was measured again on the
 RTL of the masked level views: core_clk +37.9 ps, hold +12.3 ps, 17,688
 cells.
+
+Lane runs 13 to 15 and top runs 27 to 34 belong to release 1.1. Their WNS and
+hold are sign-off figures, at SS for setup and over every corner for hold,
+from a whole run or from the slack and electrical checks alone, as the stage
+column says; the overflow is the global route's.
