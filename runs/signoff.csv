@@ -7,19 +7,19 @@ hochtor_ohp,bench_tx_latency_min_ps,13766
 hochtor_ohp,bench_tx_level_max,9
 hochtor_ohp,bench_tx_level_min,8
 hochtor_ohp,bench_tx_words_pct,73.101
-hochtor_ohp,cell_area_um2,5797.85
+hochtor_ohp,cell_area_um2,5503.12
 hochtor_ohp,core_area_um2,170439
 hochtor_ohp,die_area_um2,170439
 hochtor_ohp,excepted_endpoints,485
 hochtor_ohp,exceptions,27
-hochtor_ohp,hold_slack_ns,0.013061
+hochtor_ohp,hold_slack_ns,0.000951
 hochtor_ohp,max_delays_ns,13.921
 hochtor_ohp,period_ns,0.8889
-hochtor_ohp,power_mw,271.842
-hochtor_ohp,setup_slack_ns,0.017967
-hochtor_ohp,synth_cells,23664
+hochtor_ohp,power_mw,266.567
+hochtor_ohp,setup_slack_ns,0.018817
+hochtor_ohp,synth_cells,23638
 hochtor_ohp,timed_endpoints,42929
-hochtor_ohp,wire_length_um,811542
+hochtor_ohp,wire_length_um,815797
 ohp_lane,bench_cycles,10309
 ohp_lane,bench_dropped_words,0
 ohp_lane,bench_rx_words_pct,73.121
@@ -28,16 +28,16 @@ ohp_lane,bench_tx_latency_min_ps,13766
 ohp_lane,bench_tx_level_max,9
 ohp_lane,bench_tx_level_min,8
 ohp_lane,bench_tx_words_pct,73.101
-ohp_lane,cell_area_um2,3068.65
+ohp_lane,cell_area_um2,2998.36
 ohp_lane,core_area_um2,4681.08
 ohp_lane,die_area_um2,4794.43
 ohp_lane,excepted_endpoints,1264
 ohp_lane,exceptions,14
-ohp_lane,hold_slack_ns,0.018108
+ohp_lane,hold_slack_ns,0.011669
 ohp_lane,max_delays_ns,11.816
 ohp_lane,period_ns,0.8889
-ohp_lane,power_mw,8.141
-ohp_lane,setup_slack_ns,0.05263
+ohp_lane,power_mw,7.7114
+ohp_lane,setup_slack_ns,0.095402
 ohp_lane,synth_cells,12433
 ohp_lane,timed_endpoints,22419
-ohp_lane,wire_length_um,95045.5
+ohp_lane,wire_length_um,93605.9
