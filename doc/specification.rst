@@ -612,7 +612,7 @@ hochtor_ohp  34      two in the inner channel beside each lane, one in the outer
                                                                                           apb_clk in the corner
 ===========  ======  ===================================================================  ======================  =====
 
-That is 1.49% of the lane's cells and 1.05% of the top's own (lane run 12, top run 26).
+That is 1.56% of the lane's cells and 1.10% of the top's own (lane run 15, top run 31).
 
 Hold repair
 -----------
@@ -620,13 +620,21 @@ Hold repair
 Hold is met at every corner with 8 ps of uncertainty and 5% OCV, and the fast corner binds. Hold is repaired once,
 on the routed design with the flow's own extraction of its wires, by a scripted stage at the end of detailed routing
 at both levels (``flow/common/routed_hold.tcl``; at the top it follows the routed setup repair). The steps before it
-repair setup only, so there are no buffers from earlier stages to take out.
+repair setup only. The setup repair after the top's tree still adds a few hold buffers of its own (216 on memory
+address inputs in top run 31, and one in lane run 15), and they are counted with the rest.
 
 The repair may use the delay cells HB1xp67 to HB4xp67 (RVT) besides the buffers. The kit's don't-use list bars them,
 and every other step keeps that bar, so placement, the clock trees and setup repair never use them. The stage lifts it
-for its hold repair alone and sets it again. At the fast corner an HB4xp67 adds 35 to 42 ps for the area of a BUFx4,
-which adds 14 to 17 ps. New and resized cells are legalized with every other cell locked, the wires of their nets are
-removed, and the incremental global route and the detailed router build those nets again.
+for its hold repairs alone and sets it again. At the fast corner an HB4xp67 adds 35 to 42 ps for the area of a BUFx4,
+which adds 14 to 17 ps. The repair pads no endpoint that already meets the aim. The stage then works in this order.
+
+1. Every chain of new cells that ends on a memory pin is placed in a row straight out from that pin, its last cell 3
+   um from the memory, so that the original driver keeps the long wire and the router has room at the pins, which
+   stand 144 nm apart.
+2. Slew and capacitance are repaired on the new nets, and hold once more where that took delay away.
+3. New, resized and moved cells are legalized with every other cell locked, the wires of their nets are removed, and
+   the incremental global route and the detailed router build those nets again, in up to four routes. The stage fails
+   if a violation is left.
 
 The aim follows from the correlation between the flow's parasitics and sign-off's at the fast corner. On the final
 layouts of lane run 12 and top run 26 every hold endpoint was timed twice in one timer, with the same netlist and
@@ -641,10 +649,17 @@ top        15,086     -15.0 ps    -6.2 ps            -5.8 ps      -0.7 ps
 =========  =========  ==========  =================  ===========  ========
 
 Flat timing of the hierarchy times a lane's own paths on the top's clock trunk, and release 1.0 lost up to 2 ps there
-at the top (13.1 ps alone, 11.1 ps flat) and up to 6 ps inside the lane. The aim is therefore 12 ps in the lane (4.3 +
-6, rounded up) and 10 ps at the top (6.2 + 2, rounded up). The placement estimate was also compared in the lane: it
-reads up to 12 ps better than sign-off (1st centile 7.7 ps), so a repair before routing would need about 12 ps more
-aim for the same result.
+at the top (13.1 ps alone, 11.1 ps flat) and up to 6 ps inside the lane. The lane's aim is therefore 12 ps (4.3 + 6,
+rounded up).
+
+The comparison above was made in one session with both corners loaded, as the flow times, and it cannot show one
+difference. The port budgets count from a reference register near the mean clock arrival, which the constraints
+choose over all corners loaded, and sign-off times one corner a session. At the top the two choices stood 14 to 24 ps
+apart at the fast corner, and with an aim of 10 ps sign-off missed hold on 19 ODUCn transmit inputs by up to 5.3 ps
+(top run 30). The top's aim is therefore 25 ps for every path (top run 31). Higher aims for the port paths alone
+were tried and left violations at the memory pins that the router could not clear (top runs 32 to 34). The placement
+estimate was also compared in the lane: it reads up to 12 ps better than sign-off (1st centile 7.7 ps), so a repair
+before routing would need about 12 ps more aim for the same result.
 
 Release 1.0 repaired hold after the clock tree and again after global routing, with an aim of 20 ps, on estimated
 wires, and with buffers alone. Its two largest classes and what is done at their cause are given in the next table.
@@ -654,14 +669,15 @@ Class (release 1.0)             Buffers      Cause and remedy
 ==============================  ===========  ===================================================================
 Lane receive inputs             1,476 a      The line receive budget lets data change at the rx_clk pin edge
                                 lane         (section 8.4), and the input registers are clocked at the end of
-                                             the receive tree, 110 to 115 ps after the pin at FF, so each input
-                                             needs about 100 ps. The repair after the clock tree timed that tree
-                                             on estimated clock wires and added 170 ps a chain in eleven
-                                             buffers. The routed repair sees the real tree, and three or four
-                                             delay cells cover the need. An earlier branch of the receive tree
-                                             for the 129 input registers, within the 80 ps skew target, would cut
-                                             about one cell an input, and would move the same hold need onto
-                                             the paths from these registers. It was not tried.
+                                             the receive tree, 107 to 115 ps after the pin at FF, so each input
+                                             needs 90 to 100 ps. Release 1.0 added 170 ps a chain in eleven
+                                             buffers. On estimated clock wires after the tree these inputs read
+                                             -180 ps against -112 ps routed, and the repair also padded
+                                             endpoints that met its aim. The routed repair without padding
+                                             covers the need with three or four delay cells. An earlier branch
+                                             of the receive tree for the 129 input registers, within the 80 ps
+                                             skew target, would cut about one cell an input and move the same
+                                             hold need onto the paths from these registers. It was not tried.
 Top ODUCn transmit inputs       5,661        The budget counts from the mean core_clk arrival with a minimum
                                              input delay of 0, and the input registers behind the tx_dist clock
                                              gates are clocked up to 37 ps after that mean at FF. An earlier
@@ -809,6 +825,11 @@ buffers of their leaf's size beside the register tree, and the tree is evened ou
 insertion counted (top run 19). The lane's trees are built from LVT buffers, and its core tree takes about 179 ps
 of the 595 ps (lane run 12).
 
+The deskew skid clock gates take their enable from oduc_rx_ready, whose budget counts from the mean register
+arrival, while the tree builder clocks them about 230 ps ahead of that mean. After the tree is evened out, one BUFx4
+(LVT) is put in front of the clock pin of each of the 16 skid gates, which gives the enable about 36 ps more and
+delays the skid registers by as much. Their paths keep over 400 ps of setup (top run 31).
+
 Static IR drop and power
 ------------------------
 
@@ -885,15 +906,15 @@ planned lane size, so the lane is built at depth 12.
 The lane outline follows from 58% placement utilization. With scan flops and taps the netlist takes 2,714 um2 at the
 floorplan, so the core must be at least 4,679 um2. At an aspect of 10 to 11 and on whole rows and sites that is 266
 rows of 1,207 sites, a core of 65.178 x 71.82 um, and one row and ten sites of margin give the outline of 66.258 x
-72.36 um. Global placement holds 58.3% of the outline (top run 09). The routed lane holds 16,064 cells at 66%, after
-scan, clock tree, repair, 240 spare cells and 2,021 hold buffers, 1,476 of them on the receive inputs (lane run 12).
+72.36 um. Global placement holds 58.3% of the outline (top run 09). The routed lane holds 15,406 cells at 64.6%, after
+scan, clock tree, repair, 240 spare cells and 615 hold cells, 492 of them on the receive inputs (lane run 15).
 
 The top's own logic synthesizes to 23,671 cells, besides the eight lanes and 19 macros. It includes the registers on
-the 2,048-bit interface to the lanes. The routed top holds 43,078 cells (top run 26), of which 454 are spare cells
-and 9,035 are hold buffers.
+the 2,048-bit interface to the lanes. The routed top holds 41,275 cells (top run 31), of which 454 are spare cells
+and 6,888 are hold cells.
 
-The block holds 8 x 16,064 + 43,078 = 171,590 cells, against the planned 192,000. The difference is repair that the
-earlier layouts carried and these do not need, above all hold buffers (next section); no logic was cut.
+The block holds 8 x 15,406 + 41,275 = 164,523 cells, against the planned 192,000. The difference is repair that the
+earlier layouts carried and these do not need, above all hold buffers (section 7.7); no logic was cut.
 
 At most 28% of the cells may be SLVT, and LVT is unrestricted. The routed block has 1.2% SLVT cells
 (``make vt-share``, lane run 12 and top run 26). The channels of the top are at most 12 um wide.

@@ -51,5 +51,22 @@ Hold WNS, every mode and corner         +18.1 ps          +13.9 ps          +11.
 Wire length                             95,045 um         not run           93,606 um
 ======================================  ================  ================  ================
 
-The class table of run 15 is in ``runs/hold_classes.txt`` and in the
-release notes.
+The class table at the fast corner (``make hold-classes``, func mode) is
+given below.
+
+==============================  ==============  ==============  ==============
+Class                           Run 12 (1.0)    Run 15          Median added
+==============================  ==============  ==============  ==============
+Receive inputs                  1,476           492             170 -> 120 ps
+System transmit inputs          189             101             22 -> 17 ps
+Scan shift, core_clk            185             13
+Scan shift, rx_clk              111             4
+Register bus inputs             25              0
+Scan inputs                     15              3
+Scan shift, tx_clk              12              2
+Register to register            8               0
+Total                           2,021           615
+==============================  ==============  ==============  ==============
+
+The receive inputs now end with a median of 22.9 ps of hold slack (worst
+12.9 ps) against 68.1 ps in release 1.0.
