@@ -65,7 +65,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The lanes stay black boxes, timed by their Liberty view
 top-synth: $(TOP_SYNTH)/hochtor_ohp.v
 
-$(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tools/synth.tcl
+# The lane's slow view times the lane boundary in synthesis, so a new lane
+# view means a new top netlist
+$(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tools/synth.tcl $(TOP_LANE_VIEWS)/ohp_lane_slow.lib
 	mkdir -p $(TOP_SYNTH)
 	SYNTH_TOP=hochtor_ohp SYNTH_SOURCES="$(abspath $(TOP_SOURCES))" SYNTH_RESETS="$(TOP_RESETS)" \
 	SYNTH_BLACKBOXES=ohp_lane SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
