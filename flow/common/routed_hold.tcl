@@ -34,15 +34,7 @@ proc routed_hold_extract { path } {
 
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-
-# The routed setup repair at the top can leave a few shorts, which the
-# extraction refuses (5 in the clean rebuild of top run 31). The router then
-# goes over the design once more before hold is timed.
-if {[catch {routed_hold_extract $::env(RESULTS_DIR)/5_2_route_before_hold.spef} message]} {
-  utl::warn FLW 94 "extraction refused the routed design ($message); routed once more"
-  detailed_route {*}$::all_args
-  routed_hold_extract $::env(RESULTS_DIR)/5_2_route_before_hold.spef
-}
+routed_hold_extract $::env(RESULTS_DIR)/5_2_route_before_hold.spef
 write_db $::env(RESULTS_DIR)/5_2_route_before_hold.odb
 routed_hold_report before
 
