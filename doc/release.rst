@@ -1,21 +1,97 @@
 .. ============================================================================
-.. release.rst : hochtor-ohp release 1.0
+.. release.rst : hochtor-ohp releases 1.1 and 1.0
 .. ============================================================================
 
-=======================
-hochtor-ohp release 1.0
-=======================
+=========================
+hochtor-ohp release notes
+=========================
 
 .. sectnum::
    :suffix: .
 
-Release
-=======
+Release 1.1
+===========
+
+Release 1.1 recovers power and area from release 1.0 by planning hold repair by cause. It changes the layout scripts
+and their settings only; the RTL (frozen at ``c1d8b33``), the testbench, the budgets, uncertainties, derates and the
+outline are those of release 1.0. The plan is in the specification, section 7.7. In short:
+
+- Hold is repaired once, on the routed and extracted design, by a scripted stage at the end of detailed routing, with
+  the delay cells HB1xp67 to HB4xp67 allowed for that repair alone. The steps before routing repair setup only.
+- The repair pads no endpoint that already meets its aim (12 ps in the lane, 25 ps at the top).
+- New cells on memory pins are placed 3 um and more out from the pins, slew and capacitance are repaired on the new
+  nets, and the stage routes until no violation is left.
+- Setup repair aims at 60 ps in the lane and at 40 ps and then 30 ps at the top, and one clock buffer goes ahead of
+  each of the 16 deskew skid clock gates.
+
+Release 1.1 is not complete. Its sign-off record was renewed once, with ``--record``, on lane run 15 and top run 31
+in the work tree (lane: SIGNOFF PASS, 28 passed; top: SIGNOFF PASS, 30 passed), and ``make ci`` passed all 18 steps
+on commit ``592fc3f`` in a clean clone with an empty home folder. ``make signoff SIGNOFF_ARGS=--release`` in a clean
+clone of that commit rebuilt the lane byte for byte, and stopped in the top's layout step: top run 31 had been
+synthesized on the views of lane run 14, the top rebuilt on lane run 15's views differs from it, and its routed hold
+stage stops on five shorts that the routed setup repair leaves at the memory pins (top run 35). The top's synthesis
+now depends on the lane's view, so the work tree and a clean clone build the same netlist. The figures below are
+those of the work-tree runs.
+
+The class table of the hold cells at the fast corner, release 1.0 against 1.1, is given below (func mode,
+``make hold-classes``).
+
+==========================================  ==============  ==============
+Class                                       Release 1.0     Release 1.1
+==========================================  ==============  ==============
+Lane receive inputs, per lane               1,476           492
+Lane system transmit inputs, per lane       189             101
+Lane scan shift and scan inputs, per lane   323             22
+Lane other, per lane                        33              0
+Top ODUCn transmit inputs                   5,661           1,421
+Top deskew memories                         1,439           989
+Top other memories                          405             292
+Top scan shift and scan inputs              773             3,858
+Top register to register                    493             191
+Top APB inputs                              100             53
+Top other                                   164             84
+Design                                      25,203          11,808
+==========================================  ==============  ==============
+
+Power and area at both levels are given below (sign-off on the workload at TT).
+
+==========================  ===================  ===================
+Figure                      Release 1.0          Release 1.1
+==========================  ===================  ===================
+Lane cell area              3,068.65 um2         2,998.36 um2
+Lane power                  8.141 mW             7.711 mW
+Top cell area               5,797.85 um2         5,503.12 um2
+Top power                   271.842 mW           266.567 mW
+Lane setup, hold            +52.6 ps, +18.1 ps   +95.4 ps, +11.7 ps
+Top setup, hold             +18.0 ps, +13.1 ps   +18.8 ps, +1.0 ps
+Flat setup, hold            +7.2 ps, +11.1 ps    +33.4 ps, -10.3 ps
+==========================  ===================  ===================
+
+Open in release 1.1 (``signoff/pending``):
+
+- The clean rebuild of the top stops on five shorts left by the routed setup repair (top run 35).
+- Flat timing misses hold at one ODUCn transmit input by 10.3 ps at SS. The reference register of the port budgets
+  differs between the flow's two-corner sessions, sign-off and flat timing, and the tries to give the port paths a
+  higher aim alone left violations at the memory pins (top runs 32 to 34).
+- The core_clk tree's skew is 120.9 ps at SS against 100 ps, from the skid clock-gate buffers and a deeper core tree.
+- The 25 ps aim at the top puts 3,829 hold cells on scan shift paths that need a few picoseconds.
+
+The two mutants that survive since release 1.0 and the elastic buffer weakness found by a unit simulation are listed
+in the README.
+
+The layout picture and records are in ``doc/images/`` and ``runs/`` (lane runs 13 to 15, top runs 27 to 34).
+
+Release 1.0
+===========
+
+Summary
+-------
 
 Release 1.0 of hochtor-ohp is built from commit ``aedf76b``, whose layout scripts give lane run 12 and top run 26.
 ``make signoff SIGNOFF_ARGS=--release`` ran on a clean checkout of that commit, rebuilt both levels to GDS, applied
 the null ECO to both and signed everything off with the release bars. Later commits change documents and the list of
-CI steps only. The runs are summarized below.
+CI steps only. The runs are summarized below. Release 1.0 can still be rebuilt: check out commit ``aedf76b`` and run
+``make signoff SIGNOFF_ARGS=--release``.
 
 =====================================  ==================================================================
 Item                                   Result
@@ -31,7 +107,7 @@ make signoff steps                     24 of 24 passed in about three hours, the
 =====================================  ==================================================================
 
 Hand-off
-========
+--------
 
 ``make handoff`` gathered the views below from the same run, under ``build/handoff/`` (37 files, 771 MB). Its
 manifest, with the size, checksum and source run of every file, is kept as ``runs/handoff_manifest.txt``. It names
@@ -54,7 +130,7 @@ Both                        Gray report, clock tree report, flat timing summary,
 The integration notes give what the chip team needs to place, supply, clock and test the block.
 
 Known limits
-============
+------------
 
 - Figures that involve the SRAM macros rest on their typical-only views with a 10% derate and are estimates.
 - The top's global route ends with 4,343 tracks of overflow in the corner and the inner channels, which detailed

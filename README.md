@@ -8,16 +8,56 @@ transmit distribution, the APB register access and all 19 SRAM macros.
 
 ![Final top layout: the L outline with lanes 0 to 4 along the south leg, lanes 5 to 7 up the west leg and the memories in the corner](doc/images/hochtor_ohp_final.png)
 
-**Status: release 1.0, signed off at the locked outline.** Both levels are laid out at full size to GDS (171,590 cells: 8 x 16,064
-in the lanes and 43,078 in the top, of which 8 x 240 + 454 are spare cells for metal-only ECOs). The whole sign-off
-run of each level with the release bars, in both modes at the slow, typical and fast corners, gives SIGNOFF PASS in a
-clean clone of commit `aedf76b`: the lane with 28 checks passed, the top with 30, each with the outline goal, the
-committed views and the sign-off record judged. The lock check has no locked folder to compare in a clean clone; in
-the work tree it passes, and the lane's release run there passed 29 checks. This is release 1.0 (`doc/release.rst`). The project's own checks (flat timing, clock trees,
-scan shift, four-state check, Gray report of both levels, SLVT share, floorplan check) pass on the same layouts. The
-figures come from lane run 12 and top run 26, built from the layout scripts of commit `c655db2`, and the sign-off
-verdicts from the runs named in each row; figures that involve the SRAM macros rest on their typical-only views and
-are estimates. `runs/closure.rst` compares them with the first full pass.
+**Status: release 1.1 candidate, hold repair planned by cause; not signed off from a clean clone.** Release 1.1 changes the layout scripts and their settings only;
+the RTL, budgets, uncertainties, derates and the outline are those of release 1.0. Hold is now repaired once, on the
+routed and extracted design, with the kit's delay cells allowed for that repair alone (specification, section 7.7).
+Both levels are laid out at full size to GDS: 164,523 cells, 8 x 15,406 in the lanes and 41,275 in the top, of which
+8 x 615 + 6,888 = 11,808 are hold cells (release 1.0: 25,203). In the work tree the whole sign-off run of each level
+gives SIGNOFF PASS: the lane with 28 checks passed (lane run 15) and the top with 30 (top run 31), both with
+`--record`, which renewed `runs/signoff.csv`. Two of the project's own checks miss a target and stand in
+`signoff/pending`: flat timing misses hold at one ODUCn transmit input by 10.3 ps, and the core_clk tree's skew is
+120.9 ps against 100 ps. A clean clone of the committed scripts (`make signoff SIGNOFF_ARGS=--release` on commit `592fc3f`) rebuilt the lane
+byte for byte but not the top: top run 31 had been synthesized on the views of lane run 14, and the top rebuilt on
+lane run 15's views (top run 35) stops in its routed hold stage on five shorts that the routed setup repair leaves at
+the memory pins (`runs/top_35_clean_rebuild.rst`, `signoff/pending`). Release 1.1 is therefore not signed off; the
+figures below are those of the work-tree runs, from commits `efeb744` to `592fc3f`. Figures that involve the SRAM macros rest on their typical-only views and are
+estimates.
+
+## Release 1.0 and 1.1
+
+The next table compares the two releases. Release 1.0 figures come from lane run 12 and top run 26 (commit
+`aedf76b`), release 1.1 figures from lane run 15 and top run 31. Power is the sign-off figure on the
+workload at TT; margins are the worst of every mode and corner at sign-off.
+
+| Figure | Release 1.0 | Release 1.1 | 1.1 target |
+|---|---|---|---|
+| Hold cells in the design | 25,203 (8 x 2,021 + 9,035) | 11,808 (8 x 615 + 6,888) | at most 12,000 |
+| Lane receive-input class, per lane | 1,476 | 492 | at most 738 |
+| Top ODUCn transmit-input class | 5,661 | 1,421 | at most 2,830 |
+| Cells, lane / top / design | 16,064 / 43,078 / 171,590 | 15,406 / 41,275 / 164,523 | none |
+| Cell area, lane | 3,068.65 um2 | 2,998.36 um2 | below 1.0 |
+| Cell area, top | 5,797.85 um2 | 5,503.12 um2 | below 1.0 |
+| Power on the workload at TT, lane | 8.141 mW | 7.711 mW | below 1.0 |
+| Power on the workload at TT, top | 271.842 mW | 266.567 mW | below 1.0 |
+| Setup, lane sign-off | +52.6 ps | +95.4 ps | at least 1.0's |
+| Setup, top sign-off | +18.0 ps | +18.8 ps | at least 1.0's |
+| Setup, flat timing | +7.2 ps | +33.4 ps | at least 1.0's |
+| Hold, lane / top sign-off | +18.1 ps / +13.1 ps | +11.7 ps / +1.0 ps | at least 0 |
+| Hold, flat timing | +11.1 ps | -10.3 ps at one ODUCn input (pending) | at least 0 |
+| core_clk tree skew, insertion (SS) | 52 ps, 406 ps | 120.9 ps (pending), 497.7 ps | 100 ps, 595 ps |
+| tx_clk tree skew, insertion (SS) | 41 ps, 470 ps | 67.8 ps, 526.2 ps | 100 ps, 595 ps |
+| rx_clk trees skew, insertion (SS) | 13 ps, 179 ps | 7.6 ps, 179.3 ps | 80 ps, 350 ps |
+| Static IR drop, lane / top | 0.220% / 1.569% | 0.221% / 1.220% | 1% / 2% |
+| Global-route overflow, top | 4,343 tracks | 4,966 tracks | none set |
+| Spare cells, lane / top | 240 / 454 | 240 / 454 | as in 1.0 |
+
+Sign-off figures come from the whole runs with `--record` of lane run 15 and top run 31 (1.0: lane run 12, top run
+26); flat timing and clock trees from `make flat-timing` and `make clock-report` on the same layouts; the classes
+from `make hold-classes` (`runs/hold_classes.txt`, 1.0 in `runs/hold_classes_release_1_0.txt`). The detailed routes
+of both releases end with no violation. Fewer cells near the notch did not relieve the corner: counted over the same
+box (x = 55 to 72 um) in both global-route congestion reports, the corner's third memory column carries 2,066 tracks
+of overflow against 1,952 in release 1.0, since that overflow is M6 wiring across the memories. The map of top run
+31 is `doc/images/hochtor_ohp_congestion_run31.png`.
 
 ## Targets and measured results
 
@@ -28,25 +68,25 @@ are estimates. `runs/closure.rst` compares them with the first full pass.
 | Dropped words | 0 | 0 | bench `workload` |
 | Transmit latency, top input register to buffer write | at most 7 core cycles | 4 cycles, asserted in the RTL | every bench run |
 | Transmit buffer level | EB_DEPTH/2 to EB_DEPTH/2 + 3 (derived) | 8 to 9 at depth 12 | bench `tx_reset_phase` |
-| Sign-off, lane (`ohp_lane`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | lane run 12, `runs/lane_12` |
-| Sign-off, top (`hochtor_ohp`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks | top run 26, `runs/top_26` |
-| Lane setup and hold, extracted, every mode and corner | 0 ps or better | +52.6 ps, +18.1 ps | sign-off, lane run 12 |
-| Top setup and hold, extracted, every mode and corner | 0 ps or better | +18.0 ps, +13.1 ps | sign-off, top run 26 |
-| Flat timing of the hierarchy, both modes, SS and FF | 0 ps or better | +7.2 ps setup, +11.1 ps hold | `make flat-timing`, `runs/flat_timing.txt` |
-| core_clk tree, block pin to every register | 100 ps skew, 595 ps insertion | 52 ps, 406 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
-| tx_clk tree, block pin to every register | 100 ps skew, 595 ps insertion | 41 ps, 470 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
-| rx_clk trees, lane pin to every register | 80 ps skew, 350 ps insertion | 13 ps, 179 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
-| Gray pointer buses, both levels, SS and FF | 600 ps, 150 ps spread | worst 156.0 ps, 120.4 ps (SS), 56 buses listed | `make gray-report`, `runs/gray_report.txt` |
-| SLVT share | at most 28% of cells | 1.2% of 171,590 | `make vt-share` |
-| Partition utilization | 58% | 58.3% at global placement, 66% final | `runs/top_09`, `runs/lane_12` |
+| Sign-off, lane (`ohp_lane`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks, work tree with `--record` | lane run 15, `runs/lane_15` |
+| Sign-off, top (`hochtor_ohp`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, work tree with `--record`; not rebuilt (top run 35) | top run 31, `runs/top_31` |
+| Lane setup and hold, extracted, every mode and corner | 0 ps or better | +95.4 ps, +11.7 ps | sign-off, lane run 15 |
+| Top setup and hold, extracted, every mode and corner | 0 ps or better | +18.8 ps, +1.0 ps | sign-off, top run 31 |
+| Flat timing of the hierarchy, both modes, SS and FF | 0 ps or better | +33.4 ps setup; hold -10.3 ps at one ODUCn input (SS), pending | `make flat-timing`, `runs/flat_timing.txt` |
+| core_clk tree, block pin to every register | 100 ps skew, 595 ps insertion | 120.9 ps (pending), 497.7 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
+| tx_clk tree, block pin to every register | 100 ps skew, 595 ps insertion | 67.8 ps, 526.2 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
+| rx_clk trees, lane pin to every register | 80 ps skew, 350 ps insertion | 7.6 ps, 179.3 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
+| Gray pointer buses, both levels, SS and FF | 600 ps, 150 ps spread | worst 119.5 ps, 101.1 ps (SS), 56 buses listed | `make gray-report`, `runs/gray_report.txt` |
+| SLVT share | at most 28% of cells | 5.9% of 164,523 | `make vt-share` |
+| Partition utilization | 58% | 58.3% at global placement, 64.6% final | `runs/top_09`, sign-off of lane run 15 |
 | Top channels | at most 12 um | 12.00 um widest | floorplan check, 22 of 22 |
-| Static IR drop | 1% lane, 2% top | lane 0.220%, top 1.569% | sign-off `ir` |
-| Routing layers | lane M1-M6, top M1-M7 | as limited; detailed route with no violation | `runs/lane_12`, `runs/top_26` |
+| Static IR drop | 1% lane, 2% top | lane 0.221%, top 1.220% | sign-off `ir`, lane run 15, top run 31 |
+| Routing layers | lane M1-M6, top M1-M7 | as limited; detailed route with no violation | `runs/lane_15`, `runs/top_31` |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 29 of 30, 20 of 20; top 30 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | lane 99.9%, 98.6%; top 99.2%, 98.6% | sign-off `coverage` |
-| Cells | 22,000 per lane, 16,000 top (estimates) | lane 12,433 synthesized, 16,064 routed; top 23,671 synthesized, 43,078 routed; 171,590 in all | specification, section 8 |
+| Cells | 22,000 per lane, 16,000 top (estimates) | lane 12,433 synthesized, 15,406 routed; top 23,638 synthesized, 41,275 routed; 164,523 in all | specification, section 8 |
 | Die (outline goals) | lane at most 4,795 um2, top box at most 170,440 um2 | lane 66.258 x 72.36 um, 4,794.43 um2; top 443.61 x 384.21 um box, 170,439.4 um2, 67,967 um2 in the L | sign-off `goals` |
-| Hold buffers | none set | 8 x 2,021 + 9,035 = 25,203, against 53,246 at the full pass | `make hold-classes`, `runs/hold_classes.txt` |
+| Hold buffers | at most 12,000 (release 1.1) | 8 x 615 + 6,888 = 11,808 (release 1.0: 25,203) | `make hold-classes`, `runs/hold_classes.txt` |
 
 ## RTL freeze
 
@@ -57,28 +97,58 @@ and the coverage check of both levels runs in continuous integration. The closur
 
 ## Open items
 
-- The top's global route ends with 4,343 tracks of overflow, most of it in the inner channel of the south leg, over
-  the corner's third memory column and in the channel below lane 5, where the 1,024-bit deskew data crosses the
-  corner. Detailed routing clears it. Moving the memory pairs made it worse (`runs/closure.rst`, section 2).
-- The worst setup paths of the top and of flat timing are the gating checks of the deskew skid clock gates from
-  oduc_rx_ready (+18.0 ps at sign-off, +7.2 ps flat, against +19.4 ps and +21.8 ps at the full pass). Taking them
-  off the critical path would need an RTL change to the ready handling.
-- Hold buffers that follow from the specification's budgets stay: 1,476 on each lane's receive inputs, 5,661 on the
-  top's ODUCn transmit inputs, and those on the memory inputs (specification, section 8). The receive inputs' chains
-  add about 170 ps against a need of about 120 ps at the fast corner, which the global-route repair adds on its own
-  estimate.
+- Release 1.1 is not signed off from a clean clone. The committed scripts rebuild lane run 15 exactly, but the top
+  rebuilt on its views (top run 35) stops in the routed hold stage: the routed setup repair leaves five shorts at the
+  deskew memory pins, which the extraction refuses (RCX-0577); another detailed route and the router's own mend
+  command left them (`runs/top_35_clean_rebuild.rst`). Top run 31, signed off in the work tree, was synthesized on
+  the views of lane run 14. The committed views and `runs/signoff.csv` are those of lane run 15 and top run 31.
+- Flat timing of the hierarchy misses hold at one ODUCn transmit input, `oduc_tx_data[912]` into
+  `u_tx_dist.g_lane[7].slice[16]`, by 10.3 ps at SS and 1.2 ps at FF; sign-off of the top alone reads +1.0 ps there.
+  The port budgets count from a reference register near the mean clock arrival, and the flow's two-corner sessions,
+  sign-off's one-corner sessions and flat timing choose different registers. The top's hold aim of 25 ps for every
+  path covers sign-off, and the tries to give the port paths alone a higher aim left violations at the memory pins
+  that the router could not clear (`runs/top_32_port_hold_aim.rst`). It is listed in `signoff/pending`, and the
+  flat-timing step of `make signoff` fails on it.
+- The 25 ps hold aim at the top pads scan shift: 3,829 of the top's 6,888 hold cells sit on core_clk shift paths
+  whose median need is a few picoseconds. Repairing the memories' hold before routing, so that the routed stage
+  touches no memory net and the port paths can take their own aim, is the next step.
+- The top's global route ends with 4,966 tracks of overflow (release 1.0: 4,343), 2,066 of them over the corner's third
+  memory column. Detailed routing ends clean.
+- The core_clk tree's skew is 120.9 ps at SS against 100 ps (`signoff/pending`). The top's own registers span 390.4
+  to 497.7 ps: the skid clock-gate buffers delay 16 gated branches by about 36 ps, and the 1.1 runs' core tree came
+  out deeper than release 1.0's. Without the buffers the skid enables kept +3.4 ps of setup (top run 30).
+- The worst setup paths of the top and of flat timing are the gating checks of the deskew output clock gates from
+  oduc_rx_ready (+18.8 ps at sign-off, +33.4 ps flat). The skid clock gates, which bound release 1.0, now get one
+  clock buffer ahead of their clock pin. Taking the enable off the critical path would need an RTL change.
+- Two mutants survive and were not listed in release 1.0. The testbench was held fixed for release 1.1, so a better
+  test follows later.
+  - Lane, `read_release & write_release_seen` stuck at 1 in the receive elastic buffer
+    (`rtl/common/ohp_elastic_buffer.sv`, line 155): the core-side pointer bank then runs while the read side is held.
+    That shows only if the write pointer is non-zero just before the read side becomes active. Every receive reset
+    in the benches also resets the framer, which writes nothing for at least a frame, and the core reset of
+    `reset_each` lasts long enough for the write side to clear its pointer first.
+  - Top, `srst_n` stuck at 1 in lane 1's transmit write-active synchronizer (`rtl/common/ohp_sync.sv`, line 18): the
+    read side is released one tx_clk cycle early. That shows only when the write side becomes active right after a
+    read reset shorter than the crossing. The benches reset the transmit side for 10 to 100 ns while the core side
+    runs, and tx_dist grants no slot until tx_pace has counted, so the first write always follows write_active.
+- Known weakness, found by a short unit simulation of the elastic buffer alone (not one of the project's benches):
+  with a one-cycle read reset 1.25 to 1.5 ns after the write side's release, in the transmit configuration, the
+  buffer read one stale word at one of four clock phases, and with the write clock stopped and restarted at a 4.0 ns
+  period it also read stale words. The top-level benches do not reach either case. The test that follows the
+  mutants above must check both.
+- The receive inputs of each lane still need 90 to 100 ps of hold delay at FF, since their budget lets data change at
+  the rx_clk pin edge. An earlier branch of the receive tree for the input registers was not tried.
 - The sign-off DRC check runs the deck on a draw of windows of each die (36 of 56 in the lane, 351 of 1,755 in
-  the top). Five draws passed at each level on the full pass's GDS files (`runs/full_pass.rst`, section 4); the
-  closure's GDS files passed the default draw. The command does not list the windows drawn, so part of each die may
-  not have been through the deck.
+  the top). The command does not list the windows drawn, so part of each die may not have been through the deck.
 - Timing and power that involve the SRAM macros rest on their typical-only views and are estimates. The sign-off
-  power of the top (271.8 mW on the workload at TT) adds the specification's fixed memory power (69 mW, which the
-  locked limits give for the drop) to the memories' own Liberty power (110.1 mW), so it and the top's static drop
-  count the memories twice and are pessimistic.
+  power of the top adds the specification's fixed memory power (69 mW, which the locked limits give for the drop)
+  to the memories' own Liberty power (110.1 mW), so it and the top's static drop count the memories twice and are
+  pessimistic.
 - The benches at depths 6 and 8 run as the project's own CI step, not as sign-off extra benches, because the
   sign-off mutant check reads the RTL without an extra bench's macro definitions (`runs/full_pass.rst`, section 5).
 - The bench runs take about 54 to 67 s together against the 40 s that sign-off recommends; trace acceptance alone
   needs three multiframes (234 us of simulated time).
+- The kit has no OVERLAP layer, so the SIZE of the top's LEF is the bounding box of the L.
 - Known weakness: if every lane loses the same number of words at once, each framer keeps its stale count
   until five frame alignment signals are missed, and the deskew can align misframed frames in that time. The
   specification's out-of-frame rule allows this; the bench brings the lanes back apart.
@@ -92,20 +162,19 @@ The test command is:
 It runs the model tests, the tests of the project's own checks, the four-state check on the RTL, the sign-off
 checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, the benches at depths 6 and 8, the lane
 flow through global placement with its checks and equivalence proof, the early sign-off runs of both levels and the
-top's synthesis, and prints `N passed, N failed`. On commit `be51d9c` it passed all 18 steps in a clean clone with an
-empty home folder in about 14 minutes.
+top's synthesis, and prints `N passed, N failed`. On commit `592fc3f`, the layout scripts of release 1.1, it passed all 18 steps in a clean clone with an empty home
+folder in about 15 minutes, beside the release run.
 
 `make signoff` rebuilds both levels to GDS, builds their views and standalone constraints, applies every ECO under
 `eco/` to copies of the released layouts (the null ECO must give them back unchanged), runs the sign-off command on
 each level and each ECO and the project's own checks, and prints a tally; a level counts only with SIGNOFF PASS.
-`SIGNOFF_ARGS=--release` runs the sign-off with the release bars. In a clean clone of commit `aedf76b`, `make signoff SIGNOFF_ARGS=--release` passed all 24 steps in about three hours,
-with every sign-off run at SIGNOFF PASS (lane 28 checks, top 30, null ECO lane 28 and top 30 with frozen judged); the
-top's ECO run took two and a half hours of it, with its DRC at four jobs. It rebuilt both levels' final netlists and
-DEF files identical to those of lane run 12 and top run 26. `make handoff` then gathers the
-hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, the standalone constraints of both modes and the
-reports, with a manifest) under `build/handoff/`, and `make views` copies the text views into `views/`. Other
-targets: `make bench`, `make lane-final`, `make lane-views`, `make top-final`, `make top-views`, `make top-picture`,
-`make gray-report`, `make hold-classes`, `make eco-lane`, `make eco-top`. Build output goes to `build/`.
+`SIGNOFF_ARGS=--release` runs the sign-off with the release bars. In a clean clone of commit `592fc3f` it rebuilt the lane identical to lane run 15 and stopped in the top's layout
+step (top run 35); the release 1.0 run of commit `aedf76b` passed all 24 steps. Release 1.0 is rebuilt the same way
+from a checkout of commit `aedf76b`. `make hold-classes` sorts the hold cells of both sign-off layouts by cause. `make
+handoff` then gathers the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, the standalone constraints
+of both modes and the reports, with a manifest) under `build/handoff/`, and `make views` copies the text views into
+`views/`. Other targets: `make bench`, `make lane-final`, `make lane-views`, `make top-final`, `make top-views`,
+`make top-picture`, `make gray-report`, `make eco-lane`, `make eco-top`. Build output goes to `build/`.
 
 Tools needed: the `signoff` command (sign-off; only SIGNOFF PASS signs off), and the synthesis, layout,
 simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), together
