@@ -42,7 +42,24 @@ Another detailed route before extraction    the same five faults
 The router's own mend command               the same five faults
 ==========================================  ===================================
 
-Both tries were taken out of the scripts again.
+Both tries were taken out of the scripts again. The database just before
+that extraction was saved once and read again: the five nets that touch
+other metal all end at the deskew slices 6 and 7, four of them at memory
+pins.
+
+==========  ===================================================================
+Net         Pins
+==========  ===================================================================
+_13663_     ``u_deskew.g_slice[7].u_slice.u_ram_high.u_macro/wdata_in[18]``, a driver
+_13672_     ``u_deskew.g_slice[7].u_slice.u_ram_high.u_macro/wdata_in[27]``, a driver
+net9713     ``u_deskew.g_slice[7].u_slice.u_ram_high.u_macro/wdata_in[35]``, a repair buffer
+_10110_     ``u_deskew.g_slice[7].u_slice.u_ram_low.u_macro/rdata_out[16]`` and three loads
+_04758_     a skid register of slice 6 and two loads
+==========  ===================================================================
+
+Removing these five nets' wires and routing them again in a session of its
+own, without the flow's routing settings, raised the count instead, so that
+was not a fair test and is not kept.
 
 3. State
 ========
