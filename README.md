@@ -72,10 +72,10 @@ of overflow against 1,952 in release 1.0, since that overflow is M6 wiring acros
 | Sign-off, top (`hochtor_ohp`), both modes, SS and FF | SIGNOFF PASS | SIGNOFF PASS, 30 checks, work tree with `--record`; not rebuilt (top run 35) | top run 31, `runs/top_31` |
 | Lane setup and hold, extracted, every mode and corner | 0 ps or better | +95.4 ps, +11.7 ps | sign-off, lane run 15 |
 | Top setup and hold, extracted, every mode and corner | 0 ps or better | +18.8 ps, +1.0 ps | sign-off, top run 31 |
-| Flat timing of the hierarchy, both modes, SS and FF | 0 ps or better | +33.4 ps setup; hold -10.3 ps at one ODUCn input (SS), pending | `make flat-timing`, `runs/flat_timing.txt` |
-| core_clk tree, block pin to every register | 100 ps skew, 595 ps insertion | 120.9 ps (pending), 497.7 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
-| tx_clk tree, block pin to every register | 100 ps skew, 595 ps insertion | 67.8 ps, 526.2 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
-| rx_clk trees, lane pin to every register | 80 ps skew, 350 ps insertion | 7.6 ps, 179.3 ps (SS) | `make clock-report`, `runs/clock_report.txt` |
+| Flat timing of the hierarchy, both modes, SS and FF | 0 ps or better | +33.4 ps setup; hold -10.3 ps at one ODUCn input (SS), pending | `make flat-timing` on lane run 15 and top run 31; `runs/flat_timing.txt` keeps release 1.0's passing run |
+| core_clk tree, block pin to every register | 100 ps skew, 595 ps insertion | 120.9 ps (pending), 497.7 ps (SS) | `make clock-report` on lane run 15 and top run 31 (failed on core_clk, so `runs/clock_report.txt` keeps release 1.0's) |
+| tx_clk tree, block pin to every register | 100 ps skew, 595 ps insertion | 67.8 ps, 526.2 ps (SS) | `make clock-report` on lane run 15 and top run 31 (failed on core_clk, so `runs/clock_report.txt` keeps release 1.0's) |
+| rx_clk trees, lane pin to every register | 80 ps skew, 350 ps insertion | 7.6 ps, 179.3 ps (SS) | `make clock-report` on lane run 15 and top run 31 (failed on core_clk, so `runs/clock_report.txt` keeps release 1.0's) |
 | Gray pointer buses, both levels, SS and FF | 600 ps, 150 ps spread | worst 119.5 ps, 101.1 ps (SS), 56 buses listed | `make gray-report`, `runs/gray_report.txt` |
 | SLVT share | at most 28% of cells | 5.9% of 164,523 | `make vt-share` |
 | Partition utilization | 58% | 58.3% at global placement, 64.6% final | `runs/top_09`, sign-off of lane run 15 |
