@@ -24,8 +24,10 @@ set_max_transition 270 [current_design]
 # the ready input has about 160 ps to reach them. In top run 25 that path
 # kept +6.7 ps at sign-off and -1.7 ps in flat timing, where the mean
 # arrival that the input budget counts from includes the lanes' registers.
+# Its routes take the detailed route's options, which route the memory pin
+# nets first. Without them the rounds of top run 35 left shorts at those pins.
 repair_routed_timing -skip_hold -setup_margin 30 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -slew_margin 20 -cap_margin 20]
+  -design_args [list -slew_margin 20 -cap_margin 20] -route_args $::env(DETAILED_ROUTE_ARGS)
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold last, on the wires that stay
