@@ -5,6 +5,10 @@
 include = "signoff/ohp_lane.limits.toml"
 design  = "designs/ohp_lane.json"
 
+# make signoff runs the lane's sign-off beside the top's layout, where one
+# gate-level trace run met the time-out of a lone run and was stopped
+patience = 2
+
 [files]
 synth = "build/flow_lane/synth/ohp_lane.v"
 def   = "build/flow_lane/results/asap7/ohp_lane/base/6_final.def"

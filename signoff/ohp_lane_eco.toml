@@ -8,6 +8,10 @@ include = "signoff/ohp_lane.limits.toml"
 name    = "ohp_lane"
 design  = "designs/ohp_lane.json"
 
+# make signoff runs the lane's sign-off beside the top's layout, where one
+# gate-level trace run met the time-out of a lone run and was stopped
+patience = 2
+
 # make eco-signoff passes the build folder and the ECO's name
 [vars]
 build = "build"
