@@ -11,7 +11,7 @@ LOG_DIR=build/signoff_steps
 rm -rf "$LOG_DIR"
 mkdir -p "$LOG_DIR"
 
-# Thread counts of the recorded runs (lane run 15, top run 31). Detailed
+# Thread counts of the recorded runs (lane run 15, top run 36). Detailed
 # routing and placement are repeated exactly only with the same counts.
 LANE_THREADS=6
 TOP_THREADS=8
