@@ -98,7 +98,7 @@ corner, which the global-route repair adds on its own estimate. That was
 seen, not fixed.
 
 The core_clk arrivals of the lanes' registers now lie at 373 to 396 ps at SS
-and the top's own at 354 to 406 ps (``runs/clock_report.txt``), against 418
+and the top's own at 354 to 406 ps (``runs/clock_report_release_1_0.txt``), against 418
 to 468 ps and 430 to 481 ps in the full pass.
 
 4. Gray buses
