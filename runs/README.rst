@@ -70,6 +70,7 @@ top_32   route stopped, memory pins      n/r             n/r       n/r       4,9
 top_33   route stopped, memory pins      n/r             n/r       n/r       4,966       61       die 67,967 um2
 top_34   route stopped, short            n/r             n/r       n/r       3,386       1        die 67,967 um2
 top_35   route stopped, 5 shorts         n/r             n/r       n/r       6,144       n/r      die 67,967 um2
+top_36   sign-off PASS, release          core +30.2 ps   0         +15.8 ps  6,144       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 to 22 is the placed figure after the flow's repair,
@@ -82,7 +83,8 @@ on the settings of run 14. The lane row of run 06 was measured again on the
 RTL of the masked level views: core_clk +37.9 ps, hold +12.3 ps, 17,688
 cells.
 
-Lane runs 13 to 15 and top runs 27 to 35 belong to release 1.1. Their WNS and
-hold are sign-off figures, at SS for setup and over every corner for hold,
-from a whole run or from the slack and electrical checks alone, as the stage
-column says; the overflow is the global route's.
+Lane runs 13 to 15 and top runs 27 to 36 belong to release 1.1, which is
+built from lane run 15 and top run 36. Their WNS and hold are sign-off
+figures, at SS for setup and over every corner for hold, from a whole run or
+from the slack and electrical checks alone, as the stage column says; the
+overflow is the global route's.
