@@ -27,10 +27,10 @@ the interface specification, and the design in the specification.
 Level          Layout       Outline             Cells after routing
 =============  ===========  ==================  ======================================================================
 ohp_lane       lane run 15  66.258 x 72.36 um   15,406, of which 240 spare cells (lane sign-off report)
-hochtor_ohp    top run 31   L, see section 2    41,275 of its own, of which 454 spare cells (top sign-off report)
+hochtor_ohp    top run 36   L, see section 2    40,837 of its own, of which 454 spare cells (top sign-off report)
 =============  ===========  ==================  ======================================================================
 
-With the lanes the block holds 8 x 15,406 + 41,275 = 164,523 cells and the 19 memories.
+With the lanes the block holds 8 x 15,406 + 40,837 = 164,085 cells and the 19 memories.
 
 The chip connects the port groups below. Their transfers are given in the interface specification, sections 2 and 3.
 
@@ -506,31 +506,36 @@ The following limits hold for lane run 12 and top run 26.
 Release 1.1 figures
 ===================
 
-The next table gives the figures of lane run 15 and top run 31 that differ from those given above for release 1.0.
+The next table gives the figures of lane run 15 and top run 36 that differ from those given above for release 1.0.
 Timing and power that involve the memories rest on their typical-only views and are estimates.
 
 ==========================================  =====================================  =====================================
 Figure                                      Release 1.0                            Release 1.1
 ==========================================  =====================================  =====================================
 Static drop, lane, VDD and VSS              0.204%, 0.220%                         0.221%, 0.215%
-Static drop, top, VDD and VSS               1.569%, 1.220%                         1.146%, 1.220%
+Static drop, top, VDD and VSS               1.569%, 1.220%                         1.195%, 1.220%
 Power on the workload at TT, lane           8.141 mW                               7.711 mW
 Power on the workload at TT, top            271.8 mW                               266.6 mW
-core_clk tree, SS                           353.9 to 405.9 ps, skew 51.9 ps        376.7 to 497.7 ps, skew 120.9 ps
-core_clk tree, FF                           183.5 to 235.8 ps, skew 52.3 ps        212.4 to 276.8 ps, skew 64.4 ps
-tx_clk tree, SS                             429.7 to 470.2 ps, skew 40.6 ps        458.4 to 526.2 ps, skew 67.8 ps
-tx_clk tree, FF                             240.4 to 271.8 ps, skew 31.4 ps        241.2 to 288.1 ps, skew 47.0 ps
-rx_clk<k> trees, SS                         155.1 to 178.7 ps, skew 12.7 ps        170.3 to 179.3 ps, skew 7.6 ps
-rx_clk<k> trees, FF                         93.9 to 109.7 ps, skew 6.7 ps          94.7 to 106.2 ps, skew 8.0 ps
-core_clk mean arrival, FF (reference pin)   199.8 ps                               247.8 ps
-                                                                                   (u_apb_slave.result_rdata[14])
-Hold cells                                  8 x 2,021 + 9,035                      8 x 615 + 6,888
+core_clk tree, SS                           353.9 to 405.9 ps, skew 51.9 ps        370.5 to 473.2 ps, skew 102.7 ps
+core_clk tree, FF                           183.5 to 235.8 ps, skew 52.3 ps        208.7 to 266.9 ps, skew 58.2 ps
+tx_clk tree, SS                             429.7 to 470.2 ps, skew 40.6 ps        503.4 to 562.1 ps, skew 58.6 ps
+tx_clk tree, FF                             240.4 to 271.8 ps, skew 31.4 ps        285.1 to 314.2 ps, skew 29.1 ps
+rx_clk<k> trees, SS                         155.1 to 178.7 ps, skew 12.7 ps        160.1 to 178.9 ps, skew 7.6 ps
+rx_clk<k> trees, FF                         93.9 to 109.7 ps, skew 6.7 ps          94.1 to 106.1 ps, skew 8.0 ps
+core_clk mean arrival, FF (reference pin)   199.8 ps                               245.1 ps
+                                                                                   (u_deskew.g_slice[2].u_slice.out_data[104])
+Hold cells                                  8 x 2,021 + 9,035                      8 x 615 + 6,750
 ==========================================  =====================================  =====================================
 
-The core_clk tree misses its 100 ps skew limit at SS. The top's own registers span 390.4 to 497.7 ps, since one
-buffer ahead of each of the 16 deskew skid clock gates delays those gated registers by about 36 ps; each lane's
-registers sit within 14.1 ps of each other. The chip's tree should clock the framer's interface registers at the mean
-arrivals of the standalone constraints of release 1.1 (``views/constraints``). The worst setup path of the top now
-runs from oduc_rx_ready to the deskew output clock gates (+18.8 ps at SS). Flat timing of the hierarchy misses hold at
-one ODUCn transmit input, oduc_tx_data[912], by 10.3 ps at SS; this is open in the block's pending list.
+The core_clk tree misses its 100 ps skew limit at SS by 2.7 ps. The top's own registers span 389.1 to 473.2 ps,
+since one buffer ahead of each of the 16 deskew skid clock gates delays those gated registers by about 36 ps; each
+lane's registers sit within 14.1 ps of each other. The chip's tree should clock the framer's interface registers at
+the mean arrivals of the standalone constraints of release 1.1 (``views/constraints``). The worst setup path of the
+top now runs from oduc_tx_valid to the register of oduc_tx_ready (+30.2 ps at SS). Flat timing of the hierarchy meets
+setup and hold in both modes at SS and FF (+52.8 ps setup, +2.2 ps hold).
+
+In release 1.1 the minimum external delay of 0 on the receive inputs and the ODUCn transmit inputs is met by 492
+hold cells on the receive inputs of each lane (lane run 15) and 1,758 on the ODUCn transmit inputs (top run 36).
+Both levels give SIGNOFF PASS with the release bars in a clean clone of commit a275866 (lane 28 checks, top 30),
+with the committed views, the record and the outline goals judged (release notes).
 

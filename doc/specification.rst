@@ -612,7 +612,7 @@ hochtor_ohp  34      two in the inner channel beside each lane, one in the outer
                                                                                           apb_clk in the corner
 ===========  ======  ===================================================================  ======================  =====
 
-That is 1.56% of the lane's cells and 1.10% of the top's own (lane run 15, top run 31).
+That is 1.56% of the lane's cells and 1.11% of the top's own (lane run 15, top run 36).
 
 Hold repair
 -----------
@@ -621,7 +621,8 @@ Hold is met at every corner with 8 ps of uncertainty and 5% OCV, and the fast co
 on the routed design with the flow's own extraction of its wires, by a scripted stage at the end of detailed routing
 at both levels (``flow/common/routed_hold.tcl``; at the top it follows the routed setup repair). The steps before it
 repair setup only. The setup repair after the top's tree still adds a few hold buffers of its own (216 on memory
-address inputs in top run 31, and one in lane run 15), and they are counted with the rest.
+address inputs in top run 31, and one in lane run 15), and they are counted with the rest. In top run 36, 139 of the
+hold cells are buffers (BUFx2 and BUFx4), on memory inputs and ODUCn transmit inputs.
 
 The repair may use the delay cells HB1xp67 to HB4xp67 (RVT) besides the buffers. The kit's don't-use list bars them,
 and every other step keeps that bar, so placement, the clock trees and setup repair never use them. The stage lifts it
@@ -634,7 +635,9 @@ which adds 14 to 17 ps. The repair pads no endpoint that already meets the aim. 
 2. Slew and capacitance are repaired on the new nets, and hold once more where that took delay away.
 3. New, resized and moved cells are legalized with every other cell locked, the wires of their nets are removed, and
    the incremental global route and the detailed router build those nets again, in up to four routes. The stage fails
-   if a violation is left.
+   if a violation is left. At the top, every detailed route takes the 3,813 nets on memory pins first, because 78 of
+   a deskew memory's 208 signal pins lie 24 nm from its own supply stripes and can only be reached along their own
+   track (top run 36).
 
 The aim follows from the correlation between the flow's parasitics and sign-off's at the fast corner. On the final
 layouts of lane run 12 and top run 26 every hold endpoint was timed twice in one timer, with the same netlist and
@@ -910,14 +913,14 @@ rows of 1,207 sites, a core of 65.178 x 71.82 um, and one row and ten sites of m
 scan, clock tree, repair, 240 spare cells and 615 hold cells, 492 of them on the receive inputs (lane run 15).
 
 The top's own logic synthesizes to 23,671 cells, besides the eight lanes and 19 macros. It includes the registers on
-the 2,048-bit interface to the lanes. The routed top holds 41,275 cells (top run 31), of which 454 are spare cells
-and 6,888 are hold cells.
+the 2,048-bit interface to the lanes. The routed top holds 40,837 cells (top run 36), of which 454 are spare cells
+and 6,750 are hold cells.
 
-The block holds 8 x 15,406 + 41,275 = 164,523 cells, against the planned 192,000. The difference is repair that the
+The block holds 8 x 15,406 + 40,837 = 164,085 cells, against the planned 192,000. The difference is repair that the
 earlier layouts carried and these do not need, above all hold buffers (section 7.7); no logic was cut.
 
-At most 28% of the cells may be SLVT, and LVT is unrestricted. The routed block has 1.2% SLVT cells
-(``make vt-share``, lane run 12 and top run 26). The channels of the top are at most 12 um wide.
+At most 28% of the cells may be SLVT, and LVT is unrestricted. The routed block has 5.6% SLVT cells
+(``make vt-share``, lane run 15 and top run 36; release 1.0 had 1.2%). The channels of the top are at most 12 um wide.
 
 Overhead engine load
 --------------------
