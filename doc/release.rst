@@ -12,6 +12,9 @@ hochtor-ohp release notes
 Release 1.1
 ===========
 
+Summary
+-------
+
 Release 1.1 recovers power and area from release 1.0 by planning hold repair by cause. It changes the layout scripts
 and their settings only; the RTL (frozen at ``c1d8b33``), the testbench, the budgets, uncertainties, derates and the
 outline are those of release 1.0. The plan is in the specification, section 7.7. In short:
@@ -23,15 +26,32 @@ outline are those of release 1.0. The plan is in the specification, section 7.7.
   nets, and the stage routes until no violation is left.
 - Setup repair aims at 60 ps in the lane and at 40 ps and then 30 ps at the top, and one clock buffer goes ahead of
   each of the 16 deskew skid clock gates.
+- The top's detailed route, its routed repair and the hold stage route the 3,813 nets on memory pins first, so that
+  those nets take their tracks before any other wire (top run 36).
 
-Release 1.1 is not complete. Its sign-off record was renewed once, with ``--record``, on lane run 15 and top run 31
-in the work tree (lane: SIGNOFF PASS, 28 passed; top: SIGNOFF PASS, 30 passed), and ``make ci`` passed all 18 steps
-on commit ``592fc3f`` in a clean clone with an empty home folder. ``make signoff SIGNOFF_ARGS=--release`` in a clean
-clone of that commit rebuilt the lane byte for byte, and stopped in the top's layout step: top run 31 had been
-synthesized on the views of lane run 14, the top rebuilt on lane run 15's views differs from it, and its routed hold
-stage stops on five shorts that the routed setup repair leaves at the memory pins (top run 35). The top's synthesis
-now depends on the lane's view, so the work tree and a clean clone build the same netlist. The figures below are
-those of the work-tree runs.
+Release 1.1 is built from commit ``a275866``, whose layout scripts give lane run 15 and top run 36.
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean clone of that commit, rebuilt both levels to GDS, applied the
+null ECO to both and ran every sign-off with the release bars. The rebuilt views equal the committed ones byte for
+byte, and the top's final DEF equals that of an earlier clean build of the same scripts. Later commits change
+documents, reports, pictures and the pending list only. Release 1.1 can be rebuilt the same way: check out commit
+``a275866`` and run ``make signoff SIGNOFF_ARGS=--release``.
+
+=====================================  ==================================================================
+Item                                   Result
+=====================================  ==================================================================
+Lane (ohp_lane), --release             SIGNOFF PASS, 28 checks passed (lock not applicable in a clean clone)
+Top (hochtor_ohp), --release           SIGNOFF PASS, 30 checks passed, record 23 of 23 within the bars of the
+                                       record renewed on top run 31 (lock not applicable in a clean clone)
+Null ECO, lane and top                 databases equal to the released ones; SIGNOFF PASS at both levels
+                                       (lane 28 checks, top 30), frozen 13 of 13 and 14 of 14, record 23 of
+                                       23 judged
+Project's own checks                   flat timing (+52.8 ps setup, +2.2 ps hold), Gray report (56 buses), scan
+                                       shift, four-state checks, SLVT share and floorplan check passed; the clock
+                                       tree report failed on the core_clk skew (102.7 ps against 100 ps)
+make signoff steps                     23 of 24 passed in about three and a half hours; the clock report
+                                       failed on the core_clk skew
+make ci                                18 of 18 passed in a clean clone with an empty home folder
+=====================================  ==================================================================
 
 The class table of the hold cells at the fast corner, release 1.0 against 1.1, is given below (func mode,
 ``make hold-classes``).
@@ -43,14 +63,14 @@ Lane receive inputs, per lane               1,476           492
 Lane system transmit inputs, per lane       189             101
 Lane scan shift and scan inputs, per lane   323             22
 Lane other, per lane                        33              0
-Top ODUCn transmit inputs                   5,661           1,421
-Top deskew memories                         1,439           989
-Top other memories                          405             292
-Top scan shift and scan inputs              773             3,858
-Top register to register                    493             191
+Top ODUCn transmit inputs                   5,661           1,758
+Top deskew memories                         1,439           694
+Top other memories                          405             174
+Top scan shift and scan inputs              773             3,585
+Top register to register                    493             274
 Top APB inputs                              100             53
-Top other                                   164             84
-Design                                      25,203          11,808
+Top other                                   164             212
+Design                                      25,203          11,670
 ==========================================  ==============  ==============
 
 Power and area at both levels are given below (sign-off on the workload at TT).
@@ -60,26 +80,24 @@ Figure                      Release 1.0          Release 1.1
 ==========================  ===================  ===================
 Lane cell area              3,068.65 um2         2,998.36 um2
 Lane power                  8.141 mW             7.711 mW
-Top cell area               5,797.85 um2         5,503.12 um2
-Top power                   271.842 mW           266.567 mW
+Top cell area               5,797.85 um2         5,485.54 um2
+Top power                   271.842 mW           266.551 mW
 Lane setup, hold            +52.6 ps, +18.1 ps   +95.4 ps, +11.7 ps
-Top setup, hold             +18.0 ps, +13.1 ps   +18.8 ps, +1.0 ps
-Flat setup, hold            +7.2 ps, +11.1 ps    +33.4 ps, -10.3 ps
+Top setup, hold             +18.0 ps, +13.1 ps   +30.2 ps, +15.8 ps
+Flat setup, hold            +7.2 ps, +11.1 ps    +52.8 ps, +2.2 ps
 ==========================  ===================  ===================
 
-Open in release 1.1 (``signoff/pending``):
+Open in release 1.1:
 
-- The clean rebuild of the top stops on five shorts left by the routed setup repair (top run 35).
-- Flat timing misses hold at one ODUCn transmit input by 10.3 ps at SS. The reference register of the port budgets
-  differs between the flow's two-corner sessions, sign-off and flat timing, and the tries to give the port paths a
-  higher aim alone left violations at the memory pins (top runs 32 to 34).
-- The core_clk tree's skew is 120.9 ps at SS against 100 ps, from the skid clock-gate buffers and a deeper core tree.
-- The 25 ps aim at the top puts 3,829 hold cells on scan shift paths that need a few picoseconds.
+- The core_clk tree's skew is 102.7 ps at SS against 100 ps (``signoff/pending``), from the skid clock-gate buffers
+  and a deeper core tree.
+- The 25 ps aim at the top puts 3,507 hold cells on core_clk scan shift paths whose median need is a few
+  picoseconds.
 
 The two mutants that survive since release 1.0 and the elastic buffer weakness found by a unit simulation are listed
 in the README.
 
-The layout picture and records are in ``doc/images/`` and ``runs/`` (lane runs 13 to 15, top runs 27 to 34).
+The layout picture and records are in ``doc/images/`` and ``runs/`` (lane runs 13 to 15, top runs 27 to 36).
 
 Release 1.0
 ===========
