@@ -4,8 +4,8 @@
 
 HANDOFF          := $(abspath $(BUILD))/handoff
 HANDOFF_SIGNOFF  := $(BUILD)/signoff
-HANDOFF_LANE_RUN ?= lane run 12
-HANDOFF_TOP_RUN  ?= top run 26
+HANDOFF_LANE_RUN ?= lane run 15
+HANDOFF_TOP_RUN  ?= top run 36
 HANDOFF_RC       ?= SS TT FF
 
 VIEWS_BUILT     := $(abspath $(BUILD))/views
@@ -131,9 +131,13 @@ HANDOFF_PLAN = \
   $(call handoff_line,reports/flat_timing.txt,-,make flat-timing on the sign-off netlists,) \
   $(call handoff_line,reports/clock_report.txt,-,make clock-report on the sign-off netlists,)
 
+HANDOFF_PENDING ?= signoff/pending
+
 # Nothing is gathered from a sign-off run that did not pass. The lane's views
 # are taken as the sign-off steps left them, because writing them again would
-# make the top's layout start over. The top's views are written here.
+# make the top's layout start over. The top's views are written here. A
+# clock tree that misses its target is handed over with its failed report
+# only while the pending list names the miss under a clock- key.
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ohp_lane/constraints $(HANDOFF)/hochtor_ohp/constraints $(HANDOFF)/reports
@@ -157,7 +161,10 @@ handoff:
 	{ echo "# Flat timing of the whole hierarchy ($(HANDOFF_LANE_RUN), $(HANDOFF_TOP_RUN)), written by make flat-timing"; \
 	  $(MAKE) --no-print-directory flat-timing $(HANDOFF_INPUTS); } > $(HANDOFF)/reports/flat_timing.txt
 	{ echo "# Clock trees measured flat ($(HANDOFF_LANE_RUN), $(HANDOFF_TOP_RUN)), written by make clock-report"; \
-	  $(MAKE) --no-print-directory clock-report $(HANDOFF_INPUTS); } > $(HANDOFF)/reports/clock_report.txt
+	  $(MAKE) --no-print-directory clock-report $(HANDOFF_INPUTS); } > $(HANDOFF)/reports/clock_report.txt || \
+	{ grep -h '^FAIL' $(HANDOFF)/reports/clock_report.txt; \
+	  grep -q '^clock-' $(HANDOFF_PENDING) || { echo "FAIL handoff: the clock report failed and $(HANDOFF_PENDING) lists no clock- item"; exit 1; }; \
+	  echo "NOTE handoff: the clock report is handed over failed, as $(HANDOFF_PENDING) lists: $$(grep -o '^clock-[^ ]*' $(HANDOFF_PENDING) | xargs)"; }
 	{ printf '%s\n' $(HANDOFF_PLAN); \
 	  for file in $(HANDOFF)/*/constraints/*.sdc; do \
 	    echo "$${file#$(HANDOFF)/}|-|make standalone-sdc on layout stage 6_final|"; \
