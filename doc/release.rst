@@ -53,6 +53,13 @@ make signoff steps                     23 of 24 passed in about three and a half
 make ci                                18 of 18 passed in a clean clone with an empty home folder
 =====================================  ==================================================================
 
+``make handoff`` then gathered the hand-off views of the same run under ``build/handoff/`` (37 files, 772 MB), in
+the same clone brought to commit ``1e8d0f9``, which changes documents, reports, the pending list and the hand-off
+rule only. Its manifest is kept as ``runs/handoff_manifest.txt``. The clock tree report goes in as it failed, on the
+core_clk skew, because the pending list names that miss; without that row the hand-off refuses it. ``make
+standalone-sdc-check`` then timed each level, mode and corner flat with the source and the written constraints and
+found no difference (8 of 8, ``runs/standalone_sdc_check.txt``).
+
 The class table of the hold cells at the fast corner, release 1.0 against 1.1, is given below (func mode,
 ``make hold-classes``).
 
@@ -128,11 +135,11 @@ Hand-off
 --------
 
 ``make handoff`` gathered the views below from the same run, under ``build/handoff/`` (37 files, 771 MB). Its
-manifest, with the size, checksum and source run of every file, is kept as ``runs/handoff_manifest.txt``. It names
+manifest, with the size, checksum and source run of every file, is kept as ``runs/handoff_manifest_release_1_0.txt``. It names
 the work tree as changed in one path, ``runs/gray_report.txt``, which the Gray report of ``make signoff`` writes again
 with its own session times; its figures are those committed. ``make standalone-sdc-check`` then timed each level, mode
 and corner flat with the source and the written constraints and found no difference in any path group (8 of 8,
-``runs/standalone_sdc_check.txt``). The text views that integration
+``runs/standalone_sdc_check_release_1_0.txt``). The text views that integration
 reads (LEF, Liberty of three corners and the standalone SDC of both modes of both levels) are also committed in
 ``views/``, and each level's sign-off run showed them equal to the rebuilt ones.
 

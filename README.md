@@ -161,13 +161,16 @@ with an empty home folder in about 14 minutes.
 `eco/` to copies of the released layouts (the null ECO must give them back unchanged), runs the sign-off command on
 each level and each ECO and the project's own checks, and prints a tally; a level counts only with SIGNOFF PASS.
 `SIGNOFF_ARGS=--release` runs the sign-off with the release bars. The release 1.1 run, in a clean clone of commit
-`a275866`, rebuilt lane run 15 and top run 36 with views equal to the committed ones, gave SIGNOFF PASS at both levels and for
-the null ECO at both, and passed 23 of 24 steps; the clock report failed on the core_clk skew, which is pending; the release 1.0 run of commit `aedf76b` passed all 24 steps. Release 1.0 is rebuilt
-the same way from a checkout of commit `aedf76b`, and release 1.1 from one of commit `a275866`. `make hold-classes` sorts the hold cells of both sign-off layouts by cause. `make
-handoff` then gathers the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, the standalone constraints
-of both modes and the reports, with a manifest) under `build/handoff/`, and `make views` copies the text views into
-`views/`. Other targets: `make bench`, `make lane-final`, `make lane-views`, `make top-final`, `make top-views`,
-`make top-picture`, `make gray-report`, `make eco-lane`, `make eco-top`. Build output goes to `build/`.
+`a275866`, rebuilt lane run 15 and top run 36 with views equal to the committed ones, gave SIGNOFF PASS at both
+levels and for the null ECO at both, and passed 23 of 24 steps. The clock report failed on the core_clk skew, which
+is pending. The release 1.0 run of commit `aedf76b` passed all 24 steps. Each release is rebuilt the same way from a
+checkout of its commit. `make hold-classes` sorts the hold cells of both sign-off layouts by cause. `make handoff`
+then gathers the hand-off views (GDS, LEF, Liberty of each corner, netlist, SPEF, the standalone constraints of both
+modes and the reports, with a manifest) under `build/handoff/`. It takes a failed clock report only while
+`signoff/pending` names that miss, as it does now. The manifest of release 1.1 is `runs/handoff_manifest.txt`, made
+in the release run's clone at commit `1e8d0f9`. `make views` copies the text views into `views/`. Other targets:
+`make bench`, `make lane-final`, `make lane-views`, `make top-final`, `make top-views`, `make top-picture`, `make
+gray-report`, `make eco-lane`, `make eco-top`. Build output goes to `build/`.
 
 Tools needed: the `signoff` command (sign-off; only SIGNOFF PASS signs off), and the synthesis, layout,
 simulation and equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), together
