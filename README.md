@@ -138,9 +138,13 @@ and the coverage check of both levels runs in continuous integration. The closur
   pessimistic.
 - The benches at depths 6 and 8 run as the project's own CI step, not as sign-off extra benches, because the
   sign-off mutant check reads the RTL without an extra bench's macro definitions (`runs/full_pass.rst`, section 5).
-- The bench runs take about 54 to 67 s together against the 40 s that sign-off recommends; trace acceptance alone
+- The bench runs take about 74 s together (the release run's top sign-off) against the 40 s that sign-off recommends; trace acceptance alone
   needs three multiframes (234 us of simulated time).
 - The kit has no OVERLAP layer, so the SIZE of the top's LEF is the bounding box of the L.
+- Two layout scripts of the top call commands that the router has and OpenROAD lacks: `flow/top/cts_repair.tcl`
+  evens out the clock tree with one and `flow/top/route_repair.tcl` repairs the routed design with another
+  ([tools/README.rst](tools/README.rst)). They belong in `tools/` as hooks. Moving them changes the top's layout
+  inputs, so it waits for the next layout run of the top.
 - Known weakness: if every lane loses the same number of words at once, each framer keeps its stale count
   until five frame alignment signals are missed, and the deskew can align misframed frames in that time. The
   specification's out-of-frame rule allows this; the bench brings the lanes back apart.
