@@ -54,6 +54,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DONT_USE_CELLS='$(TOP_DONT_USE)' \
            ROUTED_HOLD_ARGS='$(ROUTED_HOLD_ARGS)' \
            PRE_DETAIL_ROUTE_TCL=$(abspath tools/route_memory_nets.tcl) \
+           TREE_BALANCE_TCL=$(abspath tools/tree_balance.tcl) \
+           ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) \
            NUM_CORES=$(THREADS) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -84,7 +86,7 @@ $(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tool
 TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,config.mk floorplan.tcl outline.tcl macros.tcl pins.tcl rows.tcl scan_swap.tcl \
                        pdn.tcl pdn_lanes.tcl post_global_place.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl \
                        route_repair.tcl) flow/common/spares.tcl flow/common/routed_hold.tcl \
-                     tools/route_memory_nets.tcl
+                     tools/route_memory_nets.tcl tools/tree_balance.tcl tools/routed_repair.tcl
 
 # The flow takes this netlist as it stands and would not notice a new one,
 # a new lane view or a new floorplan script, so any of them clears every
