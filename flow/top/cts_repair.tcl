@@ -116,20 +116,9 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The tree was built before the memory buffers, and the deskew slices beside
-# the corner's memories came out up to 75 ps later than the median register.
-# The tree is evened out once more with the lanes' own insertion counted.
-repair_clock_tree -max_skew 60 -judge_by skew -rounds 3
-
-# The tree builder clocks the deskew skid clock gates about 230 ps ahead of
-# the mean register, and their enables come from oduc_rx_ready, whose budget
-# counts from that mean. Sign-off kept +3.4 ps on these gating checks in top
-# run 30. One buffer in front of each gate's clock pin gives the enable about
-# 36 ps more; the paths from the skid registers keep over 400 ps.
-foreach gate [get_cells -hierarchical {u_deskew.g_slice*u_skid*_gate.u_icg}] {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [get_full_name $gate]/CLK] \
-    -buffer_name skid_clock_delay
-}
+# The tree is evened out once more with the lanes' own insertion counted,
+# by the hook that the tool settings name
+source $::env(TREE_BALANCE_TCL)
 estimate_parasitics -placement
 
 repair_timing_helper -setup

@@ -19,15 +19,9 @@ unset_case_analysis [get_ports scan_en]
 # works to a slew limit of 270 ps here. Sign-off keeps the libraries' limit.
 set_max_transition 270 [current_design]
 
-# Setup is repaired to 30 ps. The deskew skid clock gates, which
-# oduc_rx_ready enables, are clocked about 170 ps ahead of the registers, so
-# the ready input has about 160 ps to reach them. In top run 25 that path
-# kept +6.7 ps at sign-off and -1.7 ps in flat timing, where the mean
-# arrival that the input budget counts from includes the lanes' registers.
-# Its routes take the detailed route's options, which route the memory pin
-# nets first. Without them the rounds of top run 35 left shorts at those pins.
-repair_routed_timing -skip_hold -setup_margin 30 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -slew_margin 20 -cap_margin 20] -route_args $::env(DETAILED_ROUTE_ARGS)
+# Setup and the limits are repaired on the routed wires, with each round
+# routed and extracted again, by the hook that the tool settings name
+source $::env(ROUTED_REPAIR_TCL)
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold last, on the wires that stay
