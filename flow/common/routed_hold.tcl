@@ -7,7 +7,47 @@
 # wires against -112 ps once routed (lane run 13).
 set block     [ord::get_db_block]
 set ::hold_aim $::env(ROUTED_HOLD_MARGIN)
-set hold_lib_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set ::hold_lib_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+# Scan shift paths, from one flop's output straight into the next flop's
+# scan input, take their own aim where SCAN_HOLD_MARGIN sets one. They have
+# no port budget, whose reference register moves between the flow and
+# sign-off, so only the extraction's spread counts against them. Scan inputs
+# fed from a port or a buffer keep the main aim.
+set ::scan_inputs {}
+if {[env_var_exists_and_non_empty SCAN_HOLD_MARGIN]} {
+  set ::scan_hold_aim $::env(SCAN_HOLD_MARGIN)
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ::scan_inputs [sta::find_pin "[$inst getName]/SI"]
+      }
+    }
+  }
+  utl::info FLW 97 "[llength $::scan_inputs] scan shift inputs repaired to $::scan_hold_aim ps, all else to $::hold_aim ps"
+}
+
+# The other paths first, with the shift paths out of the hold check, then
+# the shift paths to their own aim
+proc routed_hold_repair {} {
+  unset_dont_use $::hold_lib_cells
+  if {[llength $::scan_inputs] > 0} {
+    set_false_path -hold -to $::scan_inputs
+    repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
+    unset_path_exceptions -hold -to $::scan_inputs
+    repair_timing -hold -hold_margin $::scan_hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
+  } else {
+    repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
+  }
+  set_dont_use $::hold_lib_cells
+}
 
 proc routed_hold_report { title } {
   set failing 0
@@ -52,9 +92,7 @@ foreach inst [$block getInsts] {
 
 # ROUTED_HOLD_ARGS carries the router's own options for this repair, set
 # with the tool settings
-unset_dont_use $hold_lib_cells
-repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
-set_dont_use $hold_lib_cells
+routed_hold_repair
 
 # Repair put some delay cells beside the driver of a long memory data net,
 # where an HB1xp67 then drove 120 um of wire (0.95 ns of slew in top run
@@ -109,9 +147,7 @@ foreach inst [$block getInsts] {
 
 # Limits on the new nets, then hold once more where that took delay away
 repair_design
-unset_dont_use $hold_lib_cells
-repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
-set_dont_use $hold_lib_cells
+routed_hold_repair
 
 # Only new, resized and moved cells are legalized; every other cell is locked
 # around the placer and then given back its own status
