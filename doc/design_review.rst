@@ -196,6 +196,85 @@ pin scripts. The cover column names the testbench run (``+test=NAME``) or the fl
      - lane run 10; lane sign-off slack; top sign-off slack; flat timing in both modes
      - settled in the specification
 
+Receive output stage
+====================
+
+The output stage of the deskew was changed so that oduc_rx_ready drives only a few registers at its pin (the
+specification, sections 4.1 and 8.10). Before its RTL was written, the changed sections were reviewed by a reviewer
+who had no part in the change and had the requirements and those sections only. The reviewer worked ready low for one
+and for up to 40 cycles at every ring state, ready toggling and at one cycle in three, a core reset in mid-traffic
+and the first cycle after it, and the end of alignment with words in flight, cycle by cycle and with a small model of
+every state. No word was dropped, repeated or reordered under the timing that the text now states. The findings
+below were shown, and each is settled in the specification or the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 14 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - D1
+     - The text let the read decision be counted in the cycle after it was made, or stop on the ring count alone.
+       Either reading overflows the ring: with ready low from cycle 5 the ring reaches five words in cycle 7 and
+       the held word is overwritten in cycle 9.
+     - serious
+     - The decision cycle is stated. It uses the registered committed count, which it raises at the same edge as
+       the read enable, and reads stop while the count is four.
+     - ``+test=rx_ready_stall``
+     - settled in the specification
+   * - D2
+     - The interface specification still gave at most three words after alignment ends, while the stage can
+       deliver four.
+     - minor
+     - Four, in both documents.
+     - ``+test=rx_ready_stall``
+     - settled in the specification
+   * - D3
+     - The clock tree section still described delay buffers on the skid clock gates, which no longer exist.
+     - minor
+     - Removed. No clock pin carries a delay element that serves setup.
+     - clock report
+     - settled in the specification
+   * - D4
+     - oduc_rx_valid stays high for up to four core cycles after core_rst_n falls, while the reset table made it
+       low from the port's assertion, and a core reset drops the held word against the hold rule.
+     - minor
+     - The interface specification states both: valid falls within four cycles, and the held word is dropped.
+     - ``+test=rx_ready_stall`` (core reset in traffic)
+     - settled in the specification
+   * - D5
+     - The stall rule was given as one stall of 35 cycles, but the margin is a deficit against the line rate.
+       Ready high every second cycle ends alignment after about 113 cycles.
+     - minor
+     - The rule is stated as a deficit of 26 words a lane, with the examples.
+     - ``+test=rx_ready_stall``
+     - settled in the specification
+   * - D6
+     - The reset values of the slots, counts and in-flight flags were not stated. If the in-flight flags kept their
+       value through a one-cycle reset, a stale word would land and the committed count would wrap to 7, blocking
+       reads until the next reset.
+     - minor
+     - Every register of the stage is reset, the slots to entry 0.
+     - ``+test=rx_ready_stall`` (core reset in traffic)
+     - settled in the specification
+   * - D7
+     - At an overrun the write goes to the address that the macro reads in the same cycle, and that read is still
+       delivered, so the macro's read-during-write result could reach the port.
+     - minor
+     - A write that would overrun is dropped. The overrun still ends alignment.
+     - ``+test=lane_reset_lead``, ``+test=rx_ready_stall`` (stall past the margin)
+     - fixed in the design
+   * - D8
+     - The text gave no figure for the ODUCn receive data path, which now starts at a read slot copy.
+     - minor
+     - The path is estimated in the specification, section 8.10, and measured by sign-off and flat timing.
+     - sign-off slack, flat timing
+     - settled in the specification
+
 Status of the covering runs
 ===========================
 

@@ -119,8 +119,13 @@ ODUCn receive
 A word moves to the framer in each core cycle in which oduc_rx_valid and oduc_rx_ready are both high. While
 oduc_rx_valid is high and oduc_rx_ready is low, oduc_rx_data, oduc_rx_valid and oduc_rx_sof hold. The first word after
 an alignment is word 0 of a frame on all lanes, with oduc_rx_sof high. When alignment ends, the words already in the
-output stage (at most three) are still delivered and then oduc_rx_valid stays low until the next alignment. A stall
-longer than the deskew margin (the specification, section 8.3) can end alignment.
+output stage or in flight (at most four) are still delivered and then oduc_rx_valid stays low until the next
+alignment. Alignment holds while the words that oduc_rx_ready has held back, counted against the line rate, stay
+below 26 a lane, which is 35 core cycles of ready low after full rate (the specification, section 8.3). Beyond that
+alignment can end.
+
+A core reset ends the hold. oduc_rx_valid falls within four core cycles after core_rst_n falls, a word may move until
+then, and the word held at the port is dropped. oduc_rx_ready is not sampled while the deskew is in reset.
 
 ODUCn transmit
 --------------

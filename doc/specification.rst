@@ -246,16 +246,24 @@ its lane's frame-start address and the eight lanes are read in lockstep. A lane 
 next frame start. A late or restarted lane therefore never pairs its word 0 with another lane's word from an earlier
 frame. The window is derived in section 8.3.
 
-A read is made when all lanes hold a word and the output can advance. The read enable is computed from registered
-flags that say each lane holds at least two words, and is replicated once per macro pair, because one net from eight
-flags to 16 macros and their address registers does not close in one cycle. The output is registered, with a skid
-stage so that oduc_rx_ready can stop it in any cycle.
+A read is made when all lanes hold a word and fewer than four reads are committed (read and not yet delivered). The read enable is computed from
+registered flags that say each lane holds at least two words, and is replicated once per macro pair, because one net
+from eight flags to 16 macros and their address registers does not close in one cycle.
+
+The output stage of each lane is a ring of four entries of 128 bits. A word is written into the next entry in the cycle
+after its macro read, and the port shows the entry at the read slot. The write slot, the entry clock enables, the
+read enable and the macro addresses depend only on registered state. oduc_rx_ready is sampled by a few registers at
+the notch pin: the read slot of each lane and of the sof flags, the count of words in the ring, the registered
+oduc_rx_valid and the count of reads committed but not yet delivered. Its 445 ps budget therefore ends at these
+registers, and no clock gate, macro or datapath enable sees it in the same cycle. The number of entries and the
+latency from oduc_rx_ready are derived in section 8.10.
 
 Alignment ends when a lane's sys_rx_inframe falls, when a lane's frame start does not arrive 956 words after its
 previous one, when a write would overrun a lane's ring of 128 words, when CTRL.align_enable is cleared, or when
 software writes CTRL.realign. The first three are faults and set ALARM.align_lost. Ending alignment clears all
 records, so the next alignment starts from new frame starts and never repeats a word already delivered. No word is
-read after alignment ends, and the words already in the output stage (at most three) are still delivered.
+read after alignment ends, and the words already in the output stage or in flight (at most four) are still
+delivered.
 
 Transmit distribution and pacing
 --------------------------------
@@ -726,7 +734,10 @@ so a record takes part in an alignment while it is younger than 99 + 1 + 1 = 101
 
 At 120 ns of skew the leading lane holds its 99 words, the 2 words of the read flag threshold and 1 word of
 synchronizer spread, which is about 102 of its 128 words. The remaining 26 words cover a stall of oduc_rx_ready of
-31.6 ns (26 x 1,216 ps), which is 35 core cycles.
+31.6 ns (26 x 1,216 ps), which is 35 core cycles. The margin is a deficit, not a length: alignment holds while the
+words that oduc_rx_ready has held back, counted against the line rate of 0.731 words a core cycle, stay below 26.
+Ready high in every second cycle therefore ends alignment after about 113 cycles, and in every third after about
+65.
 
 A longer stall makes a write pass the read pointer, which ends alignment. The deskew then realigns and no word is
 delivered out of step.
@@ -828,10 +839,8 @@ buffers of their leaf's size beside the register tree, and the tree is evened ou
 insertion counted (top run 19). The lane's trees are built from LVT buffers, and its core tree takes about 179 ps
 of the 595 ps (lane run 12).
 
-The deskew skid clock gates take their enable from oduc_rx_ready, whose budget counts from the mean register
-arrival, while the tree builder clocks them about 230 ps ahead of that mean. After the tree is evened out, one BUFx4
-(LVT) is put in front of the clock pin of each of the 16 skid gates, which gives the enable about 36 ps more and
-delays the skid registers by as much. Their paths keep over 400 ps of setup (top run 31).
+The registers that sample oduc_rx_ready are ordinary sinks of the core tree. No clock pin carries a delay element
+that serves setup.
 
 Static IR drop and power
 ------------------------
@@ -942,6 +951,52 @@ accesses take turns with the engine, and at the APB rate (one access in about 60
 copy and check of a newly accepted trace adds 58 cycles for that lane. The engine therefore keeps up in steady
 operation. The margin is thinnest in a frame in which several lanes accept a new trace under heavy APB traffic, and
 tx_late records any miss.
+
+Receive output stage
+--------------------
+
+A read is decided in cycle t from registered state alone: the lane flags and the committed count of that cycle. At
+the end of cycle t it loads the read enable and address registers beside each macro pair and adds one to the
+committed count. The macro reads in cycle t+1, its data is written into an output entry at the end of cycle t+2, and
+the word is at the port in cycle t+3. A word delivered in cycle t (oduc_rx_valid and oduc_rx_ready both high) is
+taken off the committed count at the end of that cycle, so the next read that its entry allows is decided in cycle
+t+1 at the earliest, and its word reaches the port in cycle t+4.
+
+The committed count is the number of words read but not yet delivered, in flight or in the ring. With oduc_rx_ready
+high in every cycle the count stands at three before each read: the reads of the two cycles before, still in flight,
+and the word at the port. A fourth entry covers the cycle in which the delivery is not yet counted, so a read is
+issued in every cycle and the output moves one word a cycle. With three entries the output would move three words in
+four cycles, 75% against the line's 73.1%, which leaves almost no margin to empty the deskew ring after a stall.
+
+Reads stop while the count is four, so the ring never holds more than four words and a word is never written into
+the entry at the read slot while it waits. After oduc_rx_ready has been low long enough for the ring to fill, the
+four words it holds cover the four cycles until the first new read reaches the port, so the output continues without
+a gap. The first word of an alignment reaches the port three cycles after the first read. When alignment ends, the
+reads in flight and the words in the ring, at most four, are still delivered.
+
+A core reset reaches the deskew through the reset pipeline (section 5.2), up to four core cycles after core_rst_n
+falls. It then clears both slots to entry 0, both counts to zero, oduc_rx_valid and the two in-flight flags, so no
+read from before the reset can land after it, and the word held at the port is dropped.
+
+The registers that sample oduc_rx_ready are listed below.
+
+================================  =====  ==============================================
+Register                          Bits   Next value depends on
+================================  =====  ==============================================
+read slot, one copy per lane      4      delivery
+read slot of the sof flags        4      delivery
+ring count                        3      delivery and the write of an arriving word
+oduc_rx_valid                     1      delivery and the write of an arriving word
+committed count                   3      delivery and the read enable
+================================  =====  ==============================================
+
+That is 43 registers. The slots are one-hot. Each lane's copy of the read slot drives that lane's 128 four-way
+selects, which lie beside the ODUCn receive pins at the inner corner, as the output registers did. The port path
+after it is a select buffer tree of 32 loads a bit of the slot, one select and the wire to the pin. At about 60 ps
+for the tree, 30 ps for the select and up to 150 ps for 300 um of wire, it fits the 462 ps inside the block.
+
+A write that would overrun the deskew ring is dropped, so a macro never reads and writes one address in the same
+cycle. The overrun still ends alignment, and the words in flight are read from addresses that no write has touched.
 
 Engineering change orders
 =========================
