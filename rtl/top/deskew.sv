@@ -36,8 +36,9 @@ module deskew
   // of the registered read flags
   localparam int YOUNG_WORDS = 101;
 
-  // Reads in flight plus words held in the output register and its skid
-  localparam logic [1:0] OUTPUT_SLOTS = 2'd3;
+  // Entries of the output ring, derived with the read latency in the
+  // specification (receive output stage)
+  localparam int OUTPUT_ENTRIES = 4;
 
   localparam logic [9:0] LAST_WORD = 10'(FRAME_WORDS - 1);
 
@@ -45,14 +46,11 @@ module deskew
   // Lane slices
   // ==========================================================================
 
-  logic             take;
-  logic             end_now;
-  logic             read_go;
-  logic             out_enable;
-  logic             out_select_skid;
-  logic             skid0_enable;
-  logic             skid0_select_skid1;
-  logic             skid1_enable;
+  logic                      take;
+  logic                      end_now;
+  logic                      read_go;
+  logic                      deliver;
+  logic [OUTPUT_ENTRIES-1:0] entry_write;
 
   logic [LANES-1:0] young;
   logic [LANES-1:0] hold_two;
@@ -63,7 +61,8 @@ module deskew
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slice
     deskew_slice #(
-      .YOUNG_WORDS (YOUNG_WORDS)
+      .YOUNG_WORDS    (YOUNG_WORDS),
+      .OUTPUT_ENTRIES (OUTPUT_ENTRIES)
     ) u_slice (
       .core_clk           (core_clk),
       .core_srst_n        (core_srst_n),
@@ -83,11 +82,8 @@ module deskew
       .overrun            (overrun[lane]),
       .age_low            (age_low[lane]),
       .level              (level[lane]),
-      .out_enable         (out_enable),
-      .out_select_skid    (out_select_skid),
-      .skid0_enable       (skid0_enable),
-      .skid0_select_skid1 (skid0_select_skid1),
-      .skid1_enable       (skid1_enable),
+      .entry_write        (entry_write),
+      .deliver            (deliver),
       .out_data           (oduc_rx_data[lane*WORD_BITS +: WORD_BITS])
     );
   end
@@ -122,10 +118,8 @@ module deskew
   // Lockstep read
   // ==========================================================================
 
-  logic [1:0] committed;
-  logic       pop;
+  logic [2:0] committed;
   logic       out_valid;
-  logic       out_sof;
   logic [9:0] read_count;
   logic       read_at_sof;
   logic       issue;
@@ -133,12 +127,15 @@ module deskew
   logic       arrive;
   logic       arrive_sof;
 
-  // The frame count follows the registered issue, away from the ready port,
-  // so the next read is word 0 when the count is at 0 with no read in flight
-  // or at the last word with one
+  // The committed count holds every word read and not yet delivered, in
+  // flight or in the ring. It learns of a delivery one cycle late, which is
+  // what the fourth entry covers.
+  assign deliver = out_valid && oduc_rx_ready;
+  assign read_go = aligned && (&hold_two) && (committed != 3'(OUTPUT_ENTRIES));
+
+  // The frame count follows the registered issue, so the next read is word 0
+  // when the count is at 0 with no read in flight or at the last word with one
   assign read_at_sof = issue ? (read_count == LAST_WORD) : (read_count == '0);
-  assign pop         = out_valid && oduc_rx_ready;
-  assign read_go     = aligned && (&hold_two) && ((committed != OUTPUT_SLOTS) || pop);
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
@@ -149,7 +146,7 @@ module deskew
       arrive      <= 1'b0;
       arrive_sof  <= 1'b0;
     end else begin
-      committed <= committed + 2'(read_go) - 2'(pop);
+      committed <= committed + 3'(read_go) - 3'(deliver);
       if (take) begin
         read_count <= '0;
       end else if (issue) begin
@@ -163,65 +160,44 @@ module deskew
   end
 
   // ==========================================================================
-  // Output register and skid control
+  // Output ring control
   // ==========================================================================
 
-  logic [1:0] skid_count;
-  logic       skid0_sof;
-  logic       skid1_sof;
-  logic       load_out;
-  logic       skid_held;
+  logic [OUTPUT_ENTRIES-1:0] write_slot;
+  logic [OUTPUT_ENTRIES-1:0] sof_read_slot;
+  logic [OUTPUT_ENTRIES-1:0] entry_sof;
+  logic [2:0]                ring_count;
+  logic [2:0]                ring_count_next;
 
-  assign load_out           = !out_valid || oduc_rx_ready;
-  assign skid_held          = (skid_count != 2'd0);
-  assign out_select_skid    = skid_held;
-  assign skid0_select_skid1 = (skid_count == 2'd2);
-  assign out_enable         = load_out && (skid_held || arrive);
-
-  always_comb begin
-    skid0_enable = 1'b0;
-    skid1_enable = 1'b0;
-    case (skid_count)
-      2'd0: skid0_enable = !load_out && arrive;
-      2'd1: begin
-        skid0_enable = load_out && arrive;
-        skid1_enable = !load_out && arrive;
-      end
-      default: begin
-        skid0_enable = load_out;
-        skid1_enable = load_out && arrive;
-      end
-    endcase
-  end
+  assign entry_write     = arrive ? write_slot : '0;
+  assign ring_count_next = ring_count + 3'(arrive) - 3'(deliver);
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
-      out_valid  <= 1'b0;
-      out_sof    <= 1'b0;
-      skid_count <= '0;
-      skid0_sof  <= 1'b0;
-      skid1_sof  <= 1'b0;
+      write_slot    <= OUTPUT_ENTRIES'(1);
+      sof_read_slot <= OUTPUT_ENTRIES'(1);
+      entry_sof     <= '0;
+      ring_count    <= '0;
+      out_valid     <= 1'b0;
     end else begin
-      if (load_out) begin
-        out_valid <= skid_held || arrive;
-        out_sof   <= skid_held ? skid0_sof : arrive_sof;
+      if (arrive) begin
+        write_slot <= {write_slot[OUTPUT_ENTRIES-2:0], write_slot[OUTPUT_ENTRIES-1]};
       end
-      if (skid1_enable) begin
-        skid1_sof <= arrive_sof;
+      for (int entry = 0; entry < OUTPUT_ENTRIES; entry++) begin
+        if (entry_write[entry]) begin
+          entry_sof[entry] <= arrive_sof;
+        end
       end
-      if (skid0_enable) begin
-        skid0_sof <= skid0_select_skid1 ? skid1_sof : arrive_sof;
+      if (deliver) begin
+        sof_read_slot <= {sof_read_slot[OUTPUT_ENTRIES-2:0], sof_read_slot[OUTPUT_ENTRIES-1]};
       end
-      if (load_out) begin
-        skid_count <= skid_held ? skid_count - 2'd1 + 2'(arrive) : 2'd0;
-      end else begin
-        skid_count <= skid_count + 2'(arrive);
-      end
+      ring_count <= ring_count_next;
+      out_valid  <= (ring_count_next != '0);
     end
   end
 
   assign oduc_rx_valid = out_valid;
-  assign oduc_rx_sof   = out_sof;
+  assign oduc_rx_sof   = |(entry_sof & sof_read_slot);
 
   // ==========================================================================
   // Age spread at the last alignment

@@ -5,7 +5,8 @@
 module deskew_slice
   import ohp_pkg::*;
 #(
-  parameter int YOUNG_WORDS = 101
+  parameter int YOUNG_WORDS    = 101,
+  parameter int OUTPUT_ENTRIES = 4
 ) (
   input  logic                 core_clk,
   input  logic                 core_srst_n,
@@ -32,13 +33,10 @@ module deskew_slice
   output logic [6:0]           age_low,
   output logic [7:0]           level,
 
-  // output stage
-  input  logic                 out_enable,
-  input  logic                 out_select_skid,
-  input  logic                 skid0_enable,
-  input  logic                 skid0_select_skid1,
-  input  logic                 skid1_enable,
-  output logic [WORD_BITS-1:0] out_data
+  // output ring
+  input  logic [OUTPUT_ENTRIES-1:0] entry_write,
+  input  logic                      deliver,
+  output logic [WORD_BITS-1:0]      out_data
 );
 
   localparam logic [9:0] AGE_LIMIT = 10'(YOUNG_WORDS);
@@ -168,10 +166,15 @@ module deskew_slice
   // ==========================================================================
 
   logic [WORD_BITS-1:0] read_data;
+  logic                 write_enable;
+
+  // A write that would overrun the ring is dropped, so a macro never reads
+  // and writes one address in the same cycle; the overrun ends alignment
+  assign write_enable = in_valid && !(aligned && level[7]);
 
   ohp_deskew_ram u_ram_low (
     .clk           (core_clk),
-    .write_enable  (in_valid),
+    .write_enable  (write_enable),
     .write_address (write_pointer),
     .write_data    (in_data[63:0]),
     .read_enable   (read_enable),
@@ -181,7 +184,7 @@ module deskew_slice
 
   ohp_deskew_ram u_ram_high (
     .clk           (core_clk),
-    .write_enable  (in_valid),
+    .write_enable  (write_enable),
     .write_address (write_pointer),
     .write_data    (in_data[127:64]),
     .read_enable   (read_enable),
@@ -190,46 +193,45 @@ module deskew_slice
   );
 
   // ==========================================================================
-  // Output register and skid
+  // Output ring
   // ==========================================================================
 
-  logic                 out_clk;
-  logic                 skid0_clk;
-  logic                 skid1_clk;
-  logic [WORD_BITS-1:0] skid0_data;
-  logic [WORD_BITS-1:0] skid1_data;
+  // The entries are written from registered state alone. oduc_rx_ready only
+  // moves this lane's copy of the read slot, which selects the port word.
+  logic [OUTPUT_ENTRIES-1:0] read_slot;
+  logic [WORD_BITS-1:0]      entry_data [OUTPUT_ENTRIES];
 
-  ohp_clock_gate u_out_gate (
-    .clk         (core_clk),
-    .enable      (out_enable),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  ohp_clock_gate u_skid0_gate (
-    .clk         (core_clk),
-    .enable      (skid0_enable),
-    .test_enable (scan_en),
-    .gated_clk   (skid0_clk)
-  );
-
-  ohp_clock_gate u_skid1_gate (
-    .clk         (core_clk),
-    .enable      (skid1_enable),
-    .test_enable (scan_en),
-    .gated_clk   (skid1_clk)
-  );
-
-  always_ff @(posedge skid1_clk) begin
-    skid1_data <= read_data;
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      read_slot <= OUTPUT_ENTRIES'(1);
+    end else if (deliver) begin
+      read_slot <= {read_slot[OUTPUT_ENTRIES-2:0], read_slot[OUTPUT_ENTRIES-1]};
+    end
   end
 
-  always_ff @(posedge skid0_clk) begin
-    skid0_data <= skid0_select_skid1 ? skid1_data : read_data;
+  for (genvar entry = 0; entry < OUTPUT_ENTRIES; entry++) begin : g_entry
+    logic                 entry_clk;
+    logic [WORD_BITS-1:0] entry_word;
+
+    ohp_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (entry_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= read_data;
+    end
+
+    assign entry_data[entry] = entry_word;
   end
 
-  always_ff @(posedge out_clk) begin
-    out_data <= out_select_skid ? skid0_data : read_data;
+  always_comb begin
+    out_data = '0;
+    for (int entry = 0; entry < OUTPUT_ENTRIES; entry++) begin
+      out_data = out_data | (entry_data[entry] & {WORD_BITS{read_slot[entry]}});
+    end
   end
 
 endmodule
