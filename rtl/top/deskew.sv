@@ -49,8 +49,6 @@ module deskew
   logic                      take;
   logic                      end_now;
   logic                      read_go;
-  logic                      deliver;
-  logic [OUTPUT_ENTRIES-1:0] entry_write;
 
   logic [LANES-1:0] young;
   logic [LANES-1:0] hold_two;
@@ -82,8 +80,8 @@ module deskew
       .overrun            (overrun[lane]),
       .age_low            (age_low[lane]),
       .level              (level[lane]),
-      .entry_write        (entry_write),
-      .deliver            (deliver),
+      .out_valid          (out_valid),
+      .out_ready          (oduc_rx_ready),
       .out_data           (oduc_rx_data[lane*WORD_BITS +: WORD_BITS])
     );
   end
@@ -119,6 +117,8 @@ module deskew
   // ==========================================================================
 
   logic [2:0] committed;
+  logic [2:0] committed_held;
+  logic [2:0] committed_taken;
   logic       out_valid;
   logic [9:0] read_count;
   logic       read_at_sof;
@@ -129,9 +129,11 @@ module deskew
 
   // The committed count holds every word read and not yet delivered, in
   // flight or in the ring. It learns of a delivery one cycle late, which is
-  // what the fourth entry covers.
-  assign deliver = out_valid && oduc_rx_ready;
-  assign read_go = aligned && (&hold_two) && (committed != 3'(OUTPUT_ENTRIES));
+  // what the fourth entry covers. Every register that oduc_rx_ready reaches
+  // takes it as the last select between two values made from registers.
+  assign read_go         = aligned && (&hold_two) && (committed != 3'(OUTPUT_ENTRIES));
+  assign committed_held  = committed + 3'(read_go);
+  assign committed_taken = committed_held - 3'(out_valid);
 
   // The frame count follows the registered issue, so the next read is word 0
   // when the count is at 0 with no read in flight or at the last word with one
@@ -146,7 +148,7 @@ module deskew
       arrive      <= 1'b0;
       arrive_sof  <= 1'b0;
     end else begin
-      committed <= committed + 3'(read_go) - 3'(deliver);
+      committed <= oduc_rx_ready ? committed_taken : committed_held;
       if (take) begin
         read_count <= '0;
       end else if (issue) begin
@@ -166,11 +168,14 @@ module deskew
   logic [OUTPUT_ENTRIES-1:0] write_slot;
   logic [OUTPUT_ENTRIES-1:0] sof_read_slot;
   logic [OUTPUT_ENTRIES-1:0] entry_sof;
+  logic [OUTPUT_ENTRIES-1:0] sof_read_slot_taken;
   logic [2:0]                ring_count;
-  logic [2:0]                ring_count_next;
+  logic [2:0]                ring_held;
+  logic [2:0]                ring_taken;
 
-  assign entry_write     = arrive ? write_slot : '0;
-  assign ring_count_next = ring_count + 3'(arrive) - 3'(deliver);
+  assign ring_held           = ring_count + 3'(arrive);
+  assign ring_taken          = ring_held - 3'(out_valid);
+  assign sof_read_slot_taken = out_valid ? {sof_read_slot[OUTPUT_ENTRIES-2:0], sof_read_slot[OUTPUT_ENTRIES-1]} : sof_read_slot;
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
@@ -184,15 +189,13 @@ module deskew
         write_slot <= {write_slot[OUTPUT_ENTRIES-2:0], write_slot[OUTPUT_ENTRIES-1]};
       end
       for (int entry = 0; entry < OUTPUT_ENTRIES; entry++) begin
-        if (entry_write[entry]) begin
+        if (arrive && write_slot[entry]) begin
           entry_sof[entry] <= arrive_sof;
         end
       end
-      if (deliver) begin
-        sof_read_slot <= {sof_read_slot[OUTPUT_ENTRIES-2:0], sof_read_slot[OUTPUT_ENTRIES-1]};
-      end
-      ring_count <= ring_count_next;
-      out_valid  <= (ring_count_next != '0);
+      sof_read_slot <= oduc_rx_ready ? sof_read_slot_taken : sof_read_slot;
+      ring_count    <= oduc_rx_ready ? ring_taken : ring_held;
+      out_valid     <= oduc_rx_ready ? (ring_taken != '0) : (ring_held != '0);
     end
   end
 

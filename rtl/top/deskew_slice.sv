@@ -34,8 +34,8 @@ module deskew_slice
   output logic [7:0]           level,
 
   // output ring
-  input  logic [OUTPUT_ENTRIES-1:0] entry_write,
-  input  logic                      deliver,
+  input  logic                      out_valid,
+  input  logic                      out_ready,
   output logic [WORD_BITS-1:0]      out_data
 );
 
@@ -196,16 +196,34 @@ module deskew_slice
   // Output ring
   // ==========================================================================
 
-  // The entries are written from registered state alone. oduc_rx_ready only
-  // moves this lane's copy of the read slot, which selects the port word.
+  // Each slice keeps its own write slot, and each entry's clock enable comes
+  // straight from a register, because the gates are clocked well ahead of the
+  // registers and a shared enable across the corner did not close.
+  // oduc_rx_ready only moves this lane's copy of the read slot, which selects
+  // the port word. It arrives late in the cycle, so it is the last select in
+  // front of the register.
+  logic                      arrive;
+  logic [OUTPUT_ENTRIES-1:0] write_slot;
+  logic [OUTPUT_ENTRIES-1:0] write_slot_next;
+  logic [OUTPUT_ENTRIES-1:0] entry_write;
   logic [OUTPUT_ENTRIES-1:0] read_slot;
+  logic [OUTPUT_ENTRIES-1:0] read_slot_taken;
   logic [WORD_BITS-1:0]      entry_data [OUTPUT_ENTRIES];
+
+  assign read_slot_taken = out_valid ? {read_slot[OUTPUT_ENTRIES-2:0], read_slot[OUTPUT_ENTRIES-1]} : read_slot;
+  assign write_slot_next = arrive ? {write_slot[OUTPUT_ENTRIES-2:0], write_slot[OUTPUT_ENTRIES-1]} : write_slot;
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
-      read_slot <= OUTPUT_ENTRIES'(1);
-    end else if (deliver) begin
-      read_slot <= {read_slot[OUTPUT_ENTRIES-2:0], read_slot[OUTPUT_ENTRIES-1]};
+      arrive      <= 1'b0;
+      write_slot  <= OUTPUT_ENTRIES'(1);
+      entry_write <= '0;
+      read_slot   <= OUTPUT_ENTRIES'(1);
+    end else begin
+      arrive      <= read_enable;
+      write_slot  <= write_slot_next;
+      entry_write <= read_enable ? write_slot_next : '0;
+      read_slot   <= out_ready ? read_slot_taken : read_slot;
     end
   end
 
