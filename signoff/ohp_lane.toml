@@ -306,7 +306,7 @@ reason = "elastic buffer pointers in a Gray code that changes one bit per step, 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_buffer.read_active", "u_rx_buffer.read_release", "u_rx_buffer.write_active", "u_rx_buffer.write_release", "u_tx.u_buffer.read_active", "u_tx.u_buffer.read_release", "u_tx.u_buffer.write_active", "u_tx.u_buffer.write_release"]
+from   = ["u_rx_buffer.read_active", "u_rx_buffer.read_release", "u_rx_buffer.write_active", "u_tx.u_buffer.read_active", "u_tx.u_buffer.read_release", "u_tx.u_buffer.write_active"]
 reason = "reset handshake flags of the elastic buffers, levels that change once per reset"
 
 [[crossing]]

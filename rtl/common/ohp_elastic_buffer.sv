@@ -88,6 +88,11 @@ module ohp_elastic_buffer #(
   // otherwise leave the other side running on a stale pointer. Each Gray bank
   // is cleared by its own copy of the active flag, which keeps the clear
   // short next to the 150 ps spread of the pointer bits.
+  // The read side becomes active only once it has seen the write side active,
+  // and goes inactive as soon as it sees it inactive. The write side's active
+  // flag falls at or before every pointer move that is not a Gray step, and
+  // rises while its pointer is still zero, so the read side never takes a
+  // pointer from before a reset, whatever the clock ratio or a stopped clock.
 
   logic write_release;
   logic write_active;
@@ -97,7 +102,6 @@ module ohp_elastic_buffer #(
   logic read_bank_active;
   logic read_release_seen;
   logic read_active_seen;
-  logic write_release_seen;
   logic write_active_seen;
 
   ohp_sync #(.RESET_VALUE(1'b0)) u_read_release_sync (
@@ -112,13 +116,6 @@ module ohp_elastic_buffer #(
     .srst_n   (write_srst_n),
     .async_in (read_active),
     .sync_out (read_active_seen)
-  );
-
-  ohp_sync #(.RESET_VALUE(1'b0)) u_write_release_sync (
-    .clk      (read_clk),
-    .srst_n   (read_srst_n),
-    .async_in (write_release),
-    .sync_out (write_release_seen)
   );
 
   ohp_sync #(.RESET_VALUE(1'b1)) u_write_active_sync (
@@ -151,8 +148,8 @@ module ohp_elastic_buffer #(
       if (!write_active_seen) begin
         read_release <= 1'b1;
       end
-      read_active      <= read_release & write_release_seen;
-      read_bank_active <= read_release & write_release_seen;
+      read_active      <= read_release & write_active_seen;
+      read_bank_active <= read_release & write_active_seen;
     end
   end
 
@@ -283,11 +280,11 @@ module ohp_elastic_buffer #(
   // Overflow is flagged one cycle after the occupancy shows it, and ready is
   // held low from then until the pointer has jumped. This keeps the occupancy
   // adder out of the ready path.
-  // The same holds for a write-side reset seen from the read side: the view
-  // counts as empty from the cycle the write side's release flag is seen low,
-  // so no word, level or overflow comes from a pointer caught mid-jump
-  assign occupancy  = write_release_seen ? distance(write_count_seen, read_count) : '0;
-  assign read_ready = read_active & (write_count_seen != read_count) & !overflow;
+  // The same holds for a write side that goes inactive: the view counts as
+  // empty from the cycle its active flag is seen low, so no word, level or
+  // overflow comes from a pointer caught mid-jump
+  assign occupancy  = write_active_seen ? distance(write_count_seen, read_count) : '0;
+  assign read_ready = read_active & write_active_seen & (write_count_seen != read_count) & !overflow;
   assign read_level = LEVEL_BITS'(occupancy);
   assign read_data  = storage[read_index];
 

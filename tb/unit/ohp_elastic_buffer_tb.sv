@@ -364,9 +364,9 @@ module ohp_elastic_buffer_unit #(
     read_in_reset = !read_srst_n;
 
     if (tracing) begin
-      $display("%9t R srst %b enable %b ready %b | released %b active %b bank %b | wrel_seen %b wact_seen %b | gray_seen %b seen %2d count %2d index %2d | data %0d",
+      $display("%9t R srst %b enable %b ready %b | released %b active %b bank %b | wact_seen %b | gray_seen %b seen %2d count %2d index %2d | data %0d",
                $time, read_srst_n, read_enable, read_ready, dut.read_release, dut.read_active,
-               dut.read_bank_active, dut.write_release_seen, dut.write_active_seen, dut.write_gray_seen,
+               dut.read_bank_active, dut.write_active_seen, dut.write_gray_seen,
                dut.write_count_seen, dut.read_count, dut.read_index, read_data[95:64]);
     end
 
