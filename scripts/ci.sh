@@ -61,6 +61,7 @@ step xcheck_tests python3 -m pytest -q -p no:cacheprovider tests/test_xcheck.py
 step xcheck_rtl make --no-print-directory xcheck-rtl
 step flat_tests make --no-print-directory flat-tests
 step handoff_tests make --no-print-directory handoff-tests
+step buffer_unit tb/unit/run_unit.sh
 
 # ---------------------------------------------------------------- sign-off groups and flows side by side
 lane_signoff &
@@ -71,6 +72,6 @@ wait
 top_flow
 
 # ---------------------------------------------------------------- tally
-expected="model_tests model_vectors floorplan_check_tests scan_shift_tests xcheck_tests xcheck_rtl flat_tests handoff_tests lane_signoff top_signoff bench_depth6 bench_depth8
+expected="model_tests model_vectors floorplan_check_tests scan_shift_tests xcheck_tests xcheck_rtl flat_tests handoff_tests buffer_unit lane_signoff top_signoff bench_depth6 bench_depth8
           lane_flow_gp lane_early lane_floorplan lane_views top_synth top_early"
 tally "$expected"
