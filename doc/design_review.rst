@@ -275,6 +275,51 @@ below were shown, and each is settled in the specification or the interface spec
      - sign-off slack, flat timing
      - settled in the specification
 
+Elastic buffer resets
+=====================
+
+A unit testbench of the elastic buffer alone (``tb/unit``) resets each side alone and in pairs at 16 clock phases,
+and stops the write clock for 3 to 200 ns before restarting it at 4.0 ns or at its own period, in both the receive
+and the transmit configuration at depths 12 and 6. On the RTL of release 1.1, 18 of its 32 cases failed, by the three
+mechanisms below. They were not found by a review, and the handshake that settles them is stated in the
+specification, section 5.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 14 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - E1
+     - Transmit buffer, write reset with the buffer empty: the cleared pointer and the fallen release flag reach the
+       read side together, the direct view reads 0 against a read count of 21, and valid is high for one cycle, so a
+       word of the last lap is read again.
+     - serious
+     - The read side masks valid and the occupancy with its view of the write side's active flag.
+     - ``tb/unit``, ``reset_alone`` and ``reset_after_write``
+     - fixed in the design
+   * - E2
+     - Receive buffer, write release in the last quarter of the rx_clk period just before a read reset: the write side
+       takes a stale read release, is active for one cycle and writes a word, while the read side has released on a
+       view taken before that pulse. It then reads the pulse word and one stale word.
+     - serious
+     - The read side becomes active only after it has seen the write side active, which that pulse cannot give.
+     - ``tb/unit``, ``reset_after_write`` and ``reset_after_write_stop``
+     - fixed in the design
+   * - E3
+     - A read reset with the write clock stopped or at 4.0 ns: the write pointer is cleared one write edge after the
+       active flag falls, later than the read side re-arms its bank, which then takes the old pointer and reads words
+       written during the reset.
+     - serious
+     - As E2: the read side re-arms only after it has seen the write side active again, which rises while the
+       pointer is zero.
+     - ``tb/unit``, ``stop_read_reset_slow`` and ``stop_read_reset_nominal``
+     - fixed in the design
+
 Status of the covering runs
 ===========================
 

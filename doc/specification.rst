@@ -388,6 +388,37 @@ A reset of one domain alone therefore empties the buffers that it touches, and t
 values cross only as Gray pointers, bit by bit, or behind a handshake. Every Gray pointer bus must reach its first
 synchronizer stage within 600 ps of its source flop, with at most 150 ps between its earliest and latest bit.
 
+Elastic buffer handshake
+------------------------
+
+Each side of an elastic buffer has a release flag and an active flag, and each flag reaches the other side through a
+two-flop synchronizer. A side that leaves reset raises its release flag once it has seen the other side inactive. The
+write side becomes active once it also sees the read side released. The read side becomes active once it sees the
+write side active, and goes inactive as soon as it sees the write side inactive. An inactive write side holds its
+pointer at zero and discards writes. An inactive read side holds its pointer and its view of the write pointer at
+zero and its valid low, and counts the buffer empty from the cycle it sees the write side inactive.
+
+The write side's active flag falls at or before every pointer move that is not a Gray step, and rises while its
+pointer is zero. The read side therefore never takes a pointer from before a reset, whatever the ratio of the clocks.
+The effect of a reset of one side alone is given below.
+
+- A write reset clears the write pointer at once and abandons the words in the buffer. The read side counts the
+  buffer empty within two read cycles, goes inactive and clears its pointer. It becomes active again after the write
+  side, so the first word written after the reset is the first word read.
+- A read reset holds valid low and clears the read pointer. The write side sees the read side's release fall within
+  two write cycles, goes inactive, clears its pointer and discards writes, which sets its loss bit. After the reset
+  the read side waits to see the write side inactive, releases, and becomes active once the write side, which waits
+  for that release, is active again. Traffic restarts from empty.
+- A reset of either side shorter than the synchronizers still runs the whole sequence, because each side waits to see
+  the other side's flag change.
+
+The write clock may stop, or run slower than its rate, at any time, for example while a PHY relocks its recovered
+clock. This is part of operation and needs no reset. The read side reads each word written before the stop exactly
+once, then sees the buffer empty, and reads the words written after the restart in order. A stop inside a reset
+sequence only delays it. A stopped rx_clk<k> leaves lane k without words, so it declares LOS after 64 core cycles and
+leaves frame. A stopped or slow core_clk starves the transmit buffers, whose read side then stops at the underflow
+(section 3.3) until the next transmit reset.
+
 Reset of one domain alone
 -------------------------
 
