@@ -344,7 +344,7 @@ Resets
 
 Each domain has one active-low reset port. Assertion is asynchronous and release is synchronized inside the block, so
 the chip may drive each reset from any domain and in any order. Each reset may be asserted alone in traffic, with the
-effects given in the specification, section 5.4. The reset ports are listed below.
+effects given in the specification, section 5.5. The reset ports are listed below.
 
 ==============  ===========  ===================================================================================
 Port            Domain       Synchronized
