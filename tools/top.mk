@@ -40,9 +40,13 @@ top_check_floorplan = python3 scripts/check_floorplan.py $(1) \
 
 # The tree builder spends skew on timing unless a limit bounds it. The
 # stock tree gave 242 ps of core_clk skew and 351 ps of tx_clk skew, and
-# the hold repair behind it thousands of buffers. The limit is the
-# floorplan's 100 ps over all sinks.
-TOP_CTS_ARGS = -max_skew 100
+# the hold repair behind it thousands of buffers. The floorplan allows
+# 100 ps over all sinks. At 100 ps the ODUCn transmit input registers of
+# lane 1 were clocked 72 ps after the port budgets' reference at FF (top
+# run 38), which closed the window between their hold and setup; at 60 ps
+# they were not among the worst paths and the tree's estimate fell from
+# 110 to 89 ps before its evening-out (top run 39).
+TOP_CTS_ARGS = -max_skew 60
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) \
