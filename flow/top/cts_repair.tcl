@@ -127,6 +127,11 @@ estimate_parasitics -placement
 source $::env(TREE_BALANCE_TCL)
 estimate_parasitics -placement
 
+# Every port keeps the buffer that placement gave it. In lane run 16 the
+# repair here put an inverter of its own on rx_rst_n and joined the port to
+# two reset pins, which sign-off refuses for a port.
+set_dont_touch [get_nets -of_objects [get_ports *]]
+
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
