@@ -9,40 +9,43 @@ set block     [ord::get_db_block]
 set ::hold_aim $::env(ROUTED_HOLD_MARGIN)
 set ::hold_lib_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
-# Scan shift paths, from one flop's output straight into the next flop's
-# scan input, take their own aim where SCAN_HOLD_MARGIN sets one. They have
-# no port budget, whose reference register moves between the flow and
-# sign-off, so only the extraction's spread counts against them. Scan inputs
-# fed from a port or a buffer keep the main aim.
-set ::scan_inputs {}
-if {[env_var_exists_and_non_empty SCAN_HOLD_MARGIN]} {
-  set ::scan_hold_aim $::env(SCAN_HOLD_MARGIN)
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm SI] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ::scan_inputs [sta::find_pin "[$inst getName]/SI"]
-      }
-    }
+# Paths between registers and memories inside the level take their own aim
+# where INTERNAL_HOLD_MARGIN sets one. They have no port budget, whose
+# reference register moves between the flow and sign-off, so only the
+# extraction's spread counts against them. Paths from or to a port keep the
+# main aim.
+proc routed_hold_ends { args } {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max [expr {$::hold_aim - 0.001}] {*}$args] {
+    dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
   }
-  utl::info FLW 97 "[llength $::scan_inputs] scan shift inputs repaired to $::scan_hold_aim ps, all else to $::hold_aim ps"
+  return $ends
 }
 
-# The other paths first, with the shift paths out of the hold check, then
-# the shift paths to their own aim
+# Every end to the internal aim first. Then the ends under the main aim that
+# no port path reaches are held out of the check while the rest are raised
+# to the main aim.
 proc routed_hold_repair {} {
   unset_dont_use $::hold_lib_cells
-  if {[llength $::scan_inputs] > 0} {
-    set_false_path -hold -to $::scan_inputs
+  if {[env_var_exists_and_non_empty INTERNAL_HOLD_MARGIN]} {
+    repair_timing -hold -hold_margin $::env(INTERNAL_HOLD_MARGIN) -verbose {*}$::env(ROUTED_HOLD_ARGS)
+    set port_ends [dict merge [routed_hold_ends -from [all_inputs]] [routed_hold_ends -to [all_outputs]]]
+    set held {}
+    dict for {name pin} [routed_hold_ends] {
+      if {![dict exists $port_ends $name]} {
+        lappend held $pin
+      }
+    }
+    utl::info FLW 97 "[dict size $port_ends] port path ends to $::hold_aim ps, [llength $held] other ends held at\
+      $::env(INTERNAL_HOLD_MARGIN) ps"
+    if {[llength $held] > 0} {
+      set_false_path -hold -to $held
+    }
     repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
-    unset_path_exceptions -hold -to $::scan_inputs
-    repair_timing -hold -hold_margin $::scan_hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
+    if {[llength $held] > 0} {
+      unset_path_exceptions -hold -to $held
+    }
   } else {
     repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
   }

@@ -132,12 +132,12 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 # this repair alone.
 export ROUTED_HOLD_MARGIN = 25
 
-# Shift paths between the top's own flops have no port budget, so their aim
-# covers the extraction (6.2 ps) and flat timing (2 ps) alone. At 25 ps,
-# 3,507 of them took a delay cell in top run 36 with a median 19.3 ps of
-# slack without it; the clock skew on these hops is about 2 ps once the
-# common clock path is credited.
-export SCAN_HOLD_MARGIN   = 10
+# Paths between the top's own registers and memories have no port budget,
+# so their aim covers the extraction (6.2 ps) and flat timing (2 ps) alone.
+# At 25 ps, 3,507 scan shift paths took a delay cell in top run 36 with a
+# median 19.3 ps of slack without it, and in top run 39 the data inputs of
+# the trace memory took three delay cells each and lost 38.5 ps of setup.
+export INTERNAL_HOLD_MARGIN = 10
 export HOLD_DELAY_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The lane's GDS is merged into the top's. The memories are abstracts with

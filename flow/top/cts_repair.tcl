@@ -83,12 +83,10 @@ foreach entry $memory_clock_pins {
   # A memory clock pin straight on a leaf loaded it to 440 ps of slew and
   # clocked that leaf's registers 170 ps late. Each pin gets a buffer of
   # the leaf's own size on the leaf's input net instead, so the memory is
-  # clocked at the depth of the registers and the leaf keeps its load.
-  # The buffer stands beside the leaf buffer, so the wire out to the memory
-  # hangs on its own output. Placed at the memory pin, it put that wire on
-  # the tree net above the leaf, whose stage then took 60 ps at FF, and the
-  # trace memory was clocked 72 ps after the registers that write it (top
-  # run 39), which took three delay cells a data pin.
+  # clocked at the depth of the registers and the leaf keeps its load. The
+  # buffer stands at the memory pin: beside the leaf, its clock wire to the
+  # deskew memories' crowded pin edges left 144 route violations there (top
+  # run 40).
   set leaf_buffer ""
   foreach candidate [$best getITerms] {
     if {[$candidate isOutputSignal]} {
@@ -104,8 +102,7 @@ foreach entry $memory_clock_pins {
   [$buffer getFirstInput] connect $parent
   [$buffer getFirstOutput] connect $net
   $iterm connect $net
-  lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  $buffer setLocation $leaf_x $leaf_y
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
 }
 global_connect
