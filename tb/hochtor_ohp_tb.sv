@@ -246,10 +246,14 @@ module hochtor_ohp_tb;
   int          rx_words      [LANES];
   int          rx_skipped    [LANES];
   int          rx_jumps      [LANES];
+  int          sys_errors    [LANES];
+  int          sys_words     [LANES];
+  int          sys_jumps     [LANES];
   int          tx_errors     [LANES];
   int          tx_words      [LANES];
   int          tx_fills      [LANES];
   int          tx_lost       [LANES];
+  int          tx_position   [LANES];
   int          tx_realigns   [LANES];
   int          tx_bei_sum    [LANES];
   int          tx_heads      [LANES];
@@ -264,6 +268,62 @@ module hochtor_ohp_tb;
   int          framer_frame;
   int          framer_index;
   logic [7:0]  framer_mfas_base;
+
+  // Reset barriers, set when a reset is asserted at a port
+  longint      rx_barrier_ps [LANES];
+  int          rx_barrier_arm [LANES];
+  longint      oduc_barrier_ps;
+  int          oduc_barrier_arm;
+  longint      tx_barrier_ps;
+  int          tx_barrier_arm;
+
+  // Lane ports only, so that a lane netlist in place of u_lane0 serves as well
+  logic [LANES-1:0] lane_sys_valid;
+  logic [LANES-1:0] lane_sys_sof;
+  logic [LANES-1:0] lane_sys_inframe;
+  word_t            lane_sys_data [LANES];
+  logic             lane0_core_srst_n;
+  logic             lane0_tx_srst_n;
+
+  // A framer that keeps its old word count over a silent line stays in frame
+  // at the wrong offset until it has missed FAS five times, so sys_rx then
+  // carries words at positions the line never had
+  bit               sys_check_on;
+
+  assign lane_sys_valid[0]   = dut.u_lane0.sys_rx_valid;
+  assign lane_sys_sof[0]     = dut.u_lane0.sys_rx_sof;
+  assign lane_sys_inframe[0] = dut.u_lane0.sys_rx_inframe;
+  assign lane_sys_data[0]    = dut.u_lane0.sys_rx_data;
+  assign lane_sys_valid[1]   = dut.u_lane1.sys_rx_valid;
+  assign lane_sys_sof[1]     = dut.u_lane1.sys_rx_sof;
+  assign lane_sys_inframe[1] = dut.u_lane1.sys_rx_inframe;
+  assign lane_sys_data[1]    = dut.u_lane1.sys_rx_data;
+  assign lane_sys_valid[2]   = dut.u_lane2.sys_rx_valid;
+  assign lane_sys_sof[2]     = dut.u_lane2.sys_rx_sof;
+  assign lane_sys_inframe[2] = dut.u_lane2.sys_rx_inframe;
+  assign lane_sys_data[2]    = dut.u_lane2.sys_rx_data;
+  assign lane_sys_valid[3]   = dut.u_lane3.sys_rx_valid;
+  assign lane_sys_sof[3]     = dut.u_lane3.sys_rx_sof;
+  assign lane_sys_inframe[3] = dut.u_lane3.sys_rx_inframe;
+  assign lane_sys_data[3]    = dut.u_lane3.sys_rx_data;
+  assign lane_sys_valid[4]   = dut.u_lane4.sys_rx_valid;
+  assign lane_sys_sof[4]     = dut.u_lane4.sys_rx_sof;
+  assign lane_sys_inframe[4] = dut.u_lane4.sys_rx_inframe;
+  assign lane_sys_data[4]    = dut.u_lane4.sys_rx_data;
+  assign lane_sys_valid[5]   = dut.u_lane5.sys_rx_valid;
+  assign lane_sys_sof[5]     = dut.u_lane5.sys_rx_sof;
+  assign lane_sys_inframe[5] = dut.u_lane5.sys_rx_inframe;
+  assign lane_sys_data[5]    = dut.u_lane5.sys_rx_data;
+  assign lane_sys_valid[6]   = dut.u_lane6.sys_rx_valid;
+  assign lane_sys_sof[6]     = dut.u_lane6.sys_rx_sof;
+  assign lane_sys_inframe[6] = dut.u_lane6.sys_rx_inframe;
+  assign lane_sys_data[6]    = dut.u_lane6.sys_rx_data;
+  assign lane_sys_valid[7]   = dut.u_lane7.sys_rx_valid;
+  assign lane_sys_sof[7]     = dut.u_lane7.sys_rx_sof;
+  assign lane_sys_inframe[7] = dut.u_lane7.sys_rx_inframe;
+  assign lane_sys_data[7]    = dut.u_lane7.sys_rx_data;
+  assign lane0_core_srst_n   = dut.u_lane0.core_srst_n;
+  assign lane0_tx_srst_n     = dut.u_lane0.tx_srst_n;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ohp_tb_lane #(.LANE(k)) u_lane (
@@ -280,6 +340,17 @@ module hochtor_ohp_tb;
       .oduc_rx_sof      (oduc_rx_sof),
       .oduc_rx_ready    (oduc_rx_ready),
       .oduc_rx_word     (oduc_rx_data[128*k +: 128]),
+      .sys_rx_valid     (lane_sys_valid[k]),
+      .sys_rx_sof       (lane_sys_sof[k]),
+      .sys_rx_inframe   (lane_sys_inframe[k]),
+      .sys_rx_word      (lane_sys_data[k]),
+      .sys_check_enable (sys_check_on),
+      .rx_barrier_ps    (rx_barrier_ps[k]),
+      .rx_barrier_arm   (rx_barrier_arm[k]),
+      .oduc_barrier_ps  (oduc_barrier_ps),
+      .oduc_barrier_arm (oduc_barrier_arm),
+      .tx_barrier_ps    (tx_barrier_ps),
+      .tx_barrier_arm   (tx_barrier_arm),
       .framer_accept    (oduc_tx_valid && oduc_tx_ready && reset_done),
       .check_enable     (reset_done),
       .framer_frame     (framer_frame),
@@ -295,10 +366,14 @@ module hochtor_ohp_tb;
       .rx_words         (rx_words[k]),
       .rx_skipped       (rx_skipped[k]),
       .rx_jumps         (rx_jumps[k]),
+      .sys_errors       (sys_errors[k]),
+      .sys_words        (sys_words[k]),
+      .sys_jumps        (sys_jumps[k]),
       .tx_errors        (tx_errors[k]),
       .tx_words         (tx_words[k]),
       .tx_fills         (tx_fills[k]),
       .tx_lost          (tx_lost[k]),
+      .tx_position      (tx_position[k]),
       .tx_realigns      (tx_realigns[k]),
       .tx_bei_sum       (tx_bei_sum[k]),
       .tx_heads         (tx_heads[k]),
@@ -340,7 +415,7 @@ module hochtor_ohp_tb;
     int sum;
     sum = bench_errors;
     for (int k = 0; k < LANES; k++) begin
-      sum += rx_errors[k] + tx_errors[k];
+      sum += rx_errors[k] + tx_errors[k] + sys_errors[k];
     end
     return sum;
   endfunction
@@ -424,13 +499,133 @@ module hochtor_ohp_tb;
   // ODUCn receive sink
   // ==========================================================================
 
-  int rx_stall_mode;
+  localparam int READY_HIGH   = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_THIRD  = 2;
+  localparam int READY_RANDOM = 3;
+
+  int   rx_stall_mode;
+  int   rx_ready_mode;
+  int   rx_ready_percent;
+  int   rx_stall_cycles;
+  logic rx_ready_plan;
+  logic rx_ready_first_hold;
+
+  assign oduc_rx_ready = rx_ready_plan && !rx_ready_first_hold;
 
   always @(posedge core_clk) begin
+    logic plan;
+    plan = 1'b1;
     if (rx_stall_mode != 0) begin
-      oduc_rx_ready <= (core_cycle % 300) >= 10;
-    end else begin
-      oduc_rx_ready <= 1'b1;
+      plan = (core_cycle % 300) >= 10;
+    end
+    case (rx_ready_mode)
+      READY_TOGGLE: plan = core_cycle % 2 == 0;
+      READY_THIRD:  plan = core_cycle % 3 == 0;
+      READY_RANDOM: plan = $urandom_range(0, 99) < rx_ready_percent;
+      default: ;
+    endcase
+    if (rx_stall_cycles > 0) begin
+      plan = 1'b0;
+      rx_stall_cycles <= rx_stall_cycles - 1;
+    end
+    rx_ready_plan <= plan;
+  end
+
+  // --------------------------------------------------------------- alignment at the port
+  // A new alignment shows as a word after a long run of valid low. Within an
+  // alignment valid is low for a cycle or two at most, since every lane is read
+  // as soon as it holds a word. The end of an alignment is taken from the
+  // deskew's aligned flag, the source of STATUS.aligned.
+  localparam int  START_GAP      = 16;
+  localparam real DEFICIT_HOLD   = 25.0;
+  localparam int  ALIGN_END_WORDS = 4;
+  localparam int  FIRST_HOLDS    = 8;
+
+  logic deskew_aligned;
+  assign deskew_aligned = dut.u_deskew.aligned;
+
+  int  valid_low_run;
+  int  align_starts;
+  int  pops_after_end;
+  bit  aligned_last;
+  bit  episode_active;
+  int  episode_cycle;
+  int  first_hold_offset;
+  int  first_holds_done;
+  bit  deficit_check;
+  int  align_end_allowed;
+  real line_rate;
+  real rx_deficit;
+  real rx_deficit_max;
+  real deficit_at_end;
+
+  // ready is held low in cycle first_hold_offset of the next alignment, cycle 0
+  // being its first word
+  assign rx_ready_first_hold = first_hold_offset >= 0
+                               && ((episode_active && episode_cycle == first_hold_offset)
+                                   || (!episode_active && first_hold_offset == 0 && oduc_rx_valid === 1'b1
+                                       && valid_low_run >= START_GAP));
+
+  always @(posedge core_clk) begin
+    bit  started;
+    bit  pop;
+    real deficit;
+    started = oduc_rx_valid === 1'b1 && valid_low_run >= START_GAP;
+    pop = oduc_rx_valid === 1'b1 && oduc_rx_ready === 1'b1;
+
+    valid_low_run <= oduc_rx_valid === 1'b1 ? 0 : valid_low_run + 1;
+
+    // Deficit against the line rate, as the specification counts the words
+    // that oduc_rx_ready has held back
+    deficit = rx_deficit + line_rate - (pop ? 1.0 : 0.0);
+    deficit = deficit < 0.0 ? 0.0 : deficit;
+
+    // Alignment may end only past the deficit, and at most four words follow
+    if (aligned_last && deskew_aligned !== 1'b1) begin
+      deficit_at_end = rx_deficit_max;
+      if (deficit_check && align_end_allowed == 0 && deficit_at_end < DEFICIT_HOLD) begin
+        fail($sformatf("alignment ended with the receive deficit at most %0.1f words, below %0.1f",
+                       deficit_at_end, DEFICIT_HOLD));
+      end
+      if (align_end_allowed > 0) begin
+        align_end_allowed <= align_end_allowed - 1;
+      end
+    end
+    if (deskew_aligned === 1'b1) begin
+      pops_after_end = 0;
+    end else if (pop && reset_done) begin
+      pops_after_end++;
+      if (pops_after_end == ALIGN_END_WORDS + 1) begin
+        fail($sformatf("more than %0d words delivered after alignment ended", ALIGN_END_WORDS));
+      end
+    end
+    aligned_last = deskew_aligned === 1'b1;
+
+    if (started) begin
+      align_starts <= align_starts + 1;
+      deficit = 0.0;
+      rx_deficit_max = 0.0;
+      if (first_hold_offset > 0) begin
+        episode_active <= 1'b1;
+        episode_cycle <= 1;
+      end else if (first_hold_offset == 0) begin
+        first_holds_done <= first_holds_done + 1;
+        first_hold_offset <= first_holds_done + 1 < FIRST_HOLDS ? first_holds_done + 1 : -1;
+      end
+    end else if (episode_active) begin
+      if (episode_cycle >= first_hold_offset) begin
+        episode_active <= 1'b0;
+        first_holds_done <= first_holds_done + 1;
+        first_hold_offset <= first_holds_done + 1 < FIRST_HOLDS ? first_holds_done + 1 : -1;
+      end else begin
+        episode_cycle <= episode_cycle + 1;
+      end
+    end
+
+    rx_deficit = deficit;
+    if (deficit > rx_deficit_max) begin
+      rx_deficit_max = deficit;
     end
   end
 
@@ -445,13 +640,16 @@ module hochtor_ohp_tb;
   logic [1023:0] stalled_rx_data;
   logic          stalled_rx_sof;
   bit            rx_stalled;
+  bit            core_reset_held;
 
-  // A stalled receive word holds, and every lane carries word 0 of one frame with sof
+  // A stalled receive word holds, and every lane carries word 0 of one frame with
+  // sof. A core reset asserted before the edge ends the hold.
   always @(posedge core_clk) begin
-    if (rx_stalled && reset_done && (oduc_rx_valid !== 1'b1 || oduc_rx_sof !== stalled_rx_sof
-                       || oduc_rx_data !== stalled_rx_data)) begin
+    if (rx_stalled && reset_done && !core_reset_held
+        && (oduc_rx_valid !== 1'b1 || oduc_rx_sof !== stalled_rx_sof || oduc_rx_data !== stalled_rx_data)) begin
       fail("oduc_rx word changed while oduc_rx_ready was low");
     end
+    core_reset_held = core_rst_n !== 1'b1;
     rx_stalled = oduc_rx_valid === 1'b1 && oduc_rx_ready === 1'b0;
     stalled_rx_data = oduc_rx_data;
     stalled_rx_sof = oduc_rx_sof;
@@ -485,6 +683,19 @@ module hochtor_ohp_tb;
     end
     if (reset_done && (oduc_rx_valid === 1'bx || oduc_tx_ready === 1'bx || oduc_rx_sof === 1'bx)) begin
       fail("unknown ODUCn control output after reset");
+    end
+  end
+
+  // Every slot writes one word into every lane and all lanes read at the same
+  // count, so each lane sends the word of the same transfer in the same cycle
+  always @(negedge tx_clk) begin
+    if (reset_done && line_tx_valid === {LANES{1'b1}}) begin
+      for (int k = 1; k < LANES; k++) begin
+        if (tx_position[k] != tx_position[0]) begin
+          fail($sformatf("line_tx lane %0d sends transfer %0d while lane 0 sends %0d", k, tx_position[k],
+                         tx_position[0]));
+        end
+      end
     end
   end
 
@@ -697,9 +908,14 @@ module hochtor_ohp_tb;
     return value;
   endfunction
 
+  // Fill words move the framer's sof on the line, and the lanes then send IAE
+  // for 16 frames
+  bit tx_iae_open;
+
   function automatic tx_expect_t loose_expect();
     tx_expect_t value;
     value = steady_expect();
+    value.iae       = tx_iae_open ? 2'(EXPECT_ANY) : 2'(EXPECT_CLEAR);
     value.bdi       = 2'(EXPECT_ANY);
     value.bei       = 2'(EXPECT_ANY);
     value.gcc0      = 2'(GCC0_ANY);
@@ -729,6 +945,7 @@ module hochtor_ohp_tb;
     longint common_phase_fs;
     core_period_fs = longint'(period_ns * 1.0e6 + 0.5);
     core_period_ps = (core_period_fs + 500) / 1000;
+    line_rate = real'(core_period_fs) / real'(RX_PERIOD_FS) * (1.0 + real'(rx_ppm) / 1.0e6);
     u_core_clock.configure(core_period_fs, 0, 0);
     u_tx_clock.configure(TX_PERIOD_FS, tx_ppm, longint'($urandom_range(0, 1_215_000)));
     u_apb_clock.configure(APB_PERIOD_FS, 0, longint'($urandom_range(0, 9_999)) * 1000);
@@ -1489,6 +1706,7 @@ module hochtor_ohp_tb;
     // Lanes 0, 3, 5 and 6 drop valid and the others lose rx_clk, all at once.
     // LOF_FRAMES is 1, so LOF is raised within the silence.
     skew_rotation = 4;
+    sys_check_on = 1'b0;
     start_traffic();
     for (int k = 0; k < LANES; k++) begin
       lane_write(k, LOF_FRAMES, 16'd1);
@@ -2096,6 +2314,687 @@ module hochtor_ohp_tb;
     expect_lane_counter(0, TX_FRAME_CNT, 0, 1, "TX_FRAME_CNT right after a read");
   endtask
 
+
+  // ==========================================================================
+  // Reset barriers
+  // ==========================================================================
+
+  // After a reset has reached a lane, no word taken from its line before the
+  // reset leaves sys_rx or the ODUCn port, and no framer word transferred before
+  // it reaches the line. Each barrier is armed once the reset has had time to
+  // pass its synchronizers and stop the port, and holds from the next cycle in
+  // which the port shows it (out of frame, or line_tx_valid low).
+  localparam int RX_BARRIER_CORE_EDGES = 10;
+  localparam int TX_BARRIER_EDGES      = RESET_STAGES + 3;
+
+  task automatic mark_rx_reset(input int lane, input int core_edges);
+    longint start_ps;
+    start_ps = longint'($time);
+    fork
+      begin
+        wait_core(core_edges);
+        rx_barrier_ps[lane] = start_ps;
+        rx_barrier_arm[lane]++;
+      end
+    join_none
+  endtask
+
+  // No slot is granted before the lanes' transmit side leaves reset, so a word
+  // transferred before that release, even one still on its way to the buffers
+  // when the reset started, never reaches the line after it
+  task automatic mark_tx_reset(input int core_edges);
+    resync_transmit();
+    fork
+      begin
+        wait_core(core_edges);
+        repeat (TX_BARRIER_EDGES) @(posedge tx_clk);
+        wait (lane0_tx_srst_n === 1'b1);
+        tx_barrier_ps = lane0_tx_release_ps;
+        tx_barrier_arm++;
+      end
+    join_none
+  endtask
+
+  task automatic mark_core_reset();
+    longint start_ps;
+    start_ps = longint'($time);
+    for (int k = 0; k < LANES; k++) begin
+      mark_rx_reset(k, CORE_RESET_GRACE);
+    end
+    mark_tx_reset(CORE_RESET_GRACE);
+    fork
+      begin
+        wait_core(CORE_RESET_GRACE + 1);
+        oduc_barrier_ps = start_ps;
+        oduc_barrier_arm++;
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset_stall
+  // ==========================================================================
+
+  localparam int CORE_RESET_VALID_CYCLES = 4;
+
+  task automatic test_core_reset_stall();
+    logic [31:0] rdata;
+    bit          error;
+    bit          in_reset;
+
+    rx_phases_common = 1'b1;
+    skew_rotation = 2;
+    start_traffic();
+    apb_write(TOP_ALARM, 32'hFFFF_FFFF);
+    rx_ready_mode = READY_RANDOM;
+    rx_ready_percent = 80;
+    wait_frames(1);
+
+    // a word held at the port when the reset is asserted
+    rx_stall_cycles = 30;
+    wait_core(6);
+    #(core_period_ps / 3);
+    core_rst_n = 1'b0;
+    mark_core_reset();
+    in_reset = 1'b1;
+    fork
+      begin : valid_falls
+        int edges;
+        edges = 0;
+        while (in_reset) begin
+          @(posedge core_clk);
+          edges++;
+          if (edges > CORE_RESET_VALID_CYCLES && oduc_rx_valid !== 1'b0 && in_reset) begin
+            fail($sformatf("oduc_rx_valid high %0d core cycles after core_rst_n fell", edges - 1));
+          end
+        end
+      end
+      begin : refused
+        apb_access(1'b0, TOP_ID, 32'h0, 4'h0, rdata, error);
+        if (!error) begin
+          fail("APB access during core reset without PSLVERR");
+        end
+        wait_ns(20);
+
+        // ready high from the last cycle of the reset through the first after it
+        @(posedge core_clk);
+        rx_ready_mode = READY_HIGH;
+        rx_stall_cycles = 0;
+        @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b1;
+        in_reset = 1'b0;
+      end
+    join
+
+    fork
+      begin : first_access
+        apb_access(1'b1, TOP_IRQ_ENABLE, 32'h0000_001F, 4'hF, rdata, error);
+        if (!error) begin
+          fail("APB write in the first cycle after a core reset ended without PSLVERR");
+        end
+      end
+      begin : first_cycle
+        @(posedge core_clk);
+        @(posedge core_clk);
+        if (oduc_rx_ready !== 1'b1 || oduc_rx_valid !== 1'b0) begin
+          fail($sformatf("first cycle after the core reset: oduc_rx_ready %b, oduc_rx_valid %b",
+                         oduc_rx_ready, oduc_rx_valid));
+        end
+        rx_ready_mode = READY_RANDOM;
+      end
+    join
+
+    expect_read(TOP_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after a refused write");
+    wait_aligned(8, "alignment after the core reset");
+    wait_tx_strict(4, "transmit restart after the core reset");
+    set_expect_all(steady_expect());
+    wait_frames(2);
+    rx_ready_mode = READY_HIGH;
+    wait_frames(1);
+    expect_read(TOP_ALARM, 32'h10, 32'h0, "ALARM apb_error after core reset refusals");
+    expect_read(TOP_STATUS, 32'h0000_FF01, 32'h0000_FF01, "STATUS aligned, all lanes in frame");
+  endtask
+
+  // ==========================================================================
+  // Clock edges ahead
+  // ==========================================================================
+
+  function automatic longint core_rise_after(input longint time_ps);
+    return u_core_clock.rise_at_or_after(time_ps + 1);
+  endfunction
+
+  function automatic longint tx_rise_after(input longint time_ps);
+    return u_tx_clock.rise_at_or_after(time_ps + 1);
+  endfunction
+
+  task automatic rx_retime(input int lane, input longint period_fs, input longint ppm, input longint rise_fs);
+    case (lane)
+      0: g_lane[0].u_lane.u_rx_clock.retime(period_fs, ppm, rise_fs);
+      1: g_lane[1].u_lane.u_rx_clock.retime(period_fs, ppm, rise_fs);
+      2: g_lane[2].u_lane.u_rx_clock.retime(period_fs, ppm, rise_fs);
+      3: g_lane[3].u_lane.u_rx_clock.retime(period_fs, ppm, rise_fs);
+      4: g_lane[4].u_lane.u_rx_clock.retime(period_fs, ppm, rise_fs);
+      5: g_lane[5].u_lane.u_rx_clock.retime(period_fs, ppm, rise_fs);
+      6: g_lane[6].u_lane.u_rx_clock.retime(period_fs, ppm, rise_fs);
+      default: g_lane[7].u_lane.u_rx_clock.retime(period_fs, ppm, rise_fs);
+    endcase
+  endtask
+
+  // The n-th rising edge after a time, counting the first as 1
+  function automatic longint tx_rise_nth(input longint time_ps, input int count);
+    longint edge_ps;
+    edge_ps = time_ps;
+    for (int n = 0; n < count; n++) begin
+      edge_ps = tx_rise_after(edge_ps);
+    end
+    return edge_ps;
+  endfunction
+
+  task automatic wait_until(input longint time_ps);
+    if (time_ps > longint'($time)) begin
+      #(time_ps - longint'($time));
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs: tx_buffer_reset and rx_buffer_reset
+  // ==========================================================================
+
+  // Releases of the reset synchronizers, as the specification gives them: the
+  // logic of a domain leaves reset at the fourth edge after its port rises, and
+  // a lane's core side RESET_STAGES edges later
+  localparam int CORE_RELEASE_EDGES = 4 + RESET_STAGES;
+  localparam int RX_RELEASE_EDGES   = 4;
+
+  localparam int BUFFER_PHASES = 8;
+  localparam int PULSE_PHASES  = 32;
+  localparam int RESTART_WORDS = 48;
+
+  // Write side released 1.25 to 1.5 ns before the read side
+  localparam longint RELEASE_GAP_MIN_PS = 1_250;
+  localparam longint RELEASE_GAP_MAX_PS = 1_500;
+
+  // Receive write clock period after a restart, between the nominal period and
+  // the 4.0 ns of the clock_restart run
+  localparam longint RX_SLOW_PERIOD_FS = 2_500_000;
+
+  longint lane0_core_release_ps;
+  longint lane0_tx_release_ps;
+  longint lane0_tx_reset_ps;
+
+  always @(posedge lane0_core_srst_n) begin
+    lane0_core_release_ps = longint'($time);
+  end
+
+  always @(posedge lane0_tx_srst_n) begin
+    lane0_tx_release_ps = longint'($time);
+  end
+
+  always @(negedge lane0_tx_srst_n) begin
+    lane0_tx_reset_ps = longint'($time);
+  end
+
+  // A core edge at least a given time ahead, with the next tx_clk edge in the
+  // given fraction of a tx_clk period after it
+  function automatic longint core_edge_at_phase(input longint after_ps, input int phase, input int phases);
+    longint edge_ps;
+    longint gap_ps;
+    longint tx_period_ps;
+    tx_period_ps = TX_PERIOD_FS / 1000;
+    edge_ps = core_rise_after(after_ps);
+    for (int n = 0; n < 400; n++) begin
+      gap_ps = tx_rise_after(edge_ps) - edge_ps;
+      if (gap_ps * phases >= tx_period_ps * phase && gap_ps * phases < tx_period_ps * (phase + 1)) begin
+        return edge_ps;
+      end
+      edge_ps = core_rise_after(edge_ps);
+    end
+    return edge_ps;
+  endfunction
+
+  // A tx_clk edge at least a given time ahead, with the next core_clk edge in
+  // the given fraction of a core period after it
+  function automatic longint tx_edge_at_phase(input longint after_ps, input int phase, input int phases);
+    longint edge_ps;
+    longint gap_ps;
+    edge_ps = tx_rise_after(after_ps);
+    for (int n = 0; n < 400; n++) begin
+      gap_ps = core_rise_after(edge_ps) - edge_ps;
+      if (gap_ps * phases >= core_period_ps * phase && gap_ps * phases < core_period_ps * (phase + 1)) begin
+        return edge_ps;
+      end
+      edge_ps = tx_rise_after(edge_ps);
+    end
+    return edge_ps;
+  endfunction
+
+  task automatic wait_line_restart(input string what);
+    longint end_ps;
+    int     words;
+    end_ps = longint'($time);
+    words = tx_words[1];
+    wait (tx_words[1] >= words + RESTART_WORDS || longint'($time) > end_ps + 400_000);
+    if (tx_words[1] < words + RESTART_WORDS) begin
+      fail($sformatf("%s: line transmit did not restart", what));
+    end
+  endtask
+
+  // Core reset released so that the lanes' core side, the write side of the
+  // transmit buffers, leaves reset at the core edge release_ps. The core reset
+  // holds the read side for a two-flop synchronizer and RESET_STAGES tx_clk
+  // edges longer, so the shortest tx_rst_n pulse, just after the next tx_clk
+  // edge, resets the read side again one cycle after that release.
+  task automatic transmit_release_trial(input longint release_ps, input string what);
+    longint core_rise_ps;
+    longint tx_fall_ps;
+
+    core_rise_ps = release_ps - longint'(CORE_RELEASE_EDGES - 1) * core_period_ps - core_period_ps / 4;
+    tx_fall_ps = tx_rise_after(release_ps) + 100;
+
+    wait_until(core_rise_ps - 30_000);
+    core_rst_n = 1'b0;
+    mark_core_reset();
+    wait_until(core_rise_ps);
+    core_rst_n = 1'b1;
+    wait_until(tx_fall_ps);
+    tx_rst_n = 1'b0;
+    #200;
+    tx_rst_n = 1'b1;
+    first_access_after($sformatf("%s, core and transmit reset", what), lane_address(1, LANE_INFO),
+                       {16'h0, 8'h01, 8'(EB_DEPTH)}, 1'b1);
+    if (lane0_core_release_ps != release_ps) begin
+      fail($sformatf("%s: lane core side left reset at %0d ps, planned %0d ps", what, lane0_core_release_ps,
+                     release_ps));
+    end
+    wait (lane0_tx_srst_n === 1'b1);
+    $display("- %s: read side reset from +%0d ps to +%0d ps after the write side's release", what,
+             lane0_tx_reset_ps - release_ps, lane0_tx_release_ps - release_ps);
+    wait_line_restart(what);
+  endtask
+
+  // The shortest tx_rst_n pulse in mid-traffic, right after a tx_clk edge. The
+  // framer leaves the last slots before the reset unused for a few cycles and
+  // then takes them, so words from before the reset are still on their way to
+  // the buffers as the read side restarts.
+  task automatic transmit_pulse_trial(input longint edge_ps, input string what);
+    longint idle_ps;
+    idle_ps = core_rise_after(tx_rise_nth(edge_ps, 5)) - core_period_ps / 2;
+    wait_until(edge_ps + 50);
+    tx_rst_n = 1'b0;
+    mark_tx_reset(0);
+    #200;
+    tx_rst_n = 1'b1;
+    fork
+      first_access_after($sformatf("%s, transmit reset", what), lane_address(1, LANE_INFO),
+                         {16'h0, 8'h01, 8'(EB_DEPTH)}, 1'b0);
+      begin
+        wait_until(idle_ps);
+        framer_gap_cycles = 3;
+        framer_idle_mode = IDLE_GAP;
+      end
+    join
+    wait_line_restart(what);
+  endtask
+
+  task automatic test_tx_buffer_reset();
+    longint release_ps;
+
+    rx_phases_common = 1'b1;
+    skew_rotation = 5;
+    start_traffic();
+    fill_allowed = 1'b1;
+    tx_iae_open = 1'b1;
+
+    // read side reset again just after the write side's release
+    for (int phase = 0; phase < BUFFER_PHASES; phase++) begin
+      release_ps = core_edge_at_phase(longint'($time) + 60_000, phase, BUFFER_PHASES);
+      transmit_release_trial(release_ps, $sformatf("release phase %0d", phase));
+    end
+
+    // shortest read reset in mid-traffic
+    for (int phase = 0; phase < PULSE_PHASES; phase++) begin
+      transmit_pulse_trial(tx_edge_at_phase(longint'($time) + 20_000, phase, PULSE_PHASES),
+                           $sformatf("transmit pulse phase %0d", phase));
+    end
+
+    framer_idle_mode = IDLE_NONE;
+    wait_tx_strict(4, "transmit after the resets");
+    fill_allowed = 1'b0;
+    set_expect_all(steady_expect());
+    for (int k = 0; k < LANES; k++) begin
+      tx_expect[k].iae = 2'(EXPECT_ANY);
+    end
+    wait_heads(0, 1);
+    check_tx_levels("after the transmit resets");
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h0200, 16'h0000, "ALARM tx_underflow after the transmit resets");
+    end
+  endtask
+
+  // Every lane's receive reset released so that its write side leaves reset
+  // 1.25 to 1.5 ns before the lanes' core side, at a phase of its own, with the
+  // shortest core_rst_n pulse. Each lane's rx_clk is placed while its line is
+  // in reset.
+  task automatic receive_release_trial(input int rotation);
+    longint release_ps;
+    longint write_ps [LANES];
+    longint rx_period_ps;
+    longint core_rise_ps;
+    longint port_ps [LANES + 2];
+    bit     done [LANES + 2];
+    int     next;
+
+    rx_period_ps = RX_PERIOD_FS / 1000;
+    rx_rst_n = '0;
+    for (int k = 0; k < LANES; k++) begin
+      mark_rx_reset(k, RX_BARRIER_CORE_EDGES);
+      tx_expect[k].bdi = 2'(EXPECT_ANY);
+    end
+    release_ps = core_rise_after(longint'($time) + 40_000);
+    for (int k = 0; k < LANES; k++) begin
+      write_ps[k] = release_ps - RELEASE_GAP_MIN_PS
+                    - (RELEASE_GAP_MAX_PS - RELEASE_GAP_MIN_PS) * (2 * ((k + rotation) % BUFFER_PHASES) + 1)
+                      / (2 * BUFFER_PHASES);
+      rx_retime(k, RX_PERIOD_FS, rx_ppm, (write_ps[k] - 10 * rx_period_ps) * 1000);
+    end
+    core_rise_ps = release_ps - longint'(CORE_RELEASE_EDGES - 1) * core_period_ps - core_period_ps / 4;
+
+    // rx_rst_n<k> rises half a period after the edge four before its release,
+    // and the events are taken in time order
+    for (int k = 0; k < LANES; k++) begin
+      port_ps[k] = write_ps[k] - longint'(RX_RELEASE_EDGES) * rx_period_ps + rx_period_ps / 2;
+      done[k] = 1'b0;
+    end
+    port_ps[LANES] = core_rise_ps - 300;
+    port_ps[LANES + 1] = core_rise_ps;
+    done[LANES] = 1'b0;
+    done[LANES + 1] = 1'b0;
+    for (int step = 0; step < LANES + 2; step++) begin
+      next = -1;
+      for (int event_index = 0; event_index < LANES + 2; event_index++) begin
+        if (!done[event_index] && (next < 0 || port_ps[event_index] < port_ps[next])) begin
+          next = event_index;
+        end
+      end
+      done[next] = 1'b1;
+      wait_until(port_ps[next]);
+      if (next < LANES) begin
+        rx_rst_n[next] = 1'b1;
+      end else if (next == LANES) begin
+        core_rst_n = 1'b0;
+        mark_core_reset();
+      end else begin
+        core_rst_n = 1'b1;
+      end
+    end
+    first_access_after($sformatf("receive release rotation %0d, receive and core reset", rotation),
+                       lane_address(0, LANE_INFO), {16'h0, 8'h01, 8'(EB_DEPTH)}, 1'b1);
+    if (lane0_core_release_ps != release_ps) begin
+      fail($sformatf("receive release rotation %0d: lane core side left reset at %0d ps, planned %0d ps",
+                     rotation, lane0_core_release_ps, release_ps));
+    end
+    $display("- receive release rotation %0d: lane 0 write side released %0d ps before its core side", rotation,
+             release_ps - write_ps[0]);
+    wait_aligned(8, $sformatf("alignment after receive release rotation %0d", rotation));
+    wait_frames(1);
+  endtask
+
+  // A core reset of a few cycles in mid receive traffic, each at its own phase
+  // to core_clk and to the lanes' rx_clk
+  task automatic receive_core_pulses(input int count, input string what);
+    for (int k = 0; k < LANES; k++) begin
+      lane_write(k, LANE_ALARM, 16'h0100);
+      tx_expect[k].bdi = 2'(EXPECT_ANY);
+    end
+    for (int n = 0; n < count; n++) begin
+      @(posedge core_clk);
+      #(core_period_ps * (n % BUFFER_PHASES) / BUFFER_PHASES + 1 + 151 * n);
+      core_rst_n = 1'b0;
+      mark_core_reset();
+      #(3 * core_period_ps);
+      core_rst_n = 1'b1;
+      first_access_after($sformatf("%s %0d, core reset", what, n), TOP_ID, ID_VALUE, 1'b1);
+      wait_ns(100 + 3 * n);
+    end
+    wait_ns(200);
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h0100, 16'h0000, $sformatf("ALARM rx_overflow after %s", what));
+    end
+  endtask
+
+  task automatic test_rx_buffer_reset();
+    rx_phases_common = 1'b1;
+    skew_rotation = 6;
+    start_traffic();
+
+    // write side released just before a short read reset
+    receive_release_trial(0);
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h0100, 16'h0000, "ALARM rx_overflow after the receive releases");
+    end
+
+    // Short core resets in mid-traffic, at the line rate and with the write
+    // clocks slow after a restart. The lanes' rx_clk share one phase again,
+    // so that each reset meets all of them at the same phase.
+    for (int k = 0; k < LANES; k++) begin
+      rx_retime(k, RX_PERIOD_FS, rx_ppm, (longint'($time) + 2_000) * 1000);
+    end
+    receive_core_pulses(BUFFER_PHASES, "core pulse");
+    for (int k = 0; k < LANES; k++) begin
+      rx_retime(k, RX_SLOW_PERIOD_FS, 0, (longint'($time) + 2_000) * 1000);
+    end
+    wait_ns(300);
+    receive_core_pulses(2 * BUFFER_PHASES, "core pulse, rx_clk slow");
+    for (int k = 0; k < LANES; k++) begin
+      rx_retime(k, RX_PERIOD_FS, rx_ppm, (longint'($time) + 2_000) * 1000);
+    end
+    wait_aligned(8, "alignment after the core pulses");
+    expect_read(TOP_STATUS, 32'h0000_FF01, 32'h0000_FF01, "STATUS aligned, all lanes in frame");
+  endtask
+
+  // ==========================================================================
+  // Run: clock_restart
+  // ==========================================================================
+
+  localparam longint RESTART_PERIOD_FS = 4_000_000;
+
+  // The specification's section on crossings gives no sequence to follow when
+  // a write clock returns, so none is applied. A sequence it comes to require
+  // goes here, and the checks after it hold it to the same rules.
+  task automatic crossing_recovery(input string clock_name);
+  endtask
+
+  // rx_clk0 stops, with its line, and comes back at 4.0 ns for a while before
+  // the nominal period
+  task automatic receive_clock_restart(input int stop_ns, input int slow_ns);
+    line_ctrl[0].clock_hold = 1'b1;
+    wait_ns(stop_ns);
+    rx_retime(0, RESTART_PERIOD_FS, 0, (longint'($time) + 1_000) * 1000);
+    wait_ns(5);
+    line_ctrl[0].clock_hold = 1'b0;
+    wait_ns(slow_ns);
+    rx_retime(0, RX_PERIOD_FS, rx_ppm, (longint'($time) + 1_000) * 1000);
+    crossing_recovery("rx_clk0");
+    wait_ns(300);
+  endtask
+
+  // core_clk stops and comes back at 4.0 ns for a while before the nominal
+  // period. The transmit buffers run dry, which stops the line until the next
+  // transmit reset.
+  task automatic core_clock_restart(input int stop_ns, input int slow_ns);
+    longint nominal_fs;
+    nominal_fs = longint'(period_ns * 1.0e6 + 0.5);
+    core_clock_enable = 1'b0;
+    wait_ns(stop_ns);
+    u_core_clock.retime(RESTART_PERIOD_FS, 0, (longint'($time) + 1_000) * 1000);
+    wait_ns(5);
+    core_clock_enable = 1'b1;
+    wait_ns(slow_ns);
+    u_core_clock.retime(nominal_fs, 0, (longint'($time) + 1_000) * 1000);
+    crossing_recovery("core_clk");
+    wait_ns(300);
+  endtask
+
+  task automatic test_clock_restart();
+    int words;
+
+    rx_phases_common = 1'b1;
+    skew_rotation = 7;
+    start_traffic();
+    fill_allowed = 1'b1;
+    tx_iae_open = 1'b1;
+    set_expect_all(loose_expect());
+
+    // the write side of the receive buffer of lane 0
+    words = sys_words[0];
+    receive_clock_restart(20, 300);
+    receive_clock_restart(200, 300);
+    if (sys_words[0] == words) begin
+      fail("lane 0 delivered no word at sys_rx around its rx_clk restarts");
+    end
+    wait_ns(600);
+    if (sys_words[0] < words + 400) begin
+      fail($sformatf("lane 0 delivered %0d words at sys_rx after its rx_clk restarts", sys_words[0] - words));
+    end
+
+    // the write side of the transmit buffers, with all of core_clk
+    words = tx_words[0];
+    core_clock_restart(20, 300);
+    core_clock_restart(200, 300);
+    $display("FIGURE line_tx_words_across_core_clk_restarts %0d", tx_words[0] - words);
+    wait_ns(600);
+    words = sys_words[1];
+    wait_ns(1200);
+    if (sys_words[1] < words + 400) begin
+      fail($sformatf("lane 1 delivered %0d words at sys_rx after the core_clk restarts", sys_words[1] - words));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: rx_ready_stall
+  // ==========================================================================
+
+  // Waits until the port has caught up after a stall, or for the next alignment
+  // if the stall ended the last one
+  task automatic settle_receive(input int cycles);
+    int limit;
+    wait_core(cycles);
+    limit = core_cycle + 4 * FRAME_CYCLES_MAX;
+    wait ((valid_low_run < START_GAP && rx_deficit < 1.0) || core_cycle >= limit);
+    if (core_cycle >= limit) begin
+      fail("receive port did not settle");
+    end
+  endtask
+
+  localparam int FRAME_CYCLES_MAX = 1400;
+
+  // Ready low for a number of cycles after full rate, which alignment must
+  // survive up to the specification's 35 cycles
+  task automatic isolated_stall(input int cycles, output bit lost);
+    int starts;
+    settle_receive(20);
+    starts = align_starts;
+    rx_stall_cycles = cycles;
+    wait_core(cycles + 1);
+    wait_core(3 * cycles + 40);
+    if (align_starts == starts && valid_low_run >= START_GAP) begin
+      wait (align_starts > starts || bench_errors > 50);
+    end
+    lost = align_starts != starts;
+    if (lost && cycles <= 35) begin
+      fail($sformatf("alignment ended after a stall of %0d cycles", cycles));
+    end
+  endtask
+
+  task automatic ready_pattern(input int mode, input int cycles, input string what);
+    int starts;
+    settle_receive(20);
+    starts = align_starts;
+    rx_ready_mode = mode;
+    wait_core(cycles);
+    rx_ready_mode = READY_HIGH;
+    wait_core(60);
+    if (valid_low_run >= START_GAP) begin
+      wait (align_starts > starts || bench_errors > 50);
+    end
+    $display("- %s for %0d cycles: %0d alignments", what, cycles, align_starts - starts);
+  endtask
+
+  task automatic test_rx_ready_stall();
+    logic [31:0] count;
+    int          starts;
+    int          first_starts;
+    int          first_lost;
+    int          start_cycle;
+    int          start_words;
+    int          jumps;
+    real         rate;
+    bit          lost;
+
+    rx_phases_common = 1'b1;
+    skew_rotation = 1;
+    deficit_check = 1'b1;
+    first_hold_offset = 0;
+    start_traffic();
+    apb_read(TOP_ALIGN_CNT, count);
+    apb_write(TOP_ALARM, 32'hFFFF_FFFF);
+    first_starts = align_starts;
+
+    // isolated stalls of 2 to 40 cycles
+    first_lost = 0;
+    for (int cycles = 2; cycles <= 40; cycles++) begin
+      isolated_stall(cycles, lost);
+      if (lost && first_lost == 0) begin
+        first_lost = cycles;
+      end
+    end
+    $display("FIGURE first_stall_ending_alignment %0d", first_lost);
+
+    // continuous patterns, which exceed the deficit and end alignment
+    ready_pattern(READY_TOGGLE, 300, "ready toggling");
+    ready_pattern(READY_THIRD, 200, "ready every third cycle");
+    rx_ready_percent = 50;
+    ready_pattern(READY_RANDOM, 300, "ready random");
+
+    // the first holds left, each in a fresh alignment
+    while (first_holds_done < FIRST_HOLDS && bench_errors <= 50) begin
+      settle_receive(20);
+      align_end_allowed++;
+      apb_write(TOP_CTRL, 32'h0000_0101);
+      wait_aligned(4, "forced realignment");
+    end
+
+    // full rate keeps up with the line
+    settle_receive(20);
+    jumps = sum_of(rx_jumps);
+    starts = align_starts;
+    expect_read(TOP_ALARM, 32'h1, 32'h1, "ALARM align_lost after the stalls");
+    apb_write(TOP_ALARM, 32'h1);
+    start_cycle = core_cycle;
+    start_words = rx_words[0];
+    wait_frames(2);
+    rate = 100.0 * real'(rx_words[0] - start_words) / real'(core_cycle - start_cycle);
+    $display("FIGURE rx_words_pct_after_stalls %0.3f", rate);
+    if (rate < 73.0 || sum_of(rx_jumps) != jumps || align_starts != starts) begin
+      fail($sformatf("full rate after the stalls: %0.3f%%, %0d jumps, %0d alignments", rate,
+                     sum_of(rx_jumps) - jumps, align_starts - starts));
+    end
+    expect_read(TOP_ALARM, 32'h1, 32'h0, "ALARM align_lost at full rate");
+    apb_read(TOP_ALIGN_CNT, count);
+    if (int'(count) != align_starts - first_starts) begin
+      fail($sformatf("ALIGN_CNT %0d, the port saw %0d alignments", count, align_starts - first_starts));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (rx_jumps[k] > align_starts - 1) begin
+        fail($sformatf("lane %0d skipped words %0d times in %0d alignments", k, rx_jumps[k], align_starts));
+      end
+    end
+    if (first_holds_done < FIRST_HOLDS) begin
+      fail($sformatf("only %0d of %0d first-word holds made", first_holds_done, FIRST_HOLDS));
+    end
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2107,6 +3006,8 @@ module hochtor_ohp_tb;
     rx_phases_common = 1'b0;
     skew_rotation    = 0;
     hold_tx_reset    = 1'b0;
+    tx_iae_open      = 1'b0;
+    sys_check_on     = 1'b1;
     rx_rst_n         = '0;
     tx_rst_n         = 1'b0;
     apb_rst_n        = 1'b0;
@@ -2120,7 +3021,27 @@ module hochtor_ohp_tb;
     apb_pwdata       = '0;
     apb_pstrb        = '0;
     apb_pprot        = '0;
-    oduc_rx_ready    = 1'b1;
+    rx_ready_plan    = 1'b1;
+    rx_ready_mode    = READY_HIGH;
+    rx_ready_percent = 100;
+    rx_stall_cycles  = 0;
+    valid_low_run    = START_GAP;
+    align_starts     = 0;
+    pops_after_end   = 0;
+    aligned_last     = 1'b0;
+    episode_active   = 1'b0;
+    episode_cycle    = 0;
+    first_hold_offset = -1;
+    first_holds_done = 0;
+    deficit_check    = 1'b0;
+    align_end_allowed = 0;
+    rx_deficit       = 0.0;
+    rx_deficit_max   = 0.0;
+    core_reset_held  = 1'b0;
+    oduc_barrier_ps  = -1;
+    oduc_barrier_arm = 0;
+    tx_barrier_ps    = -1;
+    tx_barrier_arm   = 0;
     oduc_tx_valid    = 1'b0;
     oduc_tx_sof      = 1'b0;
     oduc_tx_data     = '0;
@@ -2159,6 +3080,8 @@ module hochtor_ohp_tb;
       line_ctrl[k].bei_frame       = 32'hFFFF_FFFF;
       tx_expect[k] = loose_expect();
       tti_known[k] = '0;
+      rx_barrier_ps[k] = -1;
+      rx_barrier_arm[k] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2195,6 +3118,11 @@ module hochtor_ohp_tb;
       "bip_fas_errors":  test_bip_fas_errors();
       "trace_tim":       test_trace_tim();
       "gcc0_apb":        test_gcc0_apb();
+      "rx_ready_stall":  test_rx_ready_stall();
+      "core_reset_stall": test_core_reset_stall();
+      "tx_buffer_reset": test_tx_buffer_reset();
+      "rx_buffer_reset": test_rx_buffer_reset();
+      "clock_restart":   test_clock_restart();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

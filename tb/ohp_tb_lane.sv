@@ -28,6 +28,22 @@ module ohp_tb_lane
   input  logic        oduc_rx_ready,
   input  word_t       oduc_rx_word,
 
+  // system receive port of the lane
+  input  logic        sys_rx_valid,
+  input  logic        sys_rx_sof,
+  input  logic        sys_rx_inframe,
+  input  word_t       sys_rx_word,
+  input  logic        sys_check_enable,
+
+  // reset barriers: no word sent or transferred before the barrier time may
+  // leave after it has been applied
+  input  longint      rx_barrier_ps,
+  input  int          rx_barrier_arm,
+  input  longint      oduc_barrier_ps,
+  input  int          oduc_barrier_arm,
+  input  longint      tx_barrier_ps,
+  input  int          tx_barrier_arm,
+
   // ODUCn transmit transfers
   input  logic        framer_accept,
   input  logic        check_enable,
@@ -48,10 +64,14 @@ module ohp_tb_lane
   output int          rx_words,
   output int          rx_skipped,
   output int          rx_jumps,
+  output int          sys_errors,
+  output int          sys_words,
+  output int          sys_jumps,
   output int          tx_errors,
   output int          tx_words,
   output int          tx_fills,
   output int          tx_lost,
+  output int          tx_position,
   output int          tx_realigns,
   output int          tx_bei_sum,
   output int          tx_heads,
@@ -90,6 +110,7 @@ module ohp_tb_lane
 
   word_t      sent_ring [RING_WORDS];
   int         sent_tag  [RING_WORDS];
+  longint     sent_time [RING_WORDS];
   logic [7:0] bip_history [4];
   logic [7:0] bip_accumulator;
   bit         bip_running;
@@ -160,6 +181,7 @@ module ohp_tb_lane
       if (held_valid) begin
         sent_ring[held_position % RING_WORDS] <= held_word;
         sent_tag[held_position % RING_WORDS]  <= (ctrl.clock_stop || ctrl.silent) ? -1 : held_position;
+        sent_time[held_position % RING_WORDS] <= longint'($time);
       end
 
       // gap in the line, valid low over a word that is never taken
@@ -214,10 +236,14 @@ module ohp_tb_lane
   // ODUCn receive check
   // ==========================================================================
 
-  bit rx_synced;
-  int rx_last;
+  bit     rx_synced;
+  int     rx_last;
+  longint oduc_barrier;
+  int     oduc_barrier_seen;
 
   initial begin
+    oduc_barrier = -1;
+    oduc_barrier_seen = 0;
     rx_synced = 1'b0;
     rx_errors = 0;
     rx_words = 0;
@@ -241,6 +267,10 @@ module ohp_tb_lane
   always @(posedge core_clk) begin
     int seen;
     int slot;
+    if (oduc_barrier_arm != oduc_barrier_seen) begin
+      oduc_barrier_seen = oduc_barrier_arm;
+      oduc_barrier = oduc_barrier_ps;
+    end
     if (oduc_rx_valid && oduc_rx_ready && check_enable) begin
       if (oduc_rx_sof) begin
         seen = frame_from_tag(oduc_rx_word[15:0]) * FRAME_WORDS;
@@ -266,10 +296,97 @@ module ohp_tb_lane
       end else if (rx_synced && sent_ring[slot] !== oduc_rx_word) begin
         rx_fail($sformatf("frame %0d word %0d: expected %h seen %h",
                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_ring[slot], oduc_rx_word));
+      end else if (rx_synced && sent_time[slot] <= oduc_barrier) begin
+        rx_fail($sformatf("frame %0d word %0d was taken from the line at %0d ps, before the reset at %0d ps",
+                          seen / FRAME_WORDS, seen % FRAME_WORDS, sent_time[slot], oduc_barrier));
       end
       rx_last = seen;
       rx_words++;
     end
+  end
+
+  // ==========================================================================
+  // System receive check
+  // ==========================================================================
+
+  // The lane enters frame at a word 0, so the first word after any cycle out of
+  // frame carries sof. Words move forward only, and a word taken from the line
+  // before an applied reset barrier never comes out after it.
+  bit     sys_synced;
+  bit     sys_inframe_last;
+  int     sys_last;
+  longint sys_barrier;
+  longint sys_barrier_pending;
+  int     sys_barrier_seen;
+  bit     sys_barrier_armed;
+
+  initial begin
+    sys_synced = 1'b0;
+    sys_inframe_last = 1'b0;
+    sys_last = 0;
+    sys_barrier = -1;
+    sys_barrier_seen = 0;
+    sys_barrier_armed = 1'b0;
+    sys_errors = 0;
+    sys_words = 0;
+    sys_jumps = 0;
+  end
+
+  task automatic sys_fail(input string message);
+    sys_errors++;
+    if (sys_errors <= REPORT_MAX) begin
+      $display("BENCH ERROR %0t ps lane %0d sys_rx: %s", $time, LANE, message);
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    int seen;
+    int slot;
+    if (rx_barrier_arm != sys_barrier_seen) begin
+      sys_barrier_seen = rx_barrier_arm;
+      sys_barrier_pending = rx_barrier_ps;
+      sys_barrier_armed = 1'b1;
+    end
+    // a barrier holds from the first cycle the lane shows itself out of frame
+    if (sys_barrier_armed && sys_rx_inframe === 1'b0) begin
+      sys_barrier = sys_barrier_pending;
+      sys_barrier_armed = 1'b0;
+    end
+
+    if (sys_rx_valid === 1'b1 && check_enable && sys_check_enable) begin
+      if (sys_rx_sof === 1'b1) begin
+        seen = frame_from_tag(sys_rx_word[15:0]) * FRAME_WORDS;
+        if (sys_synced && seen <= sys_last) begin
+          sys_fail($sformatf("sof repeats position %0d after %0d", seen, sys_last));
+        end else if (sys_synced && seen != sys_last + 1) begin
+          sys_jumps++;
+        end
+        sys_synced = 1'b1;
+      end else begin
+        seen = sys_last + 1;
+        if (!sys_synced) begin
+          sys_fail("valid word before the first sof");
+        end else if (!sys_inframe_last) begin
+          sys_fail("first word after a cycle out of frame without sof");
+        end else if (seen % FRAME_WORDS == 0) begin
+          sys_fail($sformatf("word 0 of frame %0d without sof", seen / FRAME_WORDS));
+        end
+      end
+      slot = seen % RING_WORDS;
+      if (sys_synced && sent_tag[slot] != seen) begin
+        sys_fail($sformatf("frame %0d word %0d was never sent (ring holds %0d)",
+                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_tag[slot]));
+      end else if (sys_synced && sent_ring[slot] !== sys_rx_word) begin
+        sys_fail($sformatf("frame %0d word %0d: expected %h seen %h",
+                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_ring[slot], sys_rx_word));
+      end else if (sys_synced && sent_time[slot] <= sys_barrier) begin
+        sys_fail($sformatf("frame %0d word %0d was taken from the line at %0d ps, before the reset at %0d ps",
+                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_time[slot], sys_barrier));
+      end
+      sys_last = seen;
+      sys_words++;
+    end
+    sys_inframe_last = sys_rx_inframe === 1'b1;
   end
 
   // ==========================================================================
@@ -566,15 +683,36 @@ module ohp_tb_lane
     end
   endtask
 
-  int latency_clear_seen;
+  int     latency_clear_seen;
+  int     tx_barrier_seen;
+  bit     tx_barrier_armed;
+  longint tx_barrier_pending;
 
   initial begin
     latency_clear_seen = 0;
+    tx_barrier_seen = 0;
+    tx_barrier_armed = 1'b0;
   end
 
   always @(posedge tx_clk) begin
     if (resync_request != resync_seen) begin
       resync_seen = resync_request;
+      tx_started = 1'b0;
+      leave_strict();
+    end
+
+    // Once the line shows the read side stopped, every framer word transferred
+    // before the barrier is gone, so a stale or repeated word matches nothing
+    if (tx_barrier_arm != tx_barrier_seen) begin
+      tx_barrier_seen = tx_barrier_arm;
+      tx_barrier_pending = tx_barrier_ps;
+      tx_barrier_armed = 1'b1;
+    end
+    if (tx_barrier_armed && line_tx_valid === 1'b0) begin
+      tx_barrier_armed = 1'b0;
+      while (queue_head < queue_tail && queue_time[queue_head % QUEUE_WORDS] <= tx_barrier_pending) begin
+        queue_head++;
+      end
       tx_started = 1'b0;
       leave_strict();
     end
@@ -595,6 +733,7 @@ module ohp_tb_lane
       end else begin
         check_resync(line_tx_data);
       end
+      tx_position = queue_head;
     end else if (tx_started && tx_expect.steady) begin
       tx_fail("line_tx_valid fell while sending");
       tx_started = 1'b0;
