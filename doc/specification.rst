@@ -698,20 +698,21 @@ The comparison above was made in one session with both corners loaded, as the fl
 difference. The port budgets count from a reference register near the mean clock arrival, which the constraints
 choose over all corners loaded, and sign-off times one corner a session. At the top the two choices stood 14 to 24 ps
 apart at the fast corner, and with an aim of 10 ps sign-off missed hold on 19 ODUCn transmit inputs by up to 5.3 ps
-(top run 30). The top's aim is therefore 25 ps for its other paths (top run 31). Higher aims for the port paths alone
+(top run 30). The top's aim is therefore 25 ps for the paths from and to its ports (top run 31). Higher aims for the port paths alone
 were tried and left violations at the memory pins that the router could not clear (top runs 32 to 34). The placement
 estimate was also compared in the lane: it reads up to 12 ps better than sign-off (1st centile 7.7 ps), so a repair
 before routing would need about 12 ps more aim for the same result.
 
-Shift paths from one flop's output straight into the next flop's scan input have no port budget, so that reference
-does not apply to them. Their aim at the top is 10 ps, which covers the extraction (6.2 ps) and the loss in flat
-timing (2 ps). The stage repairs the other paths first, with these held out of the hold check, and then these to
-their own aim. At 25 ps, 3,507 of them took a delay cell in top run 36, with a median slack of 19.3 ps without it and
-133 under 10 ps. Their clock skew is small: the capture clock reads a median 42 ps after the launch with the 5%
-derates, and 40 ps of that is taken back as common clock path. The stitch order inside a clock-gate group is
-therefore not the cause. At the top's clock tree stage of that run, 7,625 flop-to-flop hops lay within 0.6 ps of
-skew from the 10th to the 90th centile, and ordering each group by clock arrival left 79 of 89 hops with the capture
-clock over 10 ps late.
+Paths between the top's own registers and memories have no port budget, so that reference does not apply to them.
+Their aim is 10 ps, which covers the extraction (6.2 ps) and the loss in flat timing (2 ps). The stage first takes
+every end to 10 ps, then holds the ends that no port path reaches out of the hold check and raises the rest to 25 ps.
+At 25 ps for every path, 3,507 scan shift paths took a delay cell in top run 36, with a median slack of 19.3 ps
+without it and 133 under 10 ps, and in top run 39 the trace memory's data inputs took three delay cells each and
+lost 38.5 ps of setup. The clock skew on the shift paths is small: the capture clock reads a median 42 ps after the
+launch with the 5% derates, and 40 ps of that is taken back as common clock path. The stitch order inside a
+clock-gate group is therefore not the cause. At the top's clock tree stage of run 36, 7,625 flop-to-flop hops lay
+within 0.6 ps of skew from the 10th to the 90th centile, and ordering each group by clock arrival left 79 of 89 hops
+with the capture clock over 10 ps late.
 
 Release 1.0 repaired hold after the clock tree and again after global routing, with an aim of 20 ps, on estimated
 wires, and with buffers alone. Its two largest classes and what is done at their cause are given in the next table.
