@@ -2515,9 +2515,10 @@ module hochtor_ohp_tb;
   localparam longint RELEASE_GAP_MIN_PS = 1_250;
   localparam longint RELEASE_GAP_MAX_PS = 1_500;
 
-  // Receive write clock period after a restart, between the nominal period and
-  // the 4.0 ns of the clock_restart run
-  localparam longint RX_SLOW_PERIOD_FS = 2_500_000;
+  // Receive write clock periods after a restart, the 4.0 ns of the
+  // clock_restart run and one between it and the nominal period
+  localparam longint RX_SLOW_PERIOD_FS    = 2_500_000;
+  localparam longint RX_RESTART_PERIOD_FS = 4_000_000;
 
   longint lane0_core_release_ps;
   longint lane0_tx_release_ps;
@@ -2782,10 +2783,15 @@ module hochtor_ohp_tb;
     end
     receive_core_pulses(BUFFER_PHASES, "core pulse");
     for (int k = 0; k < LANES; k++) begin
+      rx_retime(k, RX_RESTART_PERIOD_FS, 0, (longint'($time) + 2_000) * 1000);
+    end
+    wait_ns(300);
+    receive_core_pulses(2 * BUFFER_PHASES, "core pulse, rx_clk at 4.0 ns");
+    for (int k = 0; k < LANES; k++) begin
       rx_retime(k, RX_SLOW_PERIOD_FS, 0, (longint'($time) + 2_000) * 1000);
     end
     wait_ns(300);
-    receive_core_pulses(2 * BUFFER_PHASES, "core pulse, rx_clk slow");
+    receive_core_pulses(2 * BUFFER_PHASES, "core pulse, rx_clk at 2.5 ns");
     for (int k = 0; k < LANES; k++) begin
       rx_retime(k, RX_PERIOD_FS, rx_ppm, (longint'($time) + 2_000) * 1000);
     end
