@@ -240,10 +240,11 @@ below were shown, and each is settled in the specification or the interface spec
      - clock report
      - settled in the specification
    * - D4
-     - oduc_rx_valid stays high for up to four core cycles after core_rst_n falls, while the reset table made it
-       low from the port's assertion, and a core reset drops the held word against the hold rule.
+     - oduc_rx_valid stays high for some core cycles after core_rst_n falls, while the reset table made it low from
+       the port's assertion, and a core reset drops the held word against the hold rule.
      - minor
-     - The interface specification states both: valid falls within four cycles, and the held word is dropped.
+     - The interface specification states both: valid falls within six cycles (the reviewer's estimate of four left
+       out the synchronizer, which the testbench showed), and the held word is dropped.
      - ``+test=rx_ready_stall`` (core reset in traffic)
      - settled in the specification
    * - D5

@@ -124,8 +124,9 @@ alignment. Alignment holds while the words that oduc_rx_ready has held back, cou
 below 26 a lane, which is 35 core cycles of ready low after full rate (the specification, section 8.3). Beyond that
 alignment can end.
 
-A core reset ends the hold. oduc_rx_valid falls within four core cycles after core_rst_n falls, a word may move until
-then, and the word held at the port is dropped. oduc_rx_ready is not sampled while the deskew is in reset.
+A core reset ends the hold. oduc_rx_valid falls within six core cycles after core_rst_n falls (two synchronizer stages,
+the three stages of the reset pipeline and the register itself), a word may move until then, and the word held at the
+port is dropped. oduc_rx_ready is not sampled while the deskew is in reset.
 
 ODUCn transmit
 --------------

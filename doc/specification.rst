@@ -416,8 +416,14 @@ The write clock may stop, or run slower than its rate, at any time, for example 
 clock. This is part of operation and needs no reset. The read side reads each word written before the stop exactly
 once, then sees the buffer empty, and reads the words written after the restart in order. A stop inside a reset
 sequence only delays it. A stopped rx_clk<k> leaves lane k without words, so it declares LOS after 64 core cycles and
-leaves frame. A stopped or slow core_clk starves the transmit buffers, whose read side then stops at the underflow
-(section 3.3) until the next transmit reset.
+leaves frame.
+
+core_clk is the write clock of the transmit buffers and the read clock of the receive buffers, and it must run at its
+rate while traffic flows. A stopped or slow core_clk starves the transmit buffers, whose read side stops at the
+underflow (section 3.3). It also lets the line overrun the receive buffers, whose read side must outrun the line: the
+overflow is flagged once the read side's view of the write pointer shows it, and the words read before that may come
+from a later lap. The recovery is a core reset once core_clk is back at its rate. It restarts both buffers of every
+lane from empty, and no word from before it is read after it.
 
 Reset of one domain alone
 -------------------------
@@ -1016,8 +1022,8 @@ four words it holds cover the four cycles until the first new read reaches the p
 a gap. The first word of an alignment reaches the port three cycles after the first read. When alignment ends, the
 reads in flight and the words in the ring, at most four, are still delivered.
 
-A core reset reaches the deskew through the reset pipeline (section 5.2), up to four core cycles after core_rst_n
-falls. It then clears both slots to entry 0, both counts to zero, oduc_rx_valid and the two in-flight flags, so no
+A core reset reaches the deskew through its synchronizer and the reset pipeline (section 5.2), so oduc_rx_valid falls
+up to six core cycles after core_rst_n falls. It then clears both slots to entry 0, both counts to zero, oduc_rx_valid and the two in-flight flags, so no
 read from before the reset can land after it, and the word held at the port is dropped.
 
 The registers that sample oduc_rx_ready are listed below.
