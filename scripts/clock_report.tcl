@@ -104,10 +104,10 @@ proc judge {label clock registers skew_limit insertion_limit parts} {
   flat_note [format "%-10s %-16s %7d %9.1f %9.1f %9.1f %9s %9s" $clock $label $count $least $greatest $skew \
                $skew_limit $insertion_limit]
   dict for {part latencies} $parts {
-    lassign [spread $latencies] count least greatest
-    if {$count > 0} {
-      flat_note [format "%-10s %-16s %7d %9.1f %9.1f %9.1f" "" "  $part" $count $least $greatest \
-                   [expr {$greatest - $least}]]
+    lassign [spread $latencies] part_count part_least part_greatest
+    if {$part_count > 0} {
+      flat_note [format "%-10s %-16s %7d %9.1f %9.1f %9.1f" "" "  $part" $part_count $part_least $part_greatest \
+                   [expr {$part_greatest - $part_least}]]
     }
   }
   if {$skew > $skew_limit} {
