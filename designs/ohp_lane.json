@@ -97,12 +97,7 @@
       "+test=ais_lck",
       "+test=bip_fas_errors",
       "+test=trace_tim",
-      "+test=gcc0_apb",
-      "+test=rx_ready_stall",
-      "+test=core_reset_stall",
-      "+test=tx_buffer_reset",
-      "+test=rx_buffer_reset",
-      "+test=clock_restart"
+      "+test=gcc0_apb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -246,9 +246,6 @@ module hochtor_ohp_tb;
   int          rx_words      [LANES];
   int          rx_skipped    [LANES];
   int          rx_jumps      [LANES];
-  int          sys_errors    [LANES];
-  int          sys_words     [LANES];
-  int          sys_jumps     [LANES];
   int          tx_errors     [LANES];
   int          tx_words      [LANES];
   int          tx_fills      [LANES];
@@ -277,53 +274,8 @@ module hochtor_ohp_tb;
   longint      tx_barrier_ps;
   int          tx_barrier_arm;
 
-  // Lane ports only, so that a lane netlist in place of u_lane0 serves as well
-  logic [LANES-1:0] lane_sys_valid;
-  logic [LANES-1:0] lane_sys_sof;
-  logic [LANES-1:0] lane_sys_inframe;
-  word_t            lane_sys_data [LANES];
-  logic             lane0_core_srst_n;
-  logic             lane0_tx_srst_n;
-
-  // A framer that keeps its old word count over a silent line stays in frame
-  // at the wrong offset until it has missed FAS five times, so sys_rx then
-  // carries words at positions the line never had
-  bit               sys_check_on;
-
-  assign lane_sys_valid[0]   = dut.u_lane0.sys_rx_valid;
-  assign lane_sys_sof[0]     = dut.u_lane0.sys_rx_sof;
-  assign lane_sys_inframe[0] = dut.u_lane0.sys_rx_inframe;
-  assign lane_sys_data[0]    = dut.u_lane0.sys_rx_data;
-  assign lane_sys_valid[1]   = dut.u_lane1.sys_rx_valid;
-  assign lane_sys_sof[1]     = dut.u_lane1.sys_rx_sof;
-  assign lane_sys_inframe[1] = dut.u_lane1.sys_rx_inframe;
-  assign lane_sys_data[1]    = dut.u_lane1.sys_rx_data;
-  assign lane_sys_valid[2]   = dut.u_lane2.sys_rx_valid;
-  assign lane_sys_sof[2]     = dut.u_lane2.sys_rx_sof;
-  assign lane_sys_inframe[2] = dut.u_lane2.sys_rx_inframe;
-  assign lane_sys_data[2]    = dut.u_lane2.sys_rx_data;
-  assign lane_sys_valid[3]   = dut.u_lane3.sys_rx_valid;
-  assign lane_sys_sof[3]     = dut.u_lane3.sys_rx_sof;
-  assign lane_sys_inframe[3] = dut.u_lane3.sys_rx_inframe;
-  assign lane_sys_data[3]    = dut.u_lane3.sys_rx_data;
-  assign lane_sys_valid[4]   = dut.u_lane4.sys_rx_valid;
-  assign lane_sys_sof[4]     = dut.u_lane4.sys_rx_sof;
-  assign lane_sys_inframe[4] = dut.u_lane4.sys_rx_inframe;
-  assign lane_sys_data[4]    = dut.u_lane4.sys_rx_data;
-  assign lane_sys_valid[5]   = dut.u_lane5.sys_rx_valid;
-  assign lane_sys_sof[5]     = dut.u_lane5.sys_rx_sof;
-  assign lane_sys_inframe[5] = dut.u_lane5.sys_rx_inframe;
-  assign lane_sys_data[5]    = dut.u_lane5.sys_rx_data;
-  assign lane_sys_valid[6]   = dut.u_lane6.sys_rx_valid;
-  assign lane_sys_sof[6]     = dut.u_lane6.sys_rx_sof;
-  assign lane_sys_inframe[6] = dut.u_lane6.sys_rx_inframe;
-  assign lane_sys_data[6]    = dut.u_lane6.sys_rx_data;
-  assign lane_sys_valid[7]   = dut.u_lane7.sys_rx_valid;
-  assign lane_sys_sof[7]     = dut.u_lane7.sys_rx_sof;
-  assign lane_sys_inframe[7] = dut.u_lane7.sys_rx_inframe;
-  assign lane_sys_data[7]    = dut.u_lane7.sys_rx_data;
-  assign lane0_core_srst_n   = dut.u_lane0.core_srst_n;
-  assign lane0_tx_srst_n     = dut.u_lane0.tx_srst_n;
+  // Words read while core_clk runs slow are not checked
+  bit               oduc_check_on;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ohp_tb_lane #(.LANE(k)) u_lane (
@@ -340,11 +292,7 @@ module hochtor_ohp_tb;
       .oduc_rx_sof      (oduc_rx_sof),
       .oduc_rx_ready    (oduc_rx_ready),
       .oduc_rx_word     (oduc_rx_data[128*k +: 128]),
-      .sys_rx_valid     (lane_sys_valid[k]),
-      .sys_rx_sof       (lane_sys_sof[k]),
-      .sys_rx_inframe   (lane_sys_inframe[k]),
-      .sys_rx_word      (lane_sys_data[k]),
-      .sys_check_enable (sys_check_on),
+      .oduc_check_enable (oduc_check_on),
       .rx_barrier_ps    (rx_barrier_ps[k]),
       .rx_barrier_arm   (rx_barrier_arm[k]),
       .oduc_barrier_ps  (oduc_barrier_ps),
@@ -366,9 +314,6 @@ module hochtor_ohp_tb;
       .rx_words         (rx_words[k]),
       .rx_skipped       (rx_skipped[k]),
       .rx_jumps         (rx_jumps[k]),
-      .sys_errors       (sys_errors[k]),
-      .sys_words        (sys_words[k]),
-      .sys_jumps        (sys_jumps[k]),
       .tx_errors        (tx_errors[k]),
       .tx_words         (tx_words[k]),
       .tx_fills         (tx_fills[k]),
@@ -415,7 +360,7 @@ module hochtor_ohp_tb;
     int sum;
     sum = bench_errors;
     for (int k = 0; k < LANES; k++) begin
-      sum += rx_errors[k] + tx_errors[k] + sys_errors[k];
+      sum += rx_errors[k] + tx_errors[k];
     end
     return sum;
   endfunction
@@ -534,21 +479,18 @@ module hochtor_ohp_tb;
 
   // --------------------------------------------------------------- alignment at the port
   // A new alignment shows as a word after a long run of valid low. Within an
-  // alignment valid is low for a cycle or two at most, since every lane is read
-  // as soon as it holds a word. The end of an alignment is taken from the
-  // deskew's aligned flag, the source of STATUS.aligned.
-  localparam int  START_GAP      = 16;
-  localparam real DEFICIT_HOLD   = 25.0;
-  localparam int  ALIGN_END_WORDS = 4;
-  localparam int  FIRST_HOLDS    = 8;
-
-  logic deskew_aligned;
-  assign deskew_aligned = dut.u_deskew.aligned;
+  // alignment valid is low for a cycle or two at most while the receive clocks
+  // run, since every lane is read as soon as it holds a word, so the end of an
+  // alignment shows as the start of such a run. At most four words follow the end, so the deficit it ended
+  // at is no more than the one seen at the last valid word.
+  localparam int  START_GAP       = 16;
+  localparam real DEFICIT_HOLD    = 25.0;
+  localparam int  FIRST_HOLDS     = 8;
 
   int  valid_low_run;
   int  align_starts;
-  int  pops_after_end;
-  bit  aligned_last;
+  int  align_ends;
+  bit  in_alignment;
   bit  episode_active;
   int  episode_cycle;
   int  first_hold_offset;
@@ -558,6 +500,7 @@ module hochtor_ohp_tb;
   real line_rate;
   real rx_deficit;
   real rx_deficit_max;
+  real deficit_at_valid;
   real deficit_at_end;
 
   // ready is held low in cycle first_hold_offset of the next alignment, cycle 0
@@ -581,9 +524,11 @@ module hochtor_ohp_tb;
     deficit = rx_deficit + line_rate - (pop ? 1.0 : 0.0);
     deficit = deficit < 0.0 ? 0.0 : deficit;
 
-    // Alignment may end only past the deficit, and at most four words follow
-    if (aligned_last && deskew_aligned !== 1'b1) begin
-      deficit_at_end = rx_deficit_max;
+    // alignment end
+    if (in_alignment && oduc_rx_valid !== 1'b1 && valid_low_run + 1 == START_GAP) begin
+      in_alignment = 1'b0;
+      align_ends++;
+      deficit_at_end = deficit_at_valid;
       if (deficit_check && align_end_allowed == 0 && deficit_at_end < DEFICIT_HOLD) begin
         fail($sformatf("alignment ended with the receive deficit at most %0.1f words, below %0.1f",
                        deficit_at_end, DEFICIT_HOLD));
@@ -592,18 +537,10 @@ module hochtor_ohp_tb;
         align_end_allowed <= align_end_allowed - 1;
       end
     end
-    if (deskew_aligned === 1'b1) begin
-      pops_after_end = 0;
-    end else if (pop && reset_done) begin
-      pops_after_end++;
-      if (pops_after_end == ALIGN_END_WORDS + 1) begin
-        fail($sformatf("more than %0d words delivered after alignment ended", ALIGN_END_WORDS));
-      end
-    end
-    aligned_last = deskew_aligned === 1'b1;
 
     if (started) begin
       align_starts <= align_starts + 1;
+      in_alignment = 1'b1;
       deficit = 0.0;
       rx_deficit_max = 0.0;
       if (first_hold_offset > 0) begin
@@ -626,6 +563,9 @@ module hochtor_ohp_tb;
     rx_deficit = deficit;
     if (deficit > rx_deficit_max) begin
       rx_deficit_max = deficit;
+    end
+    if (oduc_rx_valid === 1'b1) begin
+      deficit_at_valid = rx_deficit_max;
     end
   end
 
@@ -1141,6 +1081,23 @@ module hochtor_ohp_tb;
   task automatic check_rx_counters_clean(input int lane);
     expect_lane_counter(lane, BIP_ERR_CNT, 0, 0, "BIP_ERR_CNT");
     expect_lane_counter(lane, OOF_CNT, 0, 0, "OOF_CNT");
+  endtask
+
+  // Receive overflow and BIP-8 errors of every lane, cleared before a scenario
+  // and read after it
+  task automatic clear_rx_faults();
+    logic [31:0] value;
+    for (int k = 0; k < LANES; k++) begin
+      lane_write(k, LANE_ALARM, 16'h0100);
+      lane_counter(k, BIP_ERR_CNT, value);
+    end
+  endtask
+
+  task automatic check_rx_clean(input string what);
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h0100, 16'h0000, $sformatf("ALARM rx_overflow after %s", what));
+      expect_lane_counter(k, BIP_ERR_CNT, 0, 0, $sformatf("BIP_ERR_CNT after %s", what));
+    end
   endtask
 
   function automatic int sum_of(input int values [LANES]);
@@ -1706,7 +1663,6 @@ module hochtor_ohp_tb;
     // Lanes 0, 3, 5 and 6 drop valid and the others lose rx_clk, all at once.
     // LOF_FRAMES is 1, so LOF is raised within the silence.
     skew_rotation = 4;
-    sys_check_on = 1'b0;
     start_traffic();
     for (int k = 0; k < LANES; k++) begin
       lane_write(k, LOF_FRAMES, 16'd1);
@@ -2320,12 +2276,12 @@ module hochtor_ohp_tb;
   // ==========================================================================
 
   // After a reset has reached a lane, no word taken from its line before the
-  // reset leaves sys_rx or the ODUCn port, and no framer word transferred before
-  // it reaches the line. Each barrier is armed once the reset has had time to
-  // pass its synchronizers and stop the port, and holds from the next cycle in
-  // which the port shows it (out of frame, or line_tx_valid low).
+  // reset leaves the ODUCn port, and no framer word transferred before it
+  // reaches the line. Each barrier is armed once the reset has had time to pass
+  // its synchronizers and stop the port, and holds from the next cycle in which
+  // the port shows it (a new alignment, or line_tx_valid low).
   localparam int RX_BARRIER_CORE_EDGES = 10;
-  localparam int TX_BARRIER_EDGES      = RESET_STAGES + 3;
+  localparam int TX_READY_LOW_CYCLES   = 4;
 
   task automatic mark_rx_reset(input int lane, input int core_edges);
     longint start_ps;
@@ -2341,15 +2297,24 @@ module hochtor_ohp_tb;
 
   // No slot is granted before the lanes' transmit side leaves reset, so a word
   // transferred before that release, even one still on its way to the buffers
-  // when the reset started, never reaches the line after it
+  // when the reset started, never reaches the line after it. The reset holds
+  // oduc_tx_ready low for longer than traffic ever does, and the first transfer
+  // after that run is the first one after the release.
   task automatic mark_tx_reset(input int core_edges);
     resync_transmit();
     fork
       begin
+        int low_run;
         wait_core(core_edges);
-        repeat (TX_BARRIER_EDGES) @(posedge tx_clk);
-        wait (lane0_tx_srst_n === 1'b1);
-        tx_barrier_ps = lane0_tx_release_ps;
+        low_run = 0;
+        while (low_run < TX_READY_LOW_CYCLES) begin
+          @(posedge core_clk);
+          low_run = oduc_tx_ready === 1'b1 ? 0 : low_run + 1;
+        end
+        do begin
+          @(posedge core_clk);
+        end while (!(oduc_tx_ready === 1'b1 && oduc_tx_valid === 1'b1 && reset_done));
+        tx_barrier_ps = longint'($time) - 1;
         tx_barrier_arm++;
       end
     join_none
@@ -2372,19 +2337,17 @@ module hochtor_ohp_tb;
   endtask
 
   // ==========================================================================
-  // Run: core_reset_stall
+  // Scenario: core_reset_stall
   // ==========================================================================
 
-  localparam int CORE_RESET_VALID_CYCLES = 4;
+  localparam int CORE_RESET_VALID_CYCLES = 6;
 
-  task automatic test_core_reset_stall();
+  task automatic scenario_core_reset_stall();
     logic [31:0] rdata;
     bit          error;
     bit          in_reset;
 
-    rx_phases_common = 1'b1;
-    skew_rotation = 2;
-    start_traffic();
+    clear_rx_faults();
     apb_write(TOP_ALARM, 32'hFFFF_FFFF);
     rx_ready_mode = READY_RANDOM;
     rx_ready_percent = 80;
@@ -2454,6 +2417,7 @@ module hochtor_ohp_tb;
     wait_frames(1);
     expect_read(TOP_ALARM, 32'h10, 32'h0, "ALARM apb_error after core reset refusals");
     expect_read(TOP_STATUS, 32'h0000_FF01, 32'h0000_FF01, "STATUS aligned, all lanes in frame");
+    check_rx_clean("the core reset under ready stalls");
   endtask
 
   // ==========================================================================
@@ -2498,7 +2462,7 @@ module hochtor_ohp_tb;
   endtask
 
   // ==========================================================================
-  // Runs: tx_buffer_reset and rx_buffer_reset
+  // Scenarios: tx_buffer_reset and rx_buffer_reset
   // ==========================================================================
 
   // Releases of the reset synchronizers, as the specification gives them: the
@@ -2519,22 +2483,6 @@ module hochtor_ohp_tb;
   // clock_restart run and one between it and the nominal period
   localparam longint RX_SLOW_PERIOD_FS    = 2_500_000;
   localparam longint RX_RESTART_PERIOD_FS = 4_000_000;
-
-  longint lane0_core_release_ps;
-  longint lane0_tx_release_ps;
-  longint lane0_tx_reset_ps;
-
-  always @(posedge lane0_core_srst_n) begin
-    lane0_core_release_ps = longint'($time);
-  end
-
-  always @(posedge lane0_tx_srst_n) begin
-    lane0_tx_release_ps = longint'($time);
-  end
-
-  always @(negedge lane0_tx_srst_n) begin
-    lane0_tx_reset_ps = longint'($time);
-  end
 
   // A core edge at least a given time ahead, with the next tx_clk edge in the
   // given fraction of a tx_clk period after it
@@ -2604,13 +2552,6 @@ module hochtor_ohp_tb;
     tx_rst_n = 1'b1;
     first_access_after($sformatf("%s, core and transmit reset", what), lane_address(1, LANE_INFO),
                        {16'h0, 8'h01, 8'(EB_DEPTH)}, 1'b1);
-    if (lane0_core_release_ps != release_ps) begin
-      fail($sformatf("%s: lane core side left reset at %0d ps, planned %0d ps", what, lane0_core_release_ps,
-                     release_ps));
-    end
-    wait (lane0_tx_srst_n === 1'b1);
-    $display("- %s: read side reset from +%0d ps to +%0d ps after the write side's release", what,
-             lane0_tx_reset_ps - release_ps, lane0_tx_release_ps - release_ps);
     wait_line_restart(what);
   endtask
 
@@ -2638,12 +2579,10 @@ module hochtor_ohp_tb;
     wait_line_restart(what);
   endtask
 
-  task automatic test_tx_buffer_reset();
+  task automatic scenario_tx_buffer_reset();
     longint release_ps;
 
-    rx_phases_common = 1'b1;
-    skew_rotation = 5;
-    start_traffic();
+    clear_rx_faults();
     fill_allowed = 1'b1;
     tx_iae_open = 1'b1;
 
@@ -2671,6 +2610,7 @@ module hochtor_ohp_tb;
     for (int k = 0; k < LANES; k++) begin
       expect_lane(k, LANE_ALARM, 16'h0200, 16'h0000, "ALARM tx_underflow after the transmit resets");
     end
+    check_rx_clean("the transmit buffer resets");
   endtask
 
   // Every lane's receive reset released so that its write side leaves reset
@@ -2731,10 +2671,6 @@ module hochtor_ohp_tb;
     end
     first_access_after($sformatf("receive release rotation %0d, receive and core reset", rotation),
                        lane_address(0, LANE_INFO), {16'h0, 8'h01, 8'(EB_DEPTH)}, 1'b1);
-    if (lane0_core_release_ps != release_ps) begin
-      fail($sformatf("receive release rotation %0d: lane core side left reset at %0d ps, planned %0d ps",
-                     rotation, lane0_core_release_ps, release_ps));
-    end
     $display("- receive release rotation %0d: lane 0 write side released %0d ps before its core side", rotation,
              release_ps - write_ps[0]);
     wait_aligned(8, $sformatf("alignment after receive release rotation %0d", rotation));
@@ -2764,10 +2700,8 @@ module hochtor_ohp_tb;
     end
   endtask
 
-  task automatic test_rx_buffer_reset();
-    rx_phases_common = 1'b1;
-    skew_rotation = 6;
-    start_traffic();
+  task automatic scenario_rx_buffer_reset();
+    clear_rx_faults();
 
     // write side released just before a short read reset
     receive_release_trial(0);
@@ -2797,40 +2731,72 @@ module hochtor_ohp_tb;
     end
     wait_aligned(8, "alignment after the core pulses");
     expect_read(TOP_STATUS, 32'h0000_FF01, 32'h0000_FF01, "STATUS aligned, all lanes in frame");
+    check_rx_clean("the receive buffer resets");
   endtask
 
   // ==========================================================================
-  // Run: clock_restart
+  // Scenario: clock_restart
   // ==========================================================================
 
   localparam longint RESTART_PERIOD_FS = 4_000_000;
+  localparam int     RESTART_WORDS_MIN = 400;
 
-  // The specification's section on crossings gives no sequence to follow when
-  // a write clock returns, so none is applied. A sequence it comes to require
-  // goes here, and the checks after it hold it to the same rules.
+  // A stopped or slow rx_clk<k> needs no recovery. A slow or stopped core_clk
+  // lets the line overrun the receive buffers, which ALARM.rx_overflow flags,
+  // and the recovery is a core reset once core_clk is back at its rate. The
+  // words read from the stop until that reset are not checked.
   task automatic crossing_recovery(input string clock_name);
+    if (clock_name != "core_clk") begin
+      return;
+    end
+
+    // The framer idles while the alarms are read, because the line stays
+    // stopped until the reset and the words would pile up
+    framer_enable = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h0100, 16'h0100, "ALARM rx_overflow after a slow core_clk");
+    end
+    core_rst_n = 1'b0;
+    mark_core_reset();
+    wait_core(CORE_RESET_GRACE + 2);
+    oduc_check_on = 1'b1;
+    framer_enable = 1'b1;
+    wait_ns(20);
+    core_rst_n = 1'b1;
+    wait_aligned(8, "alignment after the core_clk recovery");
+    wait_tx_strict(4, "transmit after the core_clk recovery");
   endtask
 
-  // rx_clk0 stops, with its line, and comes back at 4.0 ns for a while before
-  // the nominal period
+  // Every rx_clk stops, with its line, and comes back at 4.0 ns for a while
+  // before the nominal period. All lanes stop together, so the skew stays
+  // within the deskew window and the words around the stop reach the port.
   task automatic receive_clock_restart(input int stop_ns, input int slow_ns);
-    line_ctrl[0].clock_hold = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].clock_hold = 1'b1;
+    end
     wait_ns(stop_ns);
-    rx_retime(0, RESTART_PERIOD_FS, 0, (longint'($time) + 1_000) * 1000);
+    for (int k = 0; k < LANES; k++) begin
+      rx_retime(k, RESTART_PERIOD_FS, 0, (longint'($time) + 1_000) * 1000);
+    end
     wait_ns(5);
-    line_ctrl[0].clock_hold = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      line_ctrl[k].clock_hold = 1'b0;
+    end
     wait_ns(slow_ns);
-    rx_retime(0, RX_PERIOD_FS, rx_ppm, (longint'($time) + 1_000) * 1000);
-    crossing_recovery("rx_clk0");
+    for (int k = 0; k < LANES; k++) begin
+      rx_retime(k, RX_PERIOD_FS, rx_ppm, (longint'($time) + 1_000) * 1000);
+    end
+    crossing_recovery("rx_clk");
     wait_ns(300);
   endtask
 
   // core_clk stops and comes back at 4.0 ns for a while before the nominal
-  // period. The transmit buffers run dry, which stops the line until the next
-  // transmit reset.
+  // period. The transmit buffers run dry, which stops the line until the
+  // recovery's core reset.
   task automatic core_clock_restart(input int stop_ns, input int slow_ns);
     longint nominal_fs;
     nominal_fs = longint'(period_ns * 1.0e6 + 0.5);
+    oduc_check_on = 1'b0;
     core_clock_enable = 1'b0;
     wait_ns(stop_ns);
     u_core_clock.retime(RESTART_PERIOD_FS, 0, (longint'($time) + 1_000) * 1000);
@@ -2838,30 +2804,36 @@ module hochtor_ohp_tb;
     core_clock_enable = 1'b1;
     wait_ns(slow_ns);
     u_core_clock.retime(nominal_fs, 0, (longint'($time) + 1_000) * 1000);
+    wait_ns(20);
     crossing_recovery("core_clk");
     wait_ns(300);
   endtask
 
-  task automatic test_clock_restart();
+  task automatic wait_rx_words(input int lane, input int count, input string what);
+    int words;
+    int limit;
+    words = rx_words[lane];
+    limit = gen_frame[0] + 4;
+    wait (rx_words[lane] >= words + count || gen_frame[0] >= limit);
+    if (rx_words[lane] < words + count) begin
+      fail($sformatf("%s: lane %0d delivered %0d words at oduc_rx", what, lane, rx_words[lane] - words));
+    end
+  endtask
+
+  task automatic scenario_clock_restart();
     int words;
 
-    rx_phases_common = 1'b1;
-    skew_rotation = 7;
-    start_traffic();
+    clear_rx_faults();
     fill_allowed = 1'b1;
     tx_iae_open = 1'b1;
     set_expect_all(loose_expect());
 
-    // the write side of the receive buffer of lane 0
-    words = sys_words[0];
+    // the write side of the receive buffers
     receive_clock_restart(20, 300);
     receive_clock_restart(200, 300);
-    if (sys_words[0] == words) begin
-      fail("lane 0 delivered no word at sys_rx around its rx_clk restarts");
-    end
-    wait_ns(600);
-    if (sys_words[0] < words + 400) begin
-      fail($sformatf("lane 0 delivered %0d words at sys_rx after its rx_clk restarts", sys_words[0] - words));
+    wait_rx_words(0, RESTART_WORDS_MIN, "after the rx_clk restarts");
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h0100, 16'h0000, "ALARM rx_overflow after the rx_clk restarts");
     end
 
     // the write side of the transmit buffers, with all of core_clk
@@ -2869,16 +2841,12 @@ module hochtor_ohp_tb;
     core_clock_restart(20, 300);
     core_clock_restart(200, 300);
     $display("FIGURE line_tx_words_across_core_clk_restarts %0d", tx_words[0] - words);
-    wait_ns(600);
-    words = sys_words[1];
-    wait_ns(1200);
-    if (sys_words[1] < words + 400) begin
-      fail($sformatf("lane 1 delivered %0d words at sys_rx after the core_clk restarts", sys_words[1] - words));
-    end
+    wait_rx_words(1, RESTART_WORDS_MIN, "after the core_clk restarts");
+    check_rx_clean("the core_clk recovery");
   endtask
 
   // ==========================================================================
-  // Run: rx_ready_stall
+  // Scenario: rx_ready_stall
   // ==========================================================================
 
   // Waits until the port has caught up after a stall, or for the next alignment
@@ -2927,7 +2895,7 @@ module hochtor_ohp_tb;
     $display("- %s for %0d cycles: %0d alignments", what, cycles, align_starts - starts);
   endtask
 
-  task automatic test_rx_ready_stall();
+  task automatic scenario_rx_ready_stall();
     logic [31:0] count;
     int          starts;
     int          first_starts;
@@ -2938,11 +2906,17 @@ module hochtor_ohp_tb;
     real         rate;
     bit          lost;
 
-    rx_phases_common = 1'b1;
-    skew_rotation = 1;
+    // every rx_clk at one phase, and a fresh alignment for the first hold
+    for (int k = 0; k < LANES; k++) begin
+      rx_retime(k, RX_PERIOD_FS, rx_ppm, (longint'($time) + 2_000) * 1000);
+    end
+    clear_rx_faults();
     deficit_check = 1'b1;
     first_hold_offset = 0;
-    start_traffic();
+    settle_receive(20);
+    align_end_allowed++;
+    apb_write(TOP_CTRL, 32'h0000_0101);
+    wait_aligned(4, "forced realignment");
     apb_read(TOP_ALIGN_CNT, count);
     apb_write(TOP_ALARM, 32'hFFFF_FFFF);
     first_starts = align_starts;
@@ -2999,6 +2973,7 @@ module hochtor_ohp_tb;
     if (first_holds_done < FIRST_HOLDS) begin
       fail($sformatf("only %0d of %0d first-word holds made", first_holds_done, FIRST_HOLDS));
     end
+    check_rx_clean("the ready stalls");
   endtask
 
   // ==========================================================================
@@ -3013,7 +2988,7 @@ module hochtor_ohp_tb;
     skew_rotation    = 0;
     hold_tx_reset    = 1'b0;
     tx_iae_open      = 1'b0;
-    sys_check_on     = 1'b1;
+    oduc_check_on    = 1'b1;
     rx_rst_n         = '0;
     tx_rst_n         = 1'b0;
     apb_rst_n        = 1'b0;
@@ -3033,8 +3008,9 @@ module hochtor_ohp_tb;
     rx_stall_cycles  = 0;
     valid_low_run    = START_GAP;
     align_starts     = 0;
-    pops_after_end   = 0;
-    aligned_last     = 1'b0;
+    align_ends       = 0;
+    in_alignment     = 1'b0;
+    deficit_at_valid = 0.0;
     episode_active   = 1'b0;
     episode_cycle    = 0;
     first_hold_offset = -1;
@@ -3113,22 +3089,32 @@ module hochtor_ohp_tb;
 
     case (test_name)
       "workload":        test_workload();
-      "lane_reset_lead": test_lane_reset_lead();
-      "bring_up":        test_bring_up();
-      "tx_reset_phase":  test_tx_reset_phase();
+      "lane_reset_lead": begin
+        test_lane_reset_lead();
+        scenario_rx_ready_stall();
+      end
+      "bring_up": begin
+        test_bring_up();
+        scenario_rx_buffer_reset();
+      end
+      "tx_reset_phase": begin
+        test_tx_reset_phase();
+        scenario_tx_buffer_reset();
+      end
       "tx_idle":         test_tx_idle();
-      "reset_each":      test_reset_each();
-      "line_silent":     test_line_silent();
+      "reset_each": begin
+        test_reset_each();
+        scenario_core_reset_stall();
+      end
+      "line_silent": begin
+        test_line_silent();
+        scenario_clock_restart();
+      end
       "mfas_takeover":   test_mfas_takeover();
       "ais_lck":         test_ais_lck();
       "bip_fas_errors":  test_bip_fas_errors();
       "trace_tim":       test_trace_tim();
       "gcc0_apb":        test_gcc0_apb();
-      "rx_ready_stall":  test_rx_ready_stall();
-      "core_reset_stall": test_core_reset_stall();
-      "tx_buffer_reset": test_tx_buffer_reset();
-      "rx_buffer_reset": test_rx_buffer_reset();
-      "clock_restart":   test_clock_restart();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

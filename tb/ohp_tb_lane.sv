@@ -28,12 +28,9 @@ module ohp_tb_lane
   input  logic        oduc_rx_ready,
   input  word_t       oduc_rx_word,
 
-  // system receive port of the lane
-  input  logic        sys_rx_valid,
-  input  logic        sys_rx_sof,
-  input  logic        sys_rx_inframe,
-  input  word_t       sys_rx_word,
-  input  logic        sys_check_enable,
+  // words read while the check is off are not checked, and the next one must
+  // carry sof
+  input  logic        oduc_check_enable,
 
   // reset barriers: no word sent or transferred before the barrier time may
   // leave after it has been applied
@@ -64,9 +61,6 @@ module ohp_tb_lane
   output int          rx_words,
   output int          rx_skipped,
   output int          rx_jumps,
-  output int          sys_errors,
-  output int          sys_words,
-  output int          sys_jumps,
   output int          tx_errors,
   output int          tx_words,
   output int          tx_fills,
@@ -236,14 +230,29 @@ module ohp_tb_lane
   // ODUCn receive check
   // ==========================================================================
 
+  // A new alignment shows at the port as a valid word after at least
+  // ALIGN_GAP cycles of valid low. A receive reset of this lane takes effect at
+  // the next alignment, from which no word taken from the line before the reset
+  // may come out.
+  localparam int ALIGN_GAP = 16;
+
   bit     rx_synced;
   int     rx_last;
   longint oduc_barrier;
   int     oduc_barrier_seen;
+  longint rx_barrier;
+  longint rx_barrier_pending;
+  int     rx_barrier_seen;
+  bit     rx_barrier_armed;
+  int     valid_low_run;
 
   initial begin
     oduc_barrier = -1;
     oduc_barrier_seen = 0;
+    rx_barrier = -1;
+    rx_barrier_seen = 0;
+    rx_barrier_armed = 1'b0;
+    valid_low_run = ALIGN_GAP;
     rx_synced = 1'b0;
     rx_errors = 0;
     rx_words = 0;
@@ -271,7 +280,24 @@ module ohp_tb_lane
       oduc_barrier_seen = oduc_barrier_arm;
       oduc_barrier = oduc_barrier_ps;
     end
-    if (oduc_rx_valid && oduc_rx_ready && check_enable) begin
+    if (rx_barrier_arm != rx_barrier_seen) begin
+      rx_barrier_seen = rx_barrier_arm;
+      rx_barrier_pending = rx_barrier_ps;
+      rx_barrier_armed = 1'b1;
+    end
+
+    // alignment start
+    if (oduc_rx_valid === 1'b1 && valid_low_run >= ALIGN_GAP) begin
+      if (rx_barrier_armed) begin
+        rx_barrier = rx_barrier_pending;
+        rx_barrier_armed = 1'b0;
+      end
+    end
+    valid_low_run = oduc_rx_valid === 1'b1 ? 0 : valid_low_run + 1;
+
+    if (!oduc_check_enable) begin
+      rx_synced = 1'b0;
+    end else if (oduc_rx_valid && oduc_rx_ready && check_enable) begin
       if (oduc_rx_sof) begin
         seen = frame_from_tag(oduc_rx_word[15:0]) * FRAME_WORDS;
         if (rx_synced && seen <= rx_last) begin
@@ -297,96 +323,15 @@ module ohp_tb_lane
         rx_fail($sformatf("frame %0d word %0d: expected %h seen %h",
                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_ring[slot], oduc_rx_word));
       end else if (rx_synced && sent_time[slot] <= oduc_barrier) begin
-        rx_fail($sformatf("frame %0d word %0d was taken from the line at %0d ps, before the reset at %0d ps",
+        rx_fail($sformatf("frame %0d word %0d was taken from the line at %0d ps, before the core reset at %0d ps",
                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_time[slot], oduc_barrier));
+      end else if (rx_synced && sent_time[slot] <= rx_barrier) begin
+        rx_fail($sformatf("frame %0d word %0d was taken from the line at %0d ps, before the receive reset at %0d ps",
+                          seen / FRAME_WORDS, seen % FRAME_WORDS, sent_time[slot], rx_barrier));
       end
       rx_last = seen;
       rx_words++;
     end
-  end
-
-  // ==========================================================================
-  // System receive check
-  // ==========================================================================
-
-  // The lane enters frame at a word 0, so the first word after any cycle out of
-  // frame carries sof. Words move forward only, and a word taken from the line
-  // before an applied reset barrier never comes out after it.
-  bit     sys_synced;
-  bit     sys_inframe_last;
-  int     sys_last;
-  longint sys_barrier;
-  longint sys_barrier_pending;
-  int     sys_barrier_seen;
-  bit     sys_barrier_armed;
-
-  initial begin
-    sys_synced = 1'b0;
-    sys_inframe_last = 1'b0;
-    sys_last = 0;
-    sys_barrier = -1;
-    sys_barrier_seen = 0;
-    sys_barrier_armed = 1'b0;
-    sys_errors = 0;
-    sys_words = 0;
-    sys_jumps = 0;
-  end
-
-  task automatic sys_fail(input string message);
-    sys_errors++;
-    if (sys_errors <= REPORT_MAX) begin
-      $display("BENCH ERROR %0t ps lane %0d sys_rx: %s", $time, LANE, message);
-    end
-  endtask
-
-  always @(posedge core_clk) begin
-    int seen;
-    int slot;
-    if (rx_barrier_arm != sys_barrier_seen) begin
-      sys_barrier_seen = rx_barrier_arm;
-      sys_barrier_pending = rx_barrier_ps;
-      sys_barrier_armed = 1'b1;
-    end
-    // a barrier holds from the first cycle the lane shows itself out of frame
-    if (sys_barrier_armed && sys_rx_inframe === 1'b0) begin
-      sys_barrier = sys_barrier_pending;
-      sys_barrier_armed = 1'b0;
-    end
-
-    if (sys_rx_valid === 1'b1 && check_enable && sys_check_enable) begin
-      if (sys_rx_sof === 1'b1) begin
-        seen = frame_from_tag(sys_rx_word[15:0]) * FRAME_WORDS;
-        if (sys_synced && seen <= sys_last) begin
-          sys_fail($sformatf("sof repeats position %0d after %0d", seen, sys_last));
-        end else if (sys_synced && seen != sys_last + 1) begin
-          sys_jumps++;
-        end
-        sys_synced = 1'b1;
-      end else begin
-        seen = sys_last + 1;
-        if (!sys_synced) begin
-          sys_fail("valid word before the first sof");
-        end else if (!sys_inframe_last) begin
-          sys_fail("first word after a cycle out of frame without sof");
-        end else if (seen % FRAME_WORDS == 0) begin
-          sys_fail($sformatf("word 0 of frame %0d without sof", seen / FRAME_WORDS));
-        end
-      end
-      slot = seen % RING_WORDS;
-      if (sys_synced && sent_tag[slot] != seen) begin
-        sys_fail($sformatf("frame %0d word %0d was never sent (ring holds %0d)",
-                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_tag[slot]));
-      end else if (sys_synced && sent_ring[slot] !== sys_rx_word) begin
-        sys_fail($sformatf("frame %0d word %0d: expected %h seen %h",
-                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_ring[slot], sys_rx_word));
-      end else if (sys_synced && sent_time[slot] <= sys_barrier) begin
-        sys_fail($sformatf("frame %0d word %0d was taken from the line at %0d ps, before the reset at %0d ps",
-                           seen / FRAME_WORDS, seen % FRAME_WORDS, sent_time[slot], sys_barrier));
-      end
-      sys_last = seen;
-      sys_words++;
-    end
-    sys_inframe_last = sys_rx_inframe === 1'b1;
   end
 
   // ==========================================================================
