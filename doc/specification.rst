@@ -1139,18 +1139,35 @@ Run                Checks
 =================  ===============================================================================================
 workload           all lanes at line rate, receive clocks at independent phases with one ppm offset, tx_clk at
                    another, 120 ns of skew, throughput and dropped words
-lane_reset_lead    a leading lane reset alone at 120 ns of skew
-bring_up           lanes brought up one at a time, the last one leading
-tx_reset_phase     transmit reset released at varied phases, buffer level of each lane
+lane_reset_lead    a leading lane reset alone at 120 ns of skew, then oduc_rx_ready stalls: low in one of the first
+                   8 cycles of an alignment, for 2 to 40 cycles after full rate (alignment must hold up to 35),
+                   toggling, every third cycle and random, with every word checked in order, alignment ending
+                   only past the deficit, ALIGN_CNT against the alignments seen and full rate afterwards
+bring_up           lanes brought up one at a time, the last one leading, then every lane's receive write side
+                   released just before its core side, and core resets of three cycles in traffic with the
+                   receive clocks at the line rate, at 4.0 ns and at 2.5 ns, with no word from before a reset
+                   at the ODUCn port and no receive overflow or BIP-8 error afterwards
+tx_reset_phase     transmit reset released at varied phases, buffer level of each lane, then core resets
+                   released at 8 phases to tx_clk with the shortest tx_rst_n pulse after them, and that pulse in
+                   traffic at 32 phases with the last slots before it unused, every lane sending the same
+                   transfer in each cycle and no word from before the reset on the line
 tx_idle            idle ODUCn transmit source for short and long gaps, fill words and buffer levels
-reset_each         each reset alone in mid-traffic, an access in the first cycle after it ends
-line_silent        valid low and rx_clk stopped on one lane, LOS and realignment
+reset_each         each reset alone in mid-traffic, an access in the first cycle after it ends, then a core reset
+                   with oduc_rx_ready stalling and a word held at the port, oduc_rx_valid low within six core
+                   cycles and a refused write in the first APB cycle after the reset
+line_silent        valid low and rx_clk stopped on one lane, LOS and realignment, then every rx_clk stopped for
+                   20 ns and 200 ns and back at 4.0 ns before its rate, with every word checked at the ODUCn port,
+                   and core_clk stopped and slow, flagged by rx_overflow and recovered by a core reset
 mfas_takeover      framer starting at a nonzero MFAS, sent MFAS and PSI position
 ais_lck            AIS and LCK substitution
 bip_fas_errors     BIP-8 and FAS errors, BEI and BIAE
 trace_tim          trace acceptance and TIM
 gcc0_apb           GCC0 rings and APB errors
 =================  ===============================================================================================
+
+The testbench observes only the ports and the registers. Every word delivered at oduc_rx_data is compared, lane by
+lane and in order, with the words sent on the line, and every word at line_tx with the words taken at the ODUCn
+transmit port.
 
 The workload prints the figures rx_words_pct and tx_words_pct (words per lane per core cycle, in percent, from
 alignment onward), which must reach 73.0, and dropped_words, which must be 0.
