@@ -73,6 +73,29 @@ foreach delay {max min} check {setup hold} {
 flat_note "paths in $out, finished at [flat_elapsed]"
 
 # ============================================================================
+# Setup from named input ports
+# ============================================================================
+
+# Pairs of an input port and the least setup slack of every path from it,
+# judged in functional mode at the slow corner
+set port_slack [flat_setting FLAT_PORT_SLACK 1]
+if {$mode eq "func" && $corner eq "slow"} {
+  foreach {port least} $port_slack {
+    set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1] 0]
+    if {$worst eq ""} {
+      lappend failures "setup from $port: no path"
+      continue
+    }
+    set slack [get_property $worst slack]
+    flat_note [format "setup from %-14s %8.1f ps  to %s, at least %s ps" $port $slack \
+                 [get_full_name [get_property $worst endpoint]] $least]
+    if {$slack < $least} {
+      lappend failures [format "setup from %s: %.1f ps under %s ps" $port $slack $least]
+    }
+  }
+}
+
+# ============================================================================
 # Verdict
 # ============================================================================
 

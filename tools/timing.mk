@@ -47,6 +47,9 @@ FLAT_MACRO_LIBS ?= $(FLAT_LIB_DIR)/fakeregfile_128x64.lib \
 # Limits of the specification
 # ============================================================================
 
+# Least setup slack from these input ports, in functional mode at SS
+FLAT_PORT_SLACK     ?= $(if $(filter hochtor_ohp,$(FLAT_DESIGN)),oduc_rx_ready 100)
+
 FLAT_TREE_CLOCKS    ?= core_clk tx_clk
 FLAT_TREE_SKEW      ?= 100
 FLAT_TREE_INSERTION ?= 595
@@ -88,6 +91,7 @@ define flat_session
 	FLAT_LANE_INSTANCES="$(flat_instances)" FLAT_SDC="$(abspath $(call flat_sdc,$(2)))" \
 	FLAT_TREE_CLOCKS="$(FLAT_TREE_CLOCKS)" FLAT_TREE_SKEW=$(FLAT_TREE_SKEW) FLAT_TREE_INSERTION=$(FLAT_TREE_INSERTION) \
 	FLAT_RX_CLOCKS="$(flat_rx_clocks)" FLAT_RX_SKEW=$(FLAT_RX_SKEW) FLAT_RX_INSERTION=$(FLAT_RX_INSERTION) \
+	FLAT_PORT_SLACK="$(FLAT_PORT_SLACK)" \
 	$(FLAT_STA) -exit -threads $(FLAT_THREADS) $(1) > $$run/session.log 2>&1; code=$$?; \
 	echo "---- $(FLAT_DESIGN) $(2) $(3): exit $$code after $$(( $$(date +%s) - start )) s, log $$run/session.log"; \
 	if [ -s $$run/summary.txt ]; then cat $$run/summary.txt; else tail -5 $$run/session.log; fi; \
