@@ -49,6 +49,7 @@ module deskew
   logic                      take;
   logic                      end_now;
   logic                      read_go;
+  logic                      out_valid;
 
   logic [LANES-1:0] young;
   logic [LANES-1:0] hold_two;
@@ -119,7 +120,6 @@ module deskew
   logic [2:0] committed;
   logic [2:0] committed_held;
   logic [2:0] committed_taken;
-  logic       out_valid;
   logic [9:0] read_count;
   logic       read_at_sof;
   logic       issue;
