@@ -64,6 +64,8 @@ $(LANE_SYNTH)/ohp_lane.v: $(LANE_SOURCES) $(LANE_DEFINES_FILE) constraints/ohp_l
 	SYNTH_OUT=$(LANE_SYNTH) SYNTH_THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl > $(LANE_SYNTH)/synth.log 2>&1 || (tail -20 $(LANE_SYNTH)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(LANE_SYNTH)/synth.log
+	@if grep -E 'SV-003/later|WIR-001' $(LANE_SYNTH)/synth.log; then \
+	  echo "synthesis took a net that nothing declares or drives"; rm -f $@; exit 1; fi
 
 # Cell counts per unit, from a run that keeps the hierarchy
 lane-units:

@@ -82,6 +82,8 @@ $(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tool
 	SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(TOP_SYNTH)/synth.log
+	@if grep -E 'SV-003/later|WIR-001' $(TOP_SYNTH)/synth.log; then \
+	  echo "synthesis took a net that nothing declares or drives"; rm -f $@; exit 1; fi
 
 # ============================================================================
 # Layout
