@@ -77,8 +77,9 @@ flat_note "paths in $out, finished at [flat_elapsed]"
 # ============================================================================
 
 # Pairs of an input port and the least setup slack of every path from it,
-# judged in functional mode at the slow corner
-set port_slack [flat_setting FLAT_PORT_SLACK 1]
+# judged in functional mode at the slow corner; none where the setting is
+# absent
+set port_slack [expr {[info exists ::env(FLAT_PORT_SLACK)] ? $::env(FLAT_PORT_SLACK) : ""}]
 if {$mode eq "func" && $corner eq "slow"} {
   foreach {port least} $port_slack {
     set worst [lindex [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1] 0]
