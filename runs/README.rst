@@ -71,6 +71,18 @@ top_33   route stopped, memory pins      n/r             n/r       n/r       4,9
 top_34   route stopped, short            n/r             n/r       n/r       3,386       1        die 67,967 um2
 top_35   route stopped, 5 shorts         n/r             n/r       n/r       6,144       n/r      die 67,967 um2
 top_36   sign-off PASS, release          core +30.2 ps   0         +15.8 ps  6,144       0        die 67,967 um2
+lane_16  sign-off, buffer handshake      core +81.5 ps   0         +26.9 ps  n/r         0        66.3 x 72.4 um, 65%
+lane_17  sign-off, port buffer kept      core +97.7 ps   0         +27.8 ps  n/r         0        66.3 x 72.4 um, 64%
+lane_18  sign-off, signal ports only     core +96.1 ps   0         +11.5 ps  n/r         0        66.3 x 72.4 um, 64%
+top_37   final, first output ring        core -5.0 ps    see       +10.0 ps  8,898       0        die 67,967 um2
+                                                         record
+top_38   final, second output ring       core -38.9 ps   see       +10.1 ps  5,990       0        die 67,967 um2
+                                                         record
+top_39   final, 60 ps tree bound         core -38.5 ps   see       +5.5 ps   5,662       0        die 67,967 um2
+                                                         record
+top_40   route failed, memory clocks     n/r             n/r       n/r       7,048       144      die 67,967 um2
+top_41   final, internal hold aim        core +34.1 ps   0         -46.1 ps  9,693       0        die 67,967 um2
+top_42   sign-off, undriven read slots   core +40.2 ps   0         +9.7 ps   9,693       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 to 22 is the placed figure after the flow's repair,
@@ -88,3 +100,10 @@ built from lane run 15 and top run 36. Their WNS and hold are sign-off
 figures, at SS for setup and over every corner for hold, from a whole run or
 from the slack and electrical checks alone, as the stage column says; the
 overflow is the global route's.
+
+Lane runs 16 to 18 and top runs 37 to 42 belong to the work toward release
+1.2. The WNS and hold of lane runs 16 and 17 and of top runs 37 to 42 are the
+flow's final report (setup at SS, hold at the end of the routed hold stage);
+those of lane run 18 are sign-off's. Top run 42's netlist left the deskew's
+read slots undriven, so its timing stands for its layout only
+(``top_42_undeclared_valid.rst``).

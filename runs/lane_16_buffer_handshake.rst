@@ -1,5 +1,5 @@
 ===============================================================================
-Lane runs 16 and 17: elastic buffer handshake, port buffer kept
+Lane runs 16 to 18: elastic buffer handshake, port buffer kept
 ===============================================================================
 
 1. Cause
@@ -36,16 +36,27 @@ the port straight to the two reset pins of the receive reset synchronizer:
 =========================
 
 Every port net is kept as placement buffered it before that repair, at both
-levels (commit 09e8f36). Lane run 17 kept the port buffer on
-``rx_rst_n`` and is the lane of this release.
+levels (commit 09e8f36). Lane run 17 kept the port buffer on ``rx_rst_n``,
+but its sign-off failed the grid check: the supply nets had been fixed with
+the other port nets, so the fill cells added later did not join them
+(32,014 supply pins on no net). Lane run 18 fixes only the signal ports that
+placement buffered (commit 9feb021). Its netlist and its timing and
+abstract views are byte for byte those of lane run 17, and its sign-off run
+passed every layout check (grid, electrical, slack, DRC, LVS, IR).
 
 =================================  ================  ================  ================
-Figure (flow's final report)       Lane run 15       Lane run 16       Lane run 17
+Figure                             Lane run 15 (s/o) Lane run 16       Lane run 18 (s/o)
 =================================  ================  ================  ================
-Setup WNS, core_clk                +95.4 ps (s/o)    +81.5 ps          +97.7 ps
-Hold WNS, fast                     +11.7 ps (s/o)    +26.9 ps          +27.8 ps
-Hold cells of the routed stage     615 (s/o)         494               503
-Cell area (flow)                   2,998.4 um2 (s/o) 3,024 um2         3,018 um2
+Setup WNS, every mode and corner   +95.4 ps          +81.5 ps          +96.1 ps
+Hold WNS, every mode and corner    +11.7 ps          +26.9 ps          +11.5 ps
+Hold cells                         615               494               507
+Cell area                          2,998.36 um2      3,024 um2         2,994.22 um2
+Power, workload at TT              7.711 mW          not run           7.693 mW
+Static IR drop                     0.221%            not run           0.248%
 =================================  ================  ================  ================
 
-Figures marked (s/o) are sign-off's.
+Figures marked (s/o) are sign-off's; those of lane run 16 are the flow's
+final report. Lane run 18's sign-off ran while the testbench was being
+rebuilt, so its bench, coverage, mutant and gate-level checks do not count;
+continuous integration later passed its design, bench, coverage and mutant
+checks with the finished testbench (12 runs).
