@@ -1,5 +1,5 @@
 .. ============================================================================
-.. release.rst : hochtor-ohp releases 1.1 and 1.0
+.. release.rst : hochtor-ohp releases 1.2, 1.1 and 1.0
 .. ============================================================================
 
 =========================
@@ -8,6 +8,35 @@ hochtor-ohp release notes
 
 .. sectnum::
    :suffix: .
+
+Release 1.2 (in preparation)
+============================
+
+Summary
+-------
+
+Release 1.2 is a new RTL freeze, for three reasons: the clock report of release 1.1, whose core_clk skew missed 100 ps
+because the deskew skid clock gates took their enable from oduc_rx_ready in the same cycle; the unit simulation of the
+elastic buffer, which read stale words after some resets; and the mutant report, with two survivors. It is not yet
+released: its release run has not been made, and no layout of its final RTL has been signed off.
+
+- The deskew's ODUCn receive output is a ring of four entries a lane (specification, sections 4.1 and 8.10).
+  oduc_rx_ready reaches 43 registers only, and no clock gate, macro or datapath enable depends on it in the same
+  cycle. The port rules of the interface specification are kept. At the end of an alignment up to four words, not
+  three, are still delivered, oduc_rx_valid falls within six core cycles of core_rst_n, and a core reset drops the
+  held word.
+- The elastic buffer's read side becomes active only after it has seen the write side active (specification, section
+  5.4). A stopped or slow write clock is part of operation, and a slow core_clk is recovered by a core reset.
+- The testbench keeps twelve runs, reaches nothing inside the design and now checks every delivered word at the
+  ODUCn receive port against the line. A unit testbench of the elastic buffer runs in continuous integration.
+- The router's own commands of the top's layout scripts are tool hooks (``tools/tree_balance.tcl``,
+  ``tools/routed_repair.tcl``). The skid clock-delay buffers are gone. The top's tree is built to a 60 ps bound and
+  evened out to 40 ps. The routed hold stage gives paths between registers and memories a 10 ps aim and keeps 25 ps
+  for port paths (specification, section 7.8). Signal ports keep the buffer that placement gave them.
+- The clock report's insertion check and the flat timing's check of the paths from oduc_rx_ready are the project's
+  own; the first had passed an insertion over its limit before its fix.
+
+The figures of the latest layouts and what stays open are in the README.
 
 Release 1.1
 ===========
