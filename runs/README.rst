@@ -83,6 +83,7 @@ top_39   final, 60 ps tree bound         core -38.5 ps   see       +5.5 ps   5,6
 top_40   route failed, memory clocks     n/r             n/r       n/r       7,048       144      die 67,967 um2
 top_41   final, internal hold aim        core +34.1 ps   0         -46.1 ps  9,693       0        die 67,967 um2
 top_42   sign-off, undriven read slots   core +40.2 ps   0         +9.7 ps   9,693       0        die 67,967 um2
+top_43   route not closed, memory pins   n/r             n/r       n/r       6,402       40       die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 to 22 is the placed figure after the flow's repair,
@@ -101,7 +102,7 @@ figures, at SS for setup and over every corner for hold, from a whole run or
 from the slack and electrical checks alone, as the stage column says; the
 overflow is the global route's.
 
-Lane runs 16 to 18 and top runs 37 to 42 belong to the work toward release
+Lane runs 16 to 18 and top runs 37 to 43 belong to the work toward release
 1.2. The WNS and hold of lane runs 16 and 17 and of top runs 37 to 42 are the
 flow's final report (setup at SS, hold at the end of the routed hold stage);
 those of lane run 18 are sign-off's. Top run 42's netlist left the deskew's
