@@ -331,8 +331,10 @@ scan_in, scan_out                      chain       both       200 ps            
 =====================================  ==========  =========  ========  ========  ====================================
 
 The handshake signals that run against the data (oduc_rx_ready and oduc_tx_ready) take the budget of the framer's
-direction. oduc_rx_ready has the least margin. The worst setup path of top run 26 runs from it to the clock gate of a
-deskew skid stage, with +18.0 ps at sign-off (func, SS) and +7.2 ps in flat timing of the whole hierarchy.
+direction. In release 1.1 oduc_rx_ready had the least margin: the worst setup path of top run 26 ran from it to the
+clock gate of a deskew skid stage, with +18.0 ps at sign-off (func, SS) and +7.2 ps in flat timing. From release 1.2
+it reaches only the 43 registers of the receive output stage (specification, section 8.10), with +116.6 ps in flat
+timing on the layout of top run 42.
 
 The reset ports carry no clock in function. Their assertion is bounded inside the block to one period of their domain,
 and they have no hold check. In shift every port has 2.0 ns outside, which is 20% of the 10 ns period each way, from
