@@ -1175,8 +1175,12 @@ alignment onward), which must reach 73.0, and dropped_words, which must be 0.
 All twelve runs pass at EB_DEPTH 12 in Verilator and in the sign-off bench check, where the workload gave 73.121 on
 receive, 73.101 on transmit and no dropped words. They also pass at depths 6 and 8. Those two depths are a step of
 the project's continuous integration rather than extra benches of sign-off, because the sign-off mutant check reads the
-RTL without an extra bench's macro definitions. The benches catch 29 of 30 mutants and 20 of 20 in control logic at
-the lane, and 30 of 30 and 19 of 20 at the top, against bars of 26 and 14.
+RTL without an extra bench's macro definitions. On the RTL of release 1.2 so far, the benches catch 30 of 30 mutants
+and 20 of 20 in control logic at the lane, and 29 of 30 and 20 of 20 at the top, against bars of 26 and 14.
+
+A unit testbench of the elastic buffer alone (``tb/unit``) resets each side alone and in pairs at 16 clock phases,
+stops the write clock and restarts it at 4.0 ns or at its rate, in the receive and the transmit configuration at
+depths 12 and 6, and checks that every word read was written after the last reset, in order and once.
 
 Beside the sign-off command, the project checks the routed layouts with its own scripts, listed below.
 
@@ -1188,7 +1192,7 @@ Scan shift               a random stream shifted through every chain of the rout
 Four-state check         no one-bit control output of the top or the lane is unknown after reset, on the RTL and
                          on the routed netlists, whose flops start unknown
 Flat timing              setup and hold of the whole hierarchy, both netlists with each lane copy's parasitics,
-                         both modes at SS and FF
+                         both modes at SS and FF, and at least 100 ps of setup from oduc_rx_ready at SS
 Clock report             skew and insertion of core_clk and tx_clk from the block pin and of each rx_clk from its
                          lane pin, to every register (section 8.5)
 Gray bus report          delay and spread of every Gray pointer bus in the lane at SS and FF (section 5.3)
@@ -1198,4 +1202,6 @@ Floorplan check          utilization, channel widths, keep-outs, pin sides, macr
 
 Each of these scripts was seen to fail on a bad input: the scan shift, four-state, flat timing, clock, SLVT and
 floorplan checks in their tests, and the Gray bus report on a layout copy with one pointer source flop moved to the far
-corner of the lane (lane run 03).
+corner of the lane (lane run 03). The clock report's insertion check passed a tree over its limit until release 1.2,
+since it took the largest latency of the tree's last part; it failed on the tx_clk tree of top run 42 once fixed. The
+flat timing's check of oduc_rx_ready failed with a bar of 1,000 ps on the same layout.
