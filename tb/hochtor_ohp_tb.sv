@@ -1419,6 +1419,100 @@ module hochtor_ohp_tb;
   endtask
 
   // ==========================================================================
+  // Deskew age spread
+  // ==========================================================================
+
+  // Lane 5 trails the others under skew rotation 2. The records of lanes 6
+  // and 7 are moved later by line gaps while alignment is off, so the window
+  // in which all eight records are young grows to about 25 words. The enable
+  // is then written so that alignment is taken 5 to 6 words after lane 5's
+  // frame start, which sets bit 2 of the smallest age. The APB edge grid is
+  // coarser than that, so lane 5 is delayed by up to 8 more gaps to meet it.
+  localparam int     SPREAD_AGE_LOW    = 5;
+  localparam int     SPREAD_LEAD_WORDS = 60;
+  localparam int     SPREAD_TOLERANCE  = 1;
+
+  // APB edge that starts the CTRL write to the take, less the line edge that
+  // drives a frame start to its write into the deskew ring. The write waits
+  // behind overhead engine accesses, so the age of lane 5 moves by a few words
+  // with the seed (6 at the default seed).
+  localparam longint SPREAD_LATENCY_PS = 7_800;
+
+  task automatic line_gaps(input int lane, input int every, input int edges);
+    @(posedge rx_clk[lane]);
+    #1;
+    line_ctrl[lane].gap_every = 8'(every);
+    repeat (edges) @(posedge rx_clk[lane]);
+    #1;
+    line_ctrl[lane].gap_every = 8'd0;
+  endtask
+
+  task automatic check_age_spread();
+    logic [31:0] value;
+    longint      rx_period_ps;
+    longint      sof_ps;
+    longint      enable_ps;
+    real         age_low;
+    int          delay_words;
+    int          position [LANES];
+    int          position_min;
+    int          position_max;
+    int          expected;
+    int          measured;
+
+    // alignment off, lanes 6 and 7 moved later
+    apb_write(TOP_CTRL, 32'h0000_0000);
+    fork
+      line_gaps(6, 2, 64);
+      line_gaps(7, 2, 40);
+    join
+
+    // alignment edge and lane 5 delay
+    wait (gen_index[5] == FRAME_WORDS - SPREAD_LEAD_WORDS);
+    rx_period_ps = (RX_PERIOD_FS * 1_000_000 / (1_000_000 + rx_ppm) + 500) / 1000;
+    sof_ps = longint'($time) + SPREAD_LEAD_WORDS * rx_period_ps;
+    enable_ps = u_apb_clock.rise_at_or_after(sof_ps + SPREAD_AGE_LOW * rx_period_ps - SPREAD_LATENCY_PS);
+    age_low = real'(enable_ps + SPREAD_LATENCY_PS - sof_ps) / real'(rx_period_ps);
+    delay_words = int'($floor(age_low)) - SPREAD_AGE_LOW;
+    if (delay_words > 0) begin
+      line_gaps(5, 1, delay_words);
+    end
+
+    // skew in words from the line positions, one instant for all lanes
+    @(posedge rx_clk[5]);
+    #1;
+    for (int k = 0; k < LANES; k++) begin
+      position[k] = gen_frame[k] * FRAME_WORDS + gen_index[k];
+    end
+    position_min = position[0];
+    position_max = position[0];
+    for (int k = 1; k < LANES; k++) begin
+      position_min = position[k] < position_min ? position[k] : position_min;
+      position_max = position[k] > position_max ? position[k] : position_max;
+    end
+    expected = position_max - position_min;
+    if (position[5] != position_min) begin
+      fail($sformatf("age spread: lane 5 not the latest lane (positions %p)", position));
+    end
+
+    // alignment taken inside the window
+    if (longint'($time) + APB_PERIOD_FS / 1000 / 2 > enable_ps) begin
+      fail("age spread: CTRL write too late for the alignment edge");
+    end
+    wait_until(enable_ps - APB_PERIOD_FS / 1000 / 2);
+    apb_write(TOP_CTRL, 32'h0000_0001);
+    wait_aligned(2, "alignment for the age spread");
+
+    apb_read(TOP_DESKEW_STATUS, value);
+    measured = int'(value[15:8]);
+    $display("age spread %0d words, expected %0d, lane 5 age about %0.1f", measured, expected,
+             age_low - real'(delay_words));
+    if (measured < expected - SPREAD_TOLERANCE || measured > expected + SPREAD_TOLERANCE) begin
+      fail($sformatf("DESKEW_STATUS age spread %0d, expected %0d +/- %0d", measured, expected, SPREAD_TOLERANCE));
+    end
+  endtask
+
+  // ==========================================================================
   // Run: tx_idle
   // ==========================================================================
 
@@ -1480,6 +1574,8 @@ module hochtor_ohp_tb;
     if (framer_idle_cycles == 0) begin
       fail("framer never idle");
     end
+
+    check_age_spread();
   endtask
 
   // ==========================================================================
