@@ -84,10 +84,14 @@ report. The freeze commit is named once the top of the 1.2 RTL has been signed o
 - Flat timing misses hold by 1.3 ps at FF on one path, from the scan_in[14] port through the top to the first flop of
   a transmit chain of lane 4, in both modes.
 - One mutant of the top survives: bit 2 of lane 5's captured record age in the minimum of the age spread
-  (`rtl/top/deskew.sv`, line 233).
-- The lane's sign-off of lane run 18 ran while the testbench was being rebuilt; its design, bench, coverage and mutant
-  checks passed afterwards in continuous integration, and its gate-level check has not been run with the finished
-  testbench.
+  (`rtl/top/deskew.sv`, line 233). The `tx_idle` run now reads the age spread after an alignment with lane 5 trailing
+  and checks it against the lane skew; it caught this change on a private copy of the RTL at the bench's default
+  seed, but in the sign-off mutant check of commit `1e6a4d1` the mutant still survived. Lane 5's age at the
+  alignment depends on when an APB write reaches the deskew, and there its bit 2 was not set. A check that retries the
+  alignment until the age has that bit is the next step.
+- The lane's whole sign-off run of lane run 18 ran while the testbench was being rebuilt. With the finished testbench
+  (commit `9c9960b`) its design, bench, coverage, power and gate-level checks passed in a partial run (gate-level 24
+  of 24), and its mutant check in continuous integration; a whole run with `--record` is still to be made.
 - The benches take about 150 s together on a loaded machine against the 40 s that sign-off recommends. Trace
   acceptance alone needs 234 us of simulated time.
 - The end of an alignment can only be seen from the port, so the testbench no longer bounds the words delivered
@@ -110,7 +114,9 @@ It runs the model tests, the tests of the project's own checks, the four-state c
 checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, the benches at depths 6 and 8, the lane
 flow through global placement with its checks and equivalence proof, the early sign-off runs of both levels and the
 top's synthesis, and prints `N passed, N failed`. On commit `a275866`, the release 1.1 commit, it passed all 18 steps in a clean clone
-with an empty home folder in about 14 minutes. It now has 19 steps, with the elastic buffer's unit testbench.
+with an empty home folder in about 14 minutes. It now has 19 steps, with the elastic buffer's unit testbench, and on
+commit `1e6a4d1` it passed all 19 in a clean clone with an empty home folder in about 24 minutes, over the 20 minutes
+it aims at.
 
 `make signoff` rebuilds both levels to GDS, builds their views and standalone constraints, applies every ECO under
 `eco/` to copies of the released layouts (the null ECO must give them back unchanged), runs the sign-off command on
