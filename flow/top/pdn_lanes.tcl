@@ -263,3 +263,6 @@ foreach west [lrange $south_lanes 0 end-1] east [lrange $south_lanes 1 end] {
 }
 
 utl::info FLW 42 "$blockages placement blockages over edge rows and lane gaps"
+
+# The grid is drawn, so the memory pin edges get their obstructions now
+source [file join [file dirname [info script]] memory_pin_edges.tcl]
