@@ -14,10 +14,10 @@ set ::hold_lib_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # reference register moves between the flow and sign-off, so only the
 # extraction's spread counts against them. Paths from or to a port keep the
 # main aim.
-proc routed_hold_ends { args } {
+proc routed_hold_ends { aim args } {
   set ends [dict create]
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
-                  -slack_max [expr {$::hold_aim - 0.001}] {*}$args] {
+                  -slack_max [expr {$aim - 0.001}] {*}$args] {
     dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
   }
   return $ends
@@ -30,9 +30,10 @@ proc routed_hold_repair {} {
   unset_dont_use $::hold_lib_cells
   if {[env_var_exists_and_non_empty INTERNAL_HOLD_MARGIN]} {
     repair_timing -hold -hold_margin $::env(INTERNAL_HOLD_MARGIN) -verbose {*}$::env(ROUTED_HOLD_ARGS)
-    set port_ends [dict merge [routed_hold_ends -from [all_inputs]] [routed_hold_ends -to [all_outputs]]]
+    set port_ends [dict merge [routed_hold_ends $::hold_aim -from [all_inputs]] \
+                              [routed_hold_ends $::hold_aim -to [all_outputs]]]
     set held {}
-    dict for {name pin} [routed_hold_ends] {
+    dict for {name pin} [routed_hold_ends $::hold_aim] {
       if {![dict exists $port_ends $name]} {
         lappend held $pin
       }
@@ -49,7 +50,42 @@ proc routed_hold_repair {} {
   } else {
     repair_timing -hold -hold_margin $::hold_aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
   }
+  if {[env_var_exists_and_non_empty PARTITION_PORT_HOLD_MARGIN]} {
+    routed_hold_partition_ports $::env(PARTITION_PORT_HOLD_MARGIN)
+  }
   set_dont_use $::hold_lib_cells
+}
+
+# Paths from an input port straight into a hardened partition's pin take a
+# larger aim where PARTITION_PORT_HOLD_MARGIN sets one. The port budget
+# counts from the mean register arrival of its clock, which this level reads
+# over its own registers and flat timing over the partitions' too; every
+# other end is held out of the check meanwhile.
+proc routed_hold_partition_ports { aim } {
+  set block [ord::get_db_block]
+  set partition_ends {}
+  set held {}
+  dict for {name pin} [routed_hold_ends $aim] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock] && \
+        [llength [find_timing_paths -path_delay min -corner fast -from [all_inputs] -to $pin \
+                    -slack_max [expr {$aim - 0.001}]]] > 0} {
+      lappend partition_ends $name
+    } else {
+      lappend held $pin
+    }
+  }
+  utl::info FLW 98 "[llength $partition_ends] partition pins fed by ports to $aim ps"
+  if {[llength $partition_ends] == 0} {
+    return
+  }
+  if {[llength $held] > 0} {
+    set_false_path -hold -to $held
+  }
+  repair_timing -hold -hold_margin $aim -verbose {*}$::env(ROUTED_HOLD_ARGS)
+  if {[llength $held] > 0} {
+    unset_path_exceptions -hold -to $held
+  }
 }
 
 proc routed_hold_report { title } {

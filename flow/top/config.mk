@@ -138,6 +138,13 @@ export ROUTED_HOLD_MARGIN = 25
 # median 19.3 ps of slack without it, and in top run 39 the data inputs of
 # the trace memory took three delay cells each and lost 38.5 ps of setup.
 export INTERNAL_HOLD_MARGIN = 10
+# A path from a port straight into a lane pin is judged in flat timing from
+# the mean tx_clk or core_clk arrival over the lanes' registers as well as
+# the top's. The top's own registers are clocked later, so in top run 42
+# flat timing read -1.3 ps on scan_in[14] into lane 4's transmit chain, where
+# the top had met the 25 ps port aim: a gap of at least 26.3 ps. These paths
+# take the port aim plus that gap, rounded up.
+export PARTITION_PORT_HOLD_MARGIN = 55
 export HOLD_DELAY_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The lane's GDS is merged into the top's. The memories are abstracts with
