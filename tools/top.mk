@@ -90,7 +90,7 @@ $(TOP_SYNTH)/hochtor_ohp.v: $(TOP_SOURCES) constraints/hochtor_ohp_func.sdc tool
 # ============================================================================
 
 TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,config.mk floorplan.tcl outline.tcl macros.tcl pins.tcl rows.tcl scan_swap.tcl \
-                       pdn.tcl pdn_lanes.tcl post_global_place.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl \
+                       pdn.tcl pdn_lanes.tcl memory_pin_edges.tcl post_global_place.tcl scan_stitch.tcl cts_memory_clocks.tcl cts_repair.tcl \
                        route_repair.tcl) flow/common/spares.tcl flow/common/routed_hold.tcl \
                      tools/route_memory_nets.tcl tools/tree_balance.tcl tools/routed_repair.tcl
 
