@@ -1424,34 +1424,51 @@ module hochtor_ohp_tb;
 
   // Lane 5 trails the others under skew rotation 2. The records of lanes 6
   // and 7 are moved later by line gaps while alignment is off, so the window
-  // in which all eight records are young grows to about 25 words. The enable
-  // is then written so that alignment is taken 5 to 6 words after lane 5's
+  // in which all eight records are young grows to about 30 words. The enable
+  // is then written so that alignment is taken about 22 words after lane 5's
   // frame start, which sets bit 2 of the smallest age. The APB edge grid is
-  // coarser than that, so lane 5 is delayed by up to 8 more gaps to meet it.
-  localparam int     SPREAD_AGE_LOW    = 5;
+  // coarser than that, so every lane is delayed by up to 8 more gaps to meet
+  // it.
+  //
+  // The CTRL write waits for the overhead engine's lane access under way, so
+  // the take lands anywhere in a range of about 6 words. The take is found
+  // again from the ODUCn sof that follows it, which gives lane 5's age to
+  // within 0.6 words, and alignment is repeated until that age is between 20
+  // and 23. About 6 alignments in 10 land there.
+  localparam int     SPREAD_AGE_TARGET = 22;
+  localparam real    SPREAD_AGE_LOW    = 19.8;
+  localparam real    SPREAD_AGE_HIGH   = 23.2;
+  localparam int     SPREAD_ATTEMPTS   = 10;
   localparam int     SPREAD_LEAD_WORDS = 60;
   localparam int     SPREAD_TOLERANCE  = 1;
 
   // APB edge that starts the CTRL write to the take, less the line edge that
-  // drives a frame start to its write into the deskew ring. The write waits
-  // behind overhead engine accesses, so the age of lane 5 moves by a few words
-  // with the seed (6 at the default seed).
+  // drives a frame start to its write into the deskew ring, with an average
+  // wait for the engine
   localparam longint SPREAD_LATENCY_PS = 7_800;
 
+  // Line edge of lane 5's frame start to a take at age 0, and the take to the
+  // ODUCn sof
+  localparam longint SPREAD_RING_PS    = 12_830;
+  localparam int     SPREAD_SOF_CYCLES = 4;
+
   task automatic line_gaps(input int lane, input int every, input int edges);
-    @(posedge rx_clk[lane]);
-    #1;
-    line_ctrl[lane].gap_every = 8'(every);
-    repeat (edges) @(posedge rx_clk[lane]);
-    #1;
-    line_ctrl[lane].gap_every = 8'd0;
+    if (edges > 0) begin
+      @(posedge rx_clk[lane]);
+      #1;
+      line_ctrl[lane].gap_every = 8'(every);
+      repeat (edges) @(posedge rx_clk[lane]);
+      #1;
+      line_ctrl[lane].gap_every = 8'd0;
+    end
   endtask
 
-  task automatic check_age_spread();
+  task automatic align_for_spread(output real lane_age);
     logic [31:0] value;
     longint      rx_period_ps;
     longint      sof_ps;
     longint      enable_ps;
+    longint      take_ps;
     real         age_low;
     int          delay_words;
     int          position [LANES];
@@ -1460,23 +1477,23 @@ module hochtor_ohp_tb;
     int          expected;
     int          measured;
 
-    // alignment off, lanes 6 and 7 moved later
-    apb_write(TOP_CTRL, 32'h0000_0000);
-    fork
-      line_gaps(6, 2, 64);
-      line_gaps(7, 2, 40);
-    join
-
-    // alignment edge and lane 5 delay
+    // alignment edge and lane delays
     wait (gen_index[5] == FRAME_WORDS - SPREAD_LEAD_WORDS);
     rx_period_ps = (RX_PERIOD_FS * 1_000_000 / (1_000_000 + rx_ppm) + 500) / 1000;
     sof_ps = longint'($time) + SPREAD_LEAD_WORDS * rx_period_ps;
-    enable_ps = u_apb_clock.rise_at_or_after(sof_ps + SPREAD_AGE_LOW * rx_period_ps - SPREAD_LATENCY_PS);
+    enable_ps = u_apb_clock.rise_at_or_after(sof_ps + SPREAD_AGE_TARGET * rx_period_ps - SPREAD_LATENCY_PS);
     age_low = real'(enable_ps + SPREAD_LATENCY_PS - sof_ps) / real'(rx_period_ps);
-    delay_words = int'($floor(age_low)) - SPREAD_AGE_LOW;
-    if (delay_words > 0) begin
+    delay_words = int'($floor(age_low)) - SPREAD_AGE_TARGET;
+    fork
+      line_gaps(0, 1, delay_words);
+      line_gaps(1, 1, delay_words);
+      line_gaps(2, 1, delay_words);
+      line_gaps(3, 1, delay_words);
+      line_gaps(4, 1, delay_words);
       line_gaps(5, 1, delay_words);
-    end
+      line_gaps(6, 1, delay_words);
+      line_gaps(7, 1, delay_words);
+    join
 
     // skew in words from the line positions, one instant for all lanes
     @(posedge rx_clk[5]);
@@ -1500,15 +1517,46 @@ module hochtor_ohp_tb;
       fail("age spread: CTRL write too late for the alignment edge");
     end
     wait_until(enable_ps - APB_PERIOD_FS / 1000 / 2);
-    apb_write(TOP_CTRL, 32'h0000_0001);
-    wait_aligned(2, "alignment for the age spread");
+    fork
+      apb_write(TOP_CTRL, 32'h0000_0001);
+      begin
+        wait_aligned(2, "alignment for the age spread");
+        take_ps = longint'($time) - SPREAD_SOF_CYCLES * core_period_ps;
+      end
+    join
+    lane_age = real'(take_ps - sof_ps - delay_words * rx_period_ps - SPREAD_RING_PS) / real'(rx_period_ps);
 
     apb_read(TOP_DESKEW_STATUS, value);
     measured = int'(value[15:8]);
-    $display("age spread %0d words, expected %0d, lane 5 age about %0.1f", measured, expected,
-             age_low - real'(delay_words));
+    $display("age spread %0d words, expected %0d, lane 5 age %0.1f", measured, expected, lane_age);
     if (measured < expected - SPREAD_TOLERANCE || measured > expected + SPREAD_TOLERANCE) begin
       fail($sformatf("DESKEW_STATUS age spread %0d, expected %0d +/- %0d", measured, expected, SPREAD_TOLERANCE));
+    end
+  endtask
+
+  task automatic check_age_spread();
+    real lane_age;
+    int  attempts;
+
+    // alignment off, lanes 6 and 7 moved later
+    apb_write(TOP_CTRL, 32'h0000_0000);
+    fork
+      line_gaps(6, 2, 64);
+      line_gaps(7, 2, 40);
+    join
+
+    // alignments until bit 2 of lane 5's age is set
+    attempts = 0;
+    do begin
+      if (attempts > 0) begin
+        apb_write(TOP_CTRL, 32'h0000_0000);
+      end
+      align_for_spread(lane_age);
+      attempts++;
+    end while ((lane_age < SPREAD_AGE_LOW || lane_age > SPREAD_AGE_HIGH) && attempts < SPREAD_ATTEMPTS);
+    if (lane_age < SPREAD_AGE_LOW || lane_age > SPREAD_AGE_HIGH) begin
+      fail($sformatf("age spread: lane 5's age outside %0.1f to %0.1f words in %0d alignments",
+                     SPREAD_AGE_LOW, SPREAD_AGE_HIGH, SPREAD_ATTEMPTS));
     end
   endtask
 
