@@ -56,20 +56,73 @@ proc routed_hold_repair {} {
   set_dont_use $::hold_lib_cells
 }
 
+# Where HOLD_KEEP_DRIVERS_OVER sets a span in um, the cells that drive a net
+# whose pins span more than that keep their size through this stage's
+# repairs, which may still put cells on their nets. Sizing such a driver
+# down adds far more delay on the routed wire than the repairs reckon with.
+proc routed_hold_keep_drivers {} {
+  if {![env_var_exists_and_non_empty HOLD_KEEP_DRIVERS_OVER]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set span  [expr {round($::env(HOLD_KEEP_DRIVERS_OVER) * [$block getDbUnitsPerMicron])}]
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set x0 {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      if {$x0 eq ""} {
+        lassign [list $x $y $x $y] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && $x0 ne "" && ($x1 - $x0) + ($y1 - $y0) > $span && \
+        ![[$driver getMaster] isBlock] && ![$driver isDoNotTouch]} {
+      $driver setDoNotTouch 1
+      lappend kept $driver
+    }
+  }
+  utl::info FLW 96 "[llength $kept] drivers of nets over $::env(HOLD_KEEP_DRIVERS_OVER) um keep their size"
+  return $kept
+}
+
 # Paths from an input port straight into a hardened partition's pin take a
-# larger aim where PARTITION_PORT_HOLD_MARGIN sets one. The port budget
-# counts from the mean register arrival of its clock, which this level reads
-# over its own registers and flat timing over the partitions' too; every
-# other end is held out of the check meanwhile.
+# larger aim where PARTITION_PORT_HOLD_MARGIN sets one, for ports on the
+# clocks of PARTITION_PORT_HOLD_CLOCKS. Their budgets count from the mean
+# register arrival of the clock, which this level reads over its own
+# registers and flat timing over the partitions' too. Every other end is
+# held out of the check meanwhile.
 proc routed_hold_partition_ports { aim } {
   set block [ord::get_db_block]
+  set clocks $::env(PARTITION_PORT_HOLD_CLOCKS)
   set partition_ends {}
   set held {}
   dict for {name pin} [routed_hold_ends $aim] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock] && \
-        [llength [find_timing_paths -path_delay min -corner fast -from [all_inputs] -to $pin \
-                    -slack_max [expr {$aim - 0.001}]]] > 0} {
+    set from_port 0
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      foreach path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -to $pin \
+                      -slack_max [expr {$aim - 0.001}]] {
+        if {[get_full_name [get_property $path startpoint_clock]] in $clocks} {
+          set from_port 1
+        }
+      }
+    }
+    if {$from_port} {
       lappend partition_ends $name
     } else {
       lappend held $pin
@@ -131,6 +184,7 @@ foreach inst [$block getInsts] {
 
 # ROUTED_HOLD_ARGS carries the router's own options for this repair, set
 # with the tool settings
+set kept [routed_hold_keep_drivers]
 routed_hold_repair
 
 # Repair put some delay cells beside the driver of a long memory data net,
@@ -187,6 +241,9 @@ foreach inst [$block getInsts] {
 # Limits on the new nets, then hold once more where that took delay away
 repair_design
 routed_hold_repair
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 
 # Only new, resized and moved cells are legalized; every other cell is locked
 # around the placer and then given back its own status

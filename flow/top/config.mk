@@ -18,8 +18,9 @@ export LANE_VIEWS ?= $(PROJECT_DIR)/build/flow_lane/views
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/hochtor_ohp_func.sdc
 
-# The flow drops SDC_FILE after synthesis; the clock tree hook reads this one
-export TOP_SDC = $(SDC_FILE)
+# The flow drops SDC_FILE after synthesis; the clock tree hook reads these,
+# the functional constraints and the flow's own additions
+export TOP_SDC = $(SDC_FILE) $(PROJECT_DIR)/constraints/hochtor_ohp_flow.sdc
 
 MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
               $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
@@ -143,8 +144,17 @@ export INTERNAL_HOLD_MARGIN = 10
 # the top's. The top's own registers are clocked later, so in top run 42
 # flat timing read -1.3 ps on scan_in[14] into lane 4's transmit chain, where
 # the top had met the 25 ps port aim: a gap of at least 26.3 ps. These paths
-# take the port aim plus that gap, rounded up.
+# take the port aim plus that gap, rounded up. The receive ports count from
+# their rx_clk pin at both levels and keep the port aim: given this one, they
+# took 1,038 delay cells in top run 44 and 34 ps of setup.
 export PARTITION_PORT_HOLD_MARGIN = 55
+export PARTITION_PORT_HOLD_CLOCKS = core_clk tx_clk apb_clk
+
+# The drivers of nets that span more than 40 um keep their size through the
+# hold repair. In top run 46 it sized the BUFx5 on 190 um of wire from a
+# deskew slice's input register to its memory into an HB1xp67, and that
+# path went from +358 ps to -37.9 ps of setup.
+export HOLD_KEEP_DRIVERS_OVER = 40
 export HOLD_DELAY_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The lane's GDS is merged into the top's. The memories are abstracts with

@@ -115,7 +115,9 @@ utl::info FLW 52 "[llength $memory_clock_pins] memory clock pins on buffers besi
 # Port budgets count from the mean clock arrival at the registers, which only
 # exists once the tree is built, so the constraints are read again here
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+foreach sdc $::env(TOP_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

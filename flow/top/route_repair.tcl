@@ -26,3 +26,14 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Hold last, on the wires that stay
 source [file join [file dirname [info script]] .. common routed_hold.tcl]
+
+# The hold stage repairs the limits on the nets it changed before they are
+# routed, on estimated wires, and 56 pins of top run 49 broke the slew
+# limit at SS once routed. Setup and the limits are repaired once more on
+# the extraction after it, by the same hook; its rounds are undone where
+# they lose hold.
+unset_case_analysis [get_ports scan_en]
+source $::env(ROUTED_REPAIR_TCL)
+set_case_analysis 0 [get_ports scan_en]
+routed_hold_extract $::env(RESULTS_DIR)/5_2_route_final.spef
+routed_hold_report final
