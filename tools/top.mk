@@ -48,6 +48,11 @@ top_check_floorplan = python3 scripts/check_floorplan.py $(1) \
 # 110 to 89 ps before its evening-out (top run 39).
 TOP_CTS_ARGS = -max_skew 60
 
+# The routed hold repair keeps the 30 ps of setup that the routed repair
+# before it aimed at. At its default of 0, delay cells on the ODUCn port
+# paths took the top from +33.4 ps to -14.4 ps of setup (top run 45).
+TOP_HOLD_SETUP_ARGS = -setup_margin 30
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) \
            CTS_ARGS='$(TOP_CTS_ARGS)' \
@@ -56,7 +61,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            OPENROAD_EXE=$(PNR) \
            SYNTH_NETLIST_FILES=$(TOP_SYNTH)/hochtor_ohp.v \
            DONT_USE_CELLS='$(TOP_DONT_USE)' \
-           ROUTED_HOLD_ARGS='$(ROUTED_HOLD_ARGS)' \
+           ROUTED_HOLD_ARGS='$(ROUTED_HOLD_ARGS) $(TOP_HOLD_SETUP_ARGS)' \
            PRE_DETAIL_ROUTE_TCL=$(abspath tools/route_memory_nets.tcl) \
            TREE_BALANCE_TCL=$(abspath tools/tree_balance.tcl) \
            ROUTED_REPAIR_TCL=$(abspath tools/routed_repair.tcl) \
@@ -97,13 +102,13 @@ TOP_LAYOUT_SCRIPTS = $(addprefix flow/top/,config.mk floorplan.tcl outline.tcl m
 # The flow takes this netlist as it stands and would not notice a new one,
 # a new lane view or a new floorplan script, so any of them clears every
 # stage after it
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/hochtor_ohp.v constraints/hochtor_ohp_func.sdc \
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/hochtor_ohp.v constraints/hochtor_ohp_func.sdc constraints/hochtor_ohp_flow.sdc \
                             $(TOP_LANE_VIEWS)/ohp_lane.lef $(TOP_LANE_VIEWS)/ohp_lane_slow.lib \
                             $(TOP_LAYOUT_SCRIPTS)
 	rm -rf $(TOP_RESULTS) $(TOP_LOGS) $(TOP_BUILD)/objects $(TOP_BUILD)/reports
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
 	cp $(TOP_SYNTH)/hochtor_ohp.v $(TOP_RESULTS)/1_2_yosys.v
-	cp constraints/hochtor_ohp_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cat constraints/hochtor_ohp_func.sdc constraints/hochtor_ohp_flow.sdc > $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Each stage's database is also written as DEF
 define top_def
