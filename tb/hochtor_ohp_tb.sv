@@ -1424,32 +1424,36 @@ module hochtor_ohp_tb;
 
   // Lane 5 trails the others under skew rotation 2. The records of lanes 6
   // and 7 are moved later by line gaps while alignment is off, so the window
-  // in which all eight records are young grows to about 30 words. The enable
-  // is then written so that alignment is taken about 22 words after lane 5's
-  // frame start, which sets bit 2 of the smallest age. The APB edge grid is
-  // coarser than that, so every lane is delayed by up to 8 more gaps to meet
-  // it.
+  // in which all eight records are young grows to about 30 words. Alignment
+  // is then taken while the age of the latest lane has bit 2 set, first with
+  // lane 5 latest, then with lane 2 moved behind it, as the two sit on
+  // opposite inputs of their pair's minimum. The APB edge grid is coarser
+  // than a word, so every lane is delayed by up to 8 more gaps to meet it.
   //
-  // The CTRL write waits for the overhead engine's lane access under way, so
-  // the take lands anywhere in a range of about 6 words. The take is found
-  // again from the ODUCn sof that follows it, which gives lane 5's age to
-  // within 0.6 words, and alignment is repeated until that age is between 20
-  // and 23. About 6 alignments in 10 land there.
-  localparam int     SPREAD_AGE_TARGET = 22;
-  localparam real    SPREAD_AGE_LOW    = 19.8;
-  localparam real    SPREAD_AGE_HIGH   = 23.2;
-  localparam int     SPREAD_ATTEMPTS   = 10;
+  // The CTRL write waits for the overhead engine's access under way, so the
+  // take lands anywhere in a range of about 6 words, often at the same place
+  // from one frame to the next. The take is found again from the ODUCn sof
+  // that follows it, which gives the latest lane's age to within half a word.
+  // Alignment is repeated until that age has bit 2 set with SPREAD_AGE_MARGIN
+  // to spare, each time with 3 more gaps (modulo 8) in the latest lane just
+  // after its frame start. These are made up in the other lanes before the
+  // next alignment.
   localparam int     SPREAD_LEAD_WORDS = 60;
   localparam int     SPREAD_TOLERANCE  = 1;
+  localparam int     SPREAD_ATTEMPTS   = 16;
+  localparam int     SPREAD_GAP_STEP   = 3;
+  localparam real    SPREAD_AGE_MARGIN = 0.1;
+  localparam int     SPREAD_LANE2_GAPS = 96;
 
   // APB edge that starts the CTRL write to the take, less the line edge that
   // drives a frame start to its write into the deskew ring, with an average
   // wait for the engine
   localparam longint SPREAD_LATENCY_PS = 7_800;
 
-  // Line edge of lane 5's frame start to a take at age 0, and the take to the
-  // ODUCn sof
-  localparam longint SPREAD_RING_PS    = 12_830;
+  // Line edge of a frame start to a take at age 0, which puts the age
+  // estimate's error between -0.5 and +0.5 words, and the take to the ODUCn
+  // sof
+  localparam longint SPREAD_RING_PS    = 12_910;
   localparam int     SPREAD_SOF_CYCLES = 4;
 
   task automatic line_gaps(input int lane, input int every, input int edges);
@@ -1463,7 +1467,23 @@ module hochtor_ohp_tb;
     end
   endtask
 
-  task automatic align_for_spread(output real lane_age);
+  task automatic delay_lanes(input int lane, input int own_gaps, input int other_gaps);
+    fork
+      line_gaps(0, 1, lane == 0 ? own_gaps : other_gaps);
+      line_gaps(1, 1, lane == 1 ? own_gaps : other_gaps);
+      line_gaps(2, 1, lane == 2 ? own_gaps : other_gaps);
+      line_gaps(3, 1, lane == 3 ? own_gaps : other_gaps);
+      line_gaps(4, 1, lane == 4 ? own_gaps : other_gaps);
+      line_gaps(5, 1, lane == 5 ? own_gaps : other_gaps);
+      line_gaps(6, 1, lane == 6 ? own_gaps : other_gaps);
+      line_gaps(7, 1, lane == 7 ? own_gaps : other_gaps);
+    join
+  endtask
+
+  // The latest lane's gaps after its frame start in the alignment before are
+  // made up in the other lanes first, so the skew stays as it was
+  task automatic align_for_spread(input int latest, input int target, input int owed_gaps, input int late_gaps,
+                                  output real latest_age);
     logic [31:0] value;
     longint      rx_period_ps;
     longint      sof_ps;
@@ -1478,25 +1498,16 @@ module hochtor_ohp_tb;
     int          measured;
 
     // alignment edge and lane delays
-    wait (gen_index[5] == FRAME_WORDS - SPREAD_LEAD_WORDS);
+    wait (gen_index[latest] == FRAME_WORDS - SPREAD_LEAD_WORDS);
     rx_period_ps = (RX_PERIOD_FS * 1_000_000 / (1_000_000 + rx_ppm) + 500) / 1000;
     sof_ps = longint'($time) + SPREAD_LEAD_WORDS * rx_period_ps;
-    enable_ps = u_apb_clock.rise_at_or_after(sof_ps + SPREAD_AGE_TARGET * rx_period_ps - SPREAD_LATENCY_PS);
+    enable_ps = u_apb_clock.rise_at_or_after(sof_ps + target * rx_period_ps - SPREAD_LATENCY_PS);
     age_low = real'(enable_ps + SPREAD_LATENCY_PS - sof_ps) / real'(rx_period_ps);
-    delay_words = int'($floor(age_low)) - SPREAD_AGE_TARGET;
-    fork
-      line_gaps(0, 1, delay_words);
-      line_gaps(1, 1, delay_words);
-      line_gaps(2, 1, delay_words);
-      line_gaps(3, 1, delay_words);
-      line_gaps(4, 1, delay_words);
-      line_gaps(5, 1, delay_words);
-      line_gaps(6, 1, delay_words);
-      line_gaps(7, 1, delay_words);
-    join
+    delay_words = int'($floor(age_low)) - target;
+    delay_lanes(latest, delay_words, delay_words + owed_gaps);
 
     // skew in words from the line positions, one instant for all lanes
-    @(posedge rx_clk[5]);
+    @(posedge rx_clk[latest]);
     #1;
     for (int k = 0; k < LANES; k++) begin
       position[k] = gen_frame[k] * FRAME_WORDS + gen_index[k];
@@ -1507,36 +1518,73 @@ module hochtor_ohp_tb;
       position_min = position[k] < position_min ? position[k] : position_min;
       position_max = position[k] > position_max ? position[k] : position_max;
     end
-    expected = position_max - position_min;
-    if (position[5] != position_min) begin
-      fail($sformatf("age spread: lane 5 not the latest lane (positions %p)", position));
+    expected = position_max - position_min + late_gaps;
+    if (position[latest] != position_min) begin
+      fail($sformatf("age spread: lane %0d not the latest lane (positions %p)", latest, position));
     end
 
-    // alignment taken inside the window
+    // alignment taken inside the window, gaps after the latest frame start
     if (longint'($time) + APB_PERIOD_FS / 1000 / 2 > enable_ps) begin
       fail("age spread: CTRL write too late for the alignment edge");
     end
-    wait_until(enable_ps - APB_PERIOD_FS / 1000 / 2);
     fork
-      apb_write(TOP_CTRL, 32'h0000_0001);
+      if (late_gaps > 0) begin
+        wait (gen_index[latest] == 1);
+        line_gaps(latest, 1, late_gaps);
+      end
       begin
-        wait_aligned(2, "alignment for the age spread");
-        take_ps = longint'($time) - SPREAD_SOF_CYCLES * core_period_ps;
+        wait_until(enable_ps - APB_PERIOD_FS / 1000 / 2);
+        fork
+          apb_write(TOP_CTRL, 32'h0000_0001);
+          begin
+            wait_aligned(2, "alignment for the age spread");
+            take_ps = longint'($time) - SPREAD_SOF_CYCLES * core_period_ps;
+          end
+        join
       end
     join
-    lane_age = real'(take_ps - sof_ps - delay_words * rx_period_ps - SPREAD_RING_PS) / real'(rx_period_ps);
+    latest_age = real'(take_ps - sof_ps - delay_words * rx_period_ps - SPREAD_RING_PS) / real'(rx_period_ps)
+                 - real'(late_gaps);
 
     apb_read(TOP_DESKEW_STATUS, value);
     measured = int'(value[15:8]);
-    $display("age spread %0d words, expected %0d, lane 5 age %0.1f", measured, expected, lane_age);
+    $display("age spread %0d words, expected %0d, lane %0d age %0.1f after %0d gaps", measured, expected, latest,
+             latest_age, late_gaps);
     if (measured < expected - SPREAD_TOLERANCE || measured > expected + SPREAD_TOLERANCE) begin
       fail($sformatf("DESKEW_STATUS age spread %0d, expected %0d +/- %0d", measured, expected, SPREAD_TOLERANCE));
     end
   endtask
 
-  task automatic check_age_spread();
-    real lane_age;
+  function automatic bit bit2_surely_set(input real age);
+    real phase;
+    phase = age - 8.0 * $floor(age / 8.0);
+    return age > 0.0 && age < 32.0 && phase >= 3.5 + SPREAD_AGE_MARGIN && phase <= 7.5 - SPREAD_AGE_MARGIN;
+  endfunction
+
+  // The latest lane lags the others by late_gaps at the end
+  task automatic age_spread_with(input int latest, input int target, output int late_gaps);
+    real latest_age;
+    int  owed_gaps;
     int  attempts;
+
+    late_gaps = 0;
+    attempts = 0;
+    do begin
+      if (attempts > 0) begin
+        apb_write(TOP_CTRL, 32'h0000_0000);
+      end
+      owed_gaps = late_gaps;
+      late_gaps = (SPREAD_GAP_STEP * attempts) % 8;
+      align_for_spread(latest, target, owed_gaps, late_gaps, latest_age);
+      attempts++;
+    end while (!bit2_surely_set(latest_age) && attempts < SPREAD_ATTEMPTS);
+    if (!bit2_surely_set(latest_age)) begin
+      fail($sformatf("age spread: bit 2 of lane %0d's age not set in %0d alignments", latest, SPREAD_ATTEMPTS));
+    end
+  endtask
+
+  task automatic check_age_spread();
+    int lag;
 
     // alignment off, lanes 6 and 7 moved later
     apb_write(TOP_CTRL, 32'h0000_0000);
@@ -1545,19 +1593,14 @@ module hochtor_ohp_tb;
       line_gaps(7, 2, 40);
     join
 
-    // alignments until bit 2 of lane 5's age is set
-    attempts = 0;
-    do begin
-      if (attempts > 0) begin
-        apb_write(TOP_CTRL, 32'h0000_0000);
-      end
-      align_for_spread(lane_age);
-      attempts++;
-    end while ((lane_age < SPREAD_AGE_LOW || lane_age > SPREAD_AGE_HIGH) && attempts < SPREAD_ATTEMPTS);
-    if (lane_age < SPREAD_AGE_LOW || lane_age > SPREAD_AGE_HIGH) begin
-      fail($sformatf("age spread: lane 5's age outside %0.1f to %0.1f words in %0d alignments",
-                     SPREAD_AGE_LOW, SPREAD_AGE_HIGH, SPREAD_ATTEMPTS));
-    end
+    // lane 5 latest
+    age_spread_with(5, 22, lag);
+
+    // lane 5's lag made up, lane 2 moved 48 words later, behind lane 5
+    apb_write(TOP_CTRL, 32'h0000_0000);
+    delay_lanes(5, 0, lag);
+    line_gaps(2, 2, SPREAD_LANE2_GAPS);
+    age_spread_with(2, 16, lag);
   endtask
 
   // ==========================================================================
