@@ -25,22 +25,25 @@ hochtor_ohp,timed_endpoints,47501
 hochtor_ohp,wire_length_um,850949
 ohp_lane,bench_cycles,10309
 ohp_lane,bench_dropped_words,0
+ohp_lane,bench_first_stall_ending_alignment,40
+ohp_lane,bench_line_tx_words_across_core_clk_restarts,1454
 ohp_lane,bench_rx_words_pct,73.121
+ohp_lane,bench_rx_words_pct_after_stalls,73.12
 ohp_lane,bench_tx_latency_max_ps,15013
 ohp_lane,bench_tx_latency_min_ps,13766
 ohp_lane,bench_tx_level_max,9
 ohp_lane,bench_tx_level_min,8
 ohp_lane,bench_tx_words_pct,73.101
-ohp_lane,cell_area_um2,2998.36
+ohp_lane,cell_area_um2,2994.22
 ohp_lane,core_area_um2,4681.08
 ohp_lane,die_area_um2,4794.43
-ohp_lane,excepted_endpoints,1264
+ohp_lane,excepted_endpoints,1256
 ohp_lane,exceptions,14
-ohp_lane,hold_slack_ns,0.011669
+ohp_lane,hold_slack_ns,0.011543
 ohp_lane,max_delays_ns,11.816
 ohp_lane,period_ns,0.8889
-ohp_lane,power_mw,7.7114
-ohp_lane,setup_slack_ns,0.095402
-ohp_lane,synth_cells,12433
-ohp_lane,timed_endpoints,22419
-ohp_lane,wire_length_um,93605.9
+ohp_lane,power_mw,7.69281
+ohp_lane,setup_slack_ns,0.096144
+ohp_lane,synth_cells,12376
+ohp_lane,timed_endpoints,22403
+ohp_lane,wire_length_um,94872.5
