@@ -17,8 +17,9 @@ Summary
 
 Release 1.2 is a new RTL freeze, for three reasons: the clock report of release 1.1, whose core_clk skew missed 100 ps
 because the deskew skid clock gates took their enable from oduc_rx_ready in the same cycle; the unit simulation of the
-elastic buffer, which read stale words after some resets; and the mutant report, with two survivors. It is not yet
-released: its release run has not been made, and no layout of its final RTL has been signed off.
+elastic buffer, which read stale words after some resets; and the mutant report, with two survivors. Its RTL is
+frozen at commit ``0cd71b9``, and lane run 18 and top run 50 lay it out. It is not yet released: its release run has
+not been made, and three of its targets are missed (see below).
 
 - The deskew's ODUCn receive output is a ring of four entries a lane (specification, sections 4.1 and 8.10).
   oduc_rx_ready reaches 43 registers only, and no clock gate, macro or datapath enable depends on it in the same
@@ -35,8 +36,23 @@ released: its release run has not been made, and no layout of its final RTL has 
   for port paths (specification, section 7.8). Signal ports keep the buffer that placement gave them.
 - The clock report's insertion check and the flat timing's check of the paths from oduc_rx_ready are the project's
   own; the first had passed an insertion over its limit before its fix.
+- An M5 obstruction covers the track 44 nm inside each east memory pin edge, where the router had dropped vias onto
+  the pins of the mirrored deskew memories from above and padded them into the memories' own supply stripes
+  (specification, section 7.2). The top's first detailed route has closed in every run since (top runs 44 to 50).
+- The layout flow times oduc_rx_ready 100 ps past its budget (``constraints/hochtor_ohp_flow.sdc``), so that its
+  repairs keep the 100 ps that flat timing must show on those paths. Sign-off keeps the budget.
+- The routed hold stage gives the paths from a port into a lane pin on the mean-arrival clocks 55 ps, keeps 30 ps
+  of setup, keeps the drivers of nets over 40 um at their size, and is followed by one more routed repair of setup
+  and limits (specification, section 7.8).
 
-The figures of the latest layouts and what stays open are in the README.
+Open in release 1.2 so far:
+
+- Flat timing misses hold at SS on five paths from oduc_rx_ready into the deskew's ring control registers, by up to
+  7.8 ps; the top's own sign-off and flat timing at FF pass.
+- The top's cell area and power are 4.3% and 0.6% over release 1.1's, mostly for the output ring's 4,096 entry
+  flops.
+
+The figures of the latest layouts, each with its run, and every open item are in the README.
 
 Release 1.1
 ===========

@@ -556,6 +556,13 @@ they stand farthest out. A corner grown eastward at the height of the south leg 
 The deskew logic is placed in the pin channels, the gaps between tiers and the east margin. Outside the 0.6 um macro
 halos the corner has 2,961 um2 for cells.
 
+A macro's pins are 24 nm squares at its edge, with its own M4 supply stripes 48 nm inside the edge and its M4
+obstruction 100 nm inside. On a mirrored macro the M5 track 44 nm inside the pin edge lets the router drop a via
+onto a pin from above the macro, and the router pads that via's M4 away from the pin, into the stripe and the
+obstruction. Every pin violation of top runs 40 and 43 was such a via, so an M5 obstruction covers that track over
+each east pin edge from the floorplan on, and leaves the track 4 nm outside the edge free (top run 44). The first
+detailed route has closed with no violation in every run since.
+
 Routing layers and the M6 band
 ------------------------------
 
@@ -709,6 +716,21 @@ were tried and left violations at the memory pins that the router could not clea
 estimate was also compared in the lane: it reads up to 12 ps better than sign-off (1st centile 7.7 ps), so a repair
 before routing would need about 12 ps more aim for the same result.
 
+The paths from a port straight into a lane pin on core_clk, tx_clk or apb_clk take 55 ps at the top. Their budget
+counts from the mean arrival, which the top reads over its own registers and flat timing over the lanes' as well, and
+the top's registers are clocked later. In top run 42 flat timing read -1.3 ps on scan_in[14] into lane 4's transmit
+chain where the top had met 25 ps, a gap of 26.3 ps, so these paths take the port aim plus that gap, rounded up: 16
+lane scan inputs and 45 delay cells in top run 45. The receive ports count from their rx_clk pin at both levels and
+keep the port aim; given 55 ps, they took 1,038 delay cells (top run 44).
+
+At the top the stage keeps the setup margin of the routed repair before it, 30 ps, and the cells that drive a net whose
+pins span more than 40 um keep their size through the stage, which may still put cells on their nets. The stage's
+slew repair had sized such a driver, a BUFx5 on 190 um of wire to a deskew memory, into an HB1xp67, and that path went
+from +358 ps to -37.9 ps of setup (top runs 46 to 49). The stage then repairs the limits of its new nets on estimated
+wires, and 56 pins broke the slew limit once routed (top run 49), so setup and the limits are repaired once more on the
+extraction after it, by the same routed repair as before the stage, whose rounds are undone where they lose hold (top
+run 50).
+
 Paths between the top's own registers and memories have no port budget, so that reference does not apply to them.
 Their aim is 10 ps, which covers the extraction (6.2 ps) and the loss in flat timing (2 ps). The stage first takes
 every end to 10 ps, then holds the ends that no port path reaches out of the hold check and raises the rest to 25 ps.
@@ -819,7 +841,10 @@ apb_p* and irq                         apb_clk       both        4.0 ns         
 =====================================  ============  ==========  =============  =============
 
 The handshake signals that run against the data (oduc_rx_ready and oduc_tx_ready) take the budget of the framer's
-direction.
+direction. Every path from oduc_rx_ready must keep 100 ps of setup at SS in flat timing (section 8.10), so the layout
+flow times that port at 545 ps, 100 ps past its budget, from placement on. Timed to the budget alone, the routed hold
+repair put a delay cell on the port's net in top run 45 and its paths kept -5.7 ps. Sign-off and the project's own
+reports keep the 445 ps budget.
 
 The budgets of the lane are set by the design. The long paths run between a lane's port register and a top register in
 the corner or a channel, up to about 350 um of repeated M6 (lane 4's north edge to its deskew pair in the corner),
@@ -1175,8 +1200,11 @@ alignment onward), which must reach 73.0, and dropped_words, which must be 0.
 All twelve runs pass at EB_DEPTH 12 in Verilator and in the sign-off bench check, where the workload gave 73.121 on
 receive, 73.101 on transmit and no dropped words. They also pass at depths 6 and 8. Those two depths are a step of
 the project's continuous integration rather than extra benches of sign-off, because the sign-off mutant check reads the
-RTL without an extra bench's macro definitions. On the RTL of release 1.2 so far, the benches catch 30 of 30 mutants
-and 20 of 20 in control logic at the lane, and 29 of 30 and 20 of 20 at the top, against bars of 26 and 14.
+RTL without an extra bench's macro definitions. On the RTL of release 1.2, the benches catch 30 of 30 mutants and
+20 of 20 in control logic at both levels (lane run 18's whole sign-off, and the top's mutant check at commit
+``1e35c21``), against bars of 85% and 70%. The top's tx_idle run aligns the lanes again, with lane 5 and then lane 2
+as the latest lane, until that lane's age, worked out from the first ODUCn sof after the alignment, has bit 2 set, so
+that its age-spread check catches that bit lost at its pair's minimum at every seed.
 
 A unit testbench of the elastic buffer alone (``tb/unit``) resets each side alone and in pairs at 16 clock phases,
 stops the write clock and restarts it at 4.0 ns or at its rate, in the receive and the transmit configuration at
