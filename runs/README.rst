@@ -84,6 +84,14 @@ top_40   route failed, memory clocks     n/r             n/r       n/r       7,0
 top_41   final, internal hold aim        core +34.1 ps   0         -46.1 ps  9,693       0        die 67,967 um2
 top_42   sign-off, undriven read slots   core +40.2 ps   0         +9.7 ps   9,693       0        die 67,967 um2
 top_43   route not closed, memory pins   n/r             n/r       n/r       6,402       40       die 67,967 um2
+top_44   final, memory pin edges         core -0.9 ps    see       +9.9 ps   8,957       0        die 67,967 um2
+                                         (flow)          record
+top_45   final, partition port aim       core -14.4 ps   -20.1 ps  +9.8 ps   8,957       0        die 67,967 um2
+top_46   final, oduc_rx_ready margin     core -37.9 ps   -58.8 ps  +2.0 ps   6,551       0        die 67,967 um2
+top_47   final, hold setup margin        core -37.9 ps   -58.8 ps  +2.0 ps   6,551       0        die 67,967 um2
+top_48   final, drivers kept in hold     core -37.3 ps   -59.6 ps  +2.3 ps   6,551       0        die 67,967 um2
+top_49   final, drivers kept in stage    core +10.6 ps   0         +2.9 ps   6,551       0        die 67,967 um2
+top_50   sign-off, last routed repair    core +37.0 ps   0         +5.6 ps   6,551       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 to 22 is the placed figure after the flow's repair,
@@ -108,3 +116,11 @@ flow's final report (setup at SS, hold at the end of the routed hold stage);
 those of lane run 18 are sign-off's. Top run 42's netlist left the deskew's
 read slots undriven, so its timing stands for its layout only
 (``top_42_undeclared_valid.rst``).
+
+Top runs 44 to 50 lay out the RTL of commit 0cd71b9. The WNS and TNS of top
+runs 44 to 49 are the flow's final report at SS and their hold the flow's
+fast-corner worst after the routed hold stage; top run 44's WNS is the
+flow's own figure after that stage, since the run was stopped before its
+report. Top runs 45, 47, 48, 49 and 50 route the global route of top run 44
+(run 45) or 46 (the others) again, so they share its overflow. Top run 50's
+WNS and hold are sign-off's slack check at SS and over every corner.
