@@ -52,3 +52,16 @@ largest share now lies along the south leg (1,881 tracks, 1,466 on deskew
 memory pin nets, and 2,107 in its inner channel), where placement put the
 input registers of the deskew slices beside their lanes, up to 190 um from
 their memories.
+
+3. Sign-off
+===========
+
+Two whole sign-off runs judged top run 50. The first, with ``--record``
+at commit ``bcb4fb6``, passed 29 checks, among them slack (+37.0 ps setup,
++5.6 ps hold), electrical, power (268.207 mW), IR (1.46%), LVS, DRC on 351
+of the die's 1,755 windows, gate-level simulation (24 of 24) and mutants.
+It failed levels, which read the lane's report of the earlier RTL. The
+second, at commit ``d5aa916``, passed the same 29 checks and failed levels
+and record: the lane's whole run (lane run 18, SIGNOFF PASS) was still
+going when it began, so it found no lane report and left the lane's power
+out of the top's (206.66 mW against the recorded 268.21 mW).
