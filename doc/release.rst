@@ -18,8 +18,9 @@ Summary
 Release 1.2 is a new RTL freeze, for three reasons: the clock report of release 1.1, whose core_clk skew missed 100 ps
 because the deskew skid clock gates took their enable from oduc_rx_ready in the same cycle; the unit simulation of the
 elastic buffer, which read stale words after some resets; and the mutant report, with two survivors. Its RTL is
-frozen at commit ``0cd71b9``, and lane run 18 and top run 50 lay it out. It is not yet released: its release run has
-not been made, and three of its targets are missed (see below).
+frozen at commit ``0cd71b9``, and lane run 18 and top run 50 lay it out; both gave SIGNOFF PASS in whole sign-off
+runs (the lane at commit ``1e35c21``, the top at ``5bba7f6``). It is not yet released: its release run has not been
+made, and three of its targets are missed (see below).
 
 - The deskew's ODUCn receive output is a ring of four entries a lane (specification, sections 4.1 and 8.10).
   oduc_rx_ready reaches 43 registers only, and no clock gate, macro or datapath enable depends on it in the same

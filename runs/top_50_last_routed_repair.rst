@@ -65,3 +65,7 @@ second, at commit ``d5aa916``, passed the same 29 checks and failed levels
 and record: the lane's whole run (lane run 18, SIGNOFF PASS) was still
 going when it began, so it found no lane report and left the lane's power
 out of the top's (206.66 mW against the recorded 268.21 mW).
+
+A third whole run at commit ``5bba7f6``, begun after the lane's run had
+written its report, gave SIGNOFF PASS with 31 checks passed, the record's
+26 figures within their bars and the lane's power taken from its own run.
