@@ -19,6 +19,7 @@ module ohp_elastic_buffer #(
   output logic [LEVEL_BITS-1:0] write_level,
   input  logic                  read_enable,
   output logic                  read_ready,
+  output logic                  read_write_active,
   output logic [WIDTH-1:0]      read_data,
   output logic [LEVEL_BITS-1:0] read_level,
   output logic                  read_overflow
@@ -286,6 +287,7 @@ module ohp_elastic_buffer #(
   assign occupancy  = write_active_seen ? distance(write_count_seen, read_count) : '0;
   assign read_ready = read_active & write_active_seen & (write_count_seen != read_count) & !overflow;
   assign read_level = LEVEL_BITS'(occupancy);
+  assign read_write_active = write_active_seen;
   assign read_data  = storage[read_index];
 
   always_ff @(posedge read_clk) begin

@@ -107,6 +107,7 @@ module ohp_lane
     .write_level   (rx_write_level),
     .read_enable   (rx_read_enable),
     .read_ready    (rx_read_ready),
+    .read_write_active (),
     .read_data     (rx_read_data),
     .read_level    (rx_read_level),
     .read_overflow (rx_read_overflow)

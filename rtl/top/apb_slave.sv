@@ -34,17 +34,81 @@ module apb_slave (
 );
 
   // ==========================================================================
+  // Reset handshake
+  // ==========================================================================
+
+  // The APB handshake is reset as one unit, in the same way as the elastic
+  // buffers. A side that leaves reset keeps its release flag low until it has
+  // seen the other side go inactive, so neither side can miss a reset of the
+  // other that is shorter than its own clock period. The core side becomes
+  // active only after it has seen the APB side active, and so only after the
+  // APB side has cleared its request toggle.
+
+  logic apb_release;
+  logic apb_active;
+  logic core_release;
+  logic core_active;
+  logic core_release_seen;
+  logic core_active_seen;
+  logic apb_active_seen;
+
+  ohp_sync #(.RESET_VALUE(1'b0)) u_core_release_sync (
+    .clk      (apb_clk),
+    .srst_n   (apb_srst_n),
+    .async_in (core_release),
+    .sync_out (core_release_seen)
+  );
+
+  ohp_sync #(.RESET_VALUE(1'b1)) u_core_active_sync (
+    .clk      (apb_clk),
+    .srst_n   (apb_srst_n),
+    .async_in (core_active),
+    .sync_out (core_active_seen)
+  );
+
+  ohp_sync #(.RESET_VALUE(1'b1)) u_apb_active_sync (
+    .clk      (core_clk),
+    .srst_n   (core_srst_n),
+    .async_in (apb_active),
+    .sync_out (apb_active_seen)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_srst_n) begin
+      apb_release <= 1'b0;
+      apb_active  <= 1'b0;
+    end else begin
+      if (!core_active_seen) begin
+        apb_release <= 1'b1;
+      end
+      apb_active <= apb_release & core_release_seen;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      core_release <= 1'b0;
+      core_active  <= 1'b0;
+    end else begin
+      if (!apb_active_seen) begin
+        core_release <= 1'b1;
+      end
+      core_active <= core_release & apb_active_seen;
+    end
+  end
+
+  // ==========================================================================
   // APB side
   // ==========================================================================
 
   typedef enum logic [1:0] {
     APB_IDLE,
     APB_WAIT,
+    APB_DRAIN,
     APB_DONE
   } apb_state_t;
 
   apb_state_t  apb_state;
-  logic        core_running;
   logic [1:0]  status_settle;
   logic        status_valid;
   logic        request_toggle;
@@ -62,16 +126,7 @@ module apb_slave (
   logic        result_error;
   logic [31:0] result_rdata;
 
-  ohp_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_core_reset_sync (
-    .clk      (apb_clk),
-    .srst_n   (apb_srst_n),
-    .async_in (core_srst_n),
-    .sync_out (core_running)
-  );
-
-  // The core state is unknown until the synchronizer has refilled after an
+  // core_release_seen is unknown until its synchronizer has refilled after an
   // APB reset alone, so an access waits instead of ending with PSLVERR
   always_ff @(posedge apb_clk) begin
     if (!apb_srst_n) begin
@@ -87,7 +142,7 @@ module apb_slave (
     .RESET_VALUE (1'b0)
   ) u_ack_sync (
     .clk      (apb_clk),
-    .srst_n   (apb_srst_n),
+    .srst_n   (apb_active),
     .async_in (acknowledge_toggle),
     .sync_out (ack_seen)
   );
@@ -95,7 +150,7 @@ module apb_slave (
   // An access whose setup cycle fell inside the reset is taken in its access
   // phase, because the master holds every signal until pready
   assign setup_phase = (apb_state == APB_IDLE) && psel;
-  assign capture     = setup_phase && core_running;
+  assign capture     = setup_phase && apb_active;
 
   ohp_clock_gate u_capture_gate (
     .clk         (apb_clk),
@@ -114,7 +169,9 @@ module apb_slave (
   end
 
   // An access while the core is in reset, or in flight when a core reset
-  // starts, ends with PSLVERR and the toggle returns to its reset value
+  // starts, ends with PSLVERR. The APB side sees its own reset two edges after
+  // the port, so an access that the master leaves before its response is
+  // dropped at once, and its response can never end the next access.
   always_ff @(posedge apb_clk) begin
     if (!apb_srst_n) begin
       apb_state      <= APB_IDLE;
@@ -123,12 +180,12 @@ module apb_slave (
       pslverr        <= 1'b0;
       prdata         <= '0;
     end else begin
+      if (!apb_active) begin
+        request_toggle <= 1'b0;
+      end
       case (apb_state)
         APB_IDLE: begin
-          if (!core_running) begin
-            request_toggle <= 1'b0;
-          end
-          if (setup_phase && status_valid && !core_running) begin
+          if (setup_phase && status_valid && !core_release_seen) begin
             apb_state <= APB_DONE;
             pready    <= 1'b1;
             pslverr   <= 1'b1;
@@ -139,12 +196,13 @@ module apb_slave (
           end
         end
         APB_WAIT: begin
-          if (!core_running) begin
-            apb_state      <= APB_DONE;
-            request_toggle <= 1'b0;
-            pready         <= 1'b1;
-            pslverr        <= 1'b1;
-            prdata         <= '0;
+          if (!apb_active) begin
+            apb_state <= APB_DONE;
+            pready    <= 1'b1;
+            pslverr   <= 1'b1;
+            prdata    <= '0;
+          end else if (!(psel && penable)) begin
+            apb_state <= APB_DRAIN;
           end else if (ack_seen == request_toggle) begin
             apb_state <= APB_DONE;
             pready    <= 1'b1;
@@ -152,13 +210,15 @@ module apb_slave (
             prdata    <= result_rdata;
           end
         end
+        APB_DRAIN: begin
+          if (!apb_active || ack_seen == request_toggle) begin
+            apb_state <= APB_IDLE;
+          end
+        end
         default: begin
           apb_state <= APB_IDLE;
           pready    <= 1'b0;
           pslverr   <= 1'b0;
-          if (!core_running) begin
-            request_toggle <= 1'b0;
-          end
         end
       endcase
     end
@@ -168,8 +228,6 @@ module apb_slave (
   // Core side
   // ==========================================================================
 
-  logic apb_running;
-  logic core_side_srst_n;
   logic request_sync;
   logic request_late;
   logic request_taken;
@@ -178,28 +236,17 @@ module apb_slave (
 
   ohp_sync #(
     .RESET_VALUE (1'b0)
-  ) u_apb_reset_sync (
-    .clk      (core_clk),
-    .srst_n   (core_srst_n),
-    .async_in (apb_srst_n),
-    .sync_out (apb_running)
-  );
-
-  assign core_side_srst_n = core_srst_n && apb_running;
-
-  ohp_sync #(
-    .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk      (core_clk),
-    .srst_n   (core_side_srst_n),
+    .srst_n   (core_active),
     .async_in (request_toggle),
     .sync_out (request_sync)
   );
 
-  // One stage more than the reset synchronizer, so an APB reset is always
-  // seen before the toggle it clears
+  // One stage more than the active flag's synchronizer, so an APB reset is
+  // always seen before the toggle it clears
   always_ff @(posedge core_clk) begin
-    if (!core_side_srst_n) begin
+    if (!core_active) begin
       request_late <= 1'b0;
     end else begin
       request_late <= request_sync;
@@ -207,7 +254,7 @@ module apb_slave (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_side_srst_n) begin
+    if (!core_active) begin
       request_taken <= 1'b0;
       request       <= 1'b0;
     end else begin
@@ -239,7 +286,7 @@ module apb_slave (
       end else if (response) begin
         pending <= 1'b0;
       end
-      if (!apb_running && pending && !response) begin
+      if (!core_active && pending && !response) begin
         discard <= 1'b1;
       end else if (response) begin
         discard <= 1'b0;
@@ -250,7 +297,7 @@ module apb_slave (
   // The error flag resets to 1, so a toggle cleared by a core reset reads as
   // a failed access on the APB side
   always_ff @(posedge core_clk) begin
-    if (!core_side_srst_n) begin
+    if (!core_active) begin
       acknowledge_toggle <= 1'b0;
       result_error       <= 1'b1;
       result_rdata       <= '0;

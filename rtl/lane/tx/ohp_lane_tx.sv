@@ -161,6 +161,7 @@ module ohp_lane_tx
   logic [LEVEL_BITS-1:0] write_level;
   logic                  read_enable;
   logic                  read_ready;
+  logic                  write_active;
   logic [WORD_BITS-1:0]  read_data;
   logic [LEVEL_BITS-1:0] read_level;
   logic                  read_overflow;
@@ -182,6 +183,7 @@ module ohp_lane_tx
     .write_level   (write_level),
     .read_enable   (read_enable),
     .read_ready    (read_ready),
+    .read_write_active (write_active),
     .read_data     (read_data),
     .read_level    (read_level),
     .read_overflow (read_overflow)
@@ -218,6 +220,7 @@ module ohp_lane_tx
     .core_srst_n     (core_srst_n),
     .scan_en         (scan_en),
     .read_ready      (read_ready),
+    .write_active    (write_active),
     .read_data       (read_data),
     .read_overflow   (read_overflow),
     .read_enable     (read_enable),

@@ -14,7 +14,7 @@ module ohp_tx_bip8
   input  logic                 sent_frame_start,
   input  logic                 sent_row_start,
 
-  // BIP-8 of the last complete frame
+  // BIP-8 of the frame before the last frame start
   output logic [7:0]           bip_value
 );
 
@@ -35,19 +35,17 @@ module ohp_tx_bip8
   end
 
   logic [7:0] parity;
-  logic       parity_valid;
   logic       parity_frame_start;
 
+  // Zero between words, so a frame can be closed without testing valid
   always_ff @(posedge core_clk) begin
-    parity <= word_parity;
+    parity <= sent_valid ? word_parity : '0;
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
-      parity_valid       <= 1'b0;
       parity_frame_start <= 1'b0;
     end else begin
-      parity_valid       <= sent_valid;
       parity_frame_start <= sent_valid & sent_frame_start;
     end
   end
@@ -56,21 +54,40 @@ module ohp_tx_bip8
   // Frame accumulation
   // ==========================================================================
 
-  // bip_value changes two cycles after word 0 of frame i+1 has been sent, so
-  // it still holds frame i when word 0 of frame i+2 is built
+  // frame_parity holds the frame in progress up to the word before parity
   logic [7:0] frame_parity;
+  logic [7:0] frame_held;
 
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
       frame_parity <= '0;
-      bip_value    <= '0;
-    end else if (parity_valid) begin
+      frame_held   <= '0;
+    end else begin
       if (parity_frame_start) begin
         frame_parity <= parity;
-        bip_value    <= frame_parity;
+        frame_held   <= frame_parity;
       end else begin
         frame_parity <= frame_parity ^ parity;
       end
+    end
+  end
+
+  // The insert stage reads the value for the cycle 2 word. A frame start that
+  // is still in sent or parity has not reached frame_held yet, so frames of
+  // one or two words take the value from the registers ahead of it.
+  logic       sent_start;
+  logic [7:0] frame_closing;
+
+  assign sent_start    = sent_valid & sent_frame_start;
+  assign frame_closing = parity_frame_start ? parity : frame_parity ^ parity;
+
+  always_comb begin
+    if (sent_start) begin
+      bip_value = frame_closing;
+    end else if (parity_frame_start) begin
+      bip_value = frame_parity;
+    end else begin
+      bip_value = frame_held;
     end
   end
 

@@ -13,6 +13,7 @@ module ohp_tx_line
 
   // transmit buffer read side
   input  logic                 read_ready,
+  input  logic                 write_active,
   input  logic [WORD_BITS-1:0] read_data,
   input  logic                 read_overflow,
   output logic                 read_enable,
@@ -51,7 +52,8 @@ module ohp_tx_line
   // Read and underflow
   // ==========================================================================
 
-  // An empty buffer at a read stops the line until the next transmit reset
+  // An empty buffer at a read stops the line until the next transmit reset.
+  // A write side seen inactive is a reset on its way here, not an underflow.
   logic halted;
   logic overflowed;
 
@@ -62,7 +64,7 @@ module ohp_tx_line
       halted     <= 1'b0;
       overflowed <= 1'b0;
     end else begin
-      halted     <= halted | (reading & !read_ready);
+      halted     <= halted | (reading & write_active & !read_ready);
       overflowed <= overflowed | read_overflow;
     end
   end
