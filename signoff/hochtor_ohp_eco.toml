@@ -115,7 +115,7 @@ reason = "each reset is captured asynchronously and reaches its domain through t
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_reset_ctrl.core_pipe[8][2]", "u_reset_ctrl.tx_pipe[8][2]", "u_reset_ctrl.u_apb_sync.stage2"]
+from   = ["u_reset_ctrl.core_pipe[8][2]", "u_reset_ctrl.tx_pipe[8][2]"]
 reason = "the top's own synchronized resets, brought into the other side of each crossing through a synchronizer there"
 
 [[crossing]]
@@ -127,7 +127,13 @@ reason = "each lane synchronizes its own receive reset, which the lane's sign-of
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_slave.acknowledge_toggle", "u_apb_slave.request_toggle", "u_reg_master.core_irq", "u_tx_pace.count_gray"]
-reason = "APB handshake toggles and the interrupt level, one synchronizer each; the tx_pace count in a Gray code that changes one bit per tx_clk cycle"
+gated_by = ["u_apb_slave.apb_active", "u_apb_slave.core_active"]
+reason = "APB handshake toggles and the interrupt level, one synchronizer each, each toggle's bank held clear by its side's registered active flag; the tx_pace count in a Gray code that changes one bit per tx_clk cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.apb_active", "u_apb_slave.core_active", "u_apb_slave.core_release"]
+reason = "reset handshake flags of the APB crossing, levels that change once per reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -140,11 +146,6 @@ from   = ["u_apb_slave.result_error", "u_apb_slave.result_rdata"]
 reason = "the APB response, held until the APB side has seen the acknowledge toggle"
 
 # ---------------------------------------------------------------- structure
-[[allow]]
-what   = "unread_input"
-names  = ["apb_penable"]
-reason = "the APB slave takes an access on psel, since the master holds every signal until pready; an access whose setup cycle fell inside a reset is then still served"
-
 [[allow]]
 what   = "unread_input"
 names  = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
