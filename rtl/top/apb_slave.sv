@@ -229,6 +229,7 @@ module apb_slave (
   // ==========================================================================
 
   logic request_sync;
+  logic request_delayed;
   logic request_late;
   logic request_taken;
   logic pending;
@@ -243,13 +244,16 @@ module apb_slave (
     .sync_out (request_sync)
   );
 
-  // One stage more than the active flag's synchronizer, so an APB reset is
-  // always seen before the toggle it clears
+  // The toggle path is one stage longer than the active path (synchronizer
+  // and core_active), so an APB reset that clears the toggle is always seen
+  // first, even when its synchronizer resolves one edge late
   always_ff @(posedge core_clk) begin
     if (!core_active) begin
-      request_late <= 1'b0;
+      request_delayed <= 1'b0;
+      request_late    <= 1'b0;
     end else begin
-      request_late <= request_sync;
+      request_delayed <= request_sync;
+      request_late    <= request_delayed;
     end
   end
 
