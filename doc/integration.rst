@@ -356,17 +356,19 @@ core_rst_n      core_clk     in the top on core_clk, then RESET_STAGES (3) regis
                              and to the top's own core logic, which leave reset in the same core cycle. It also
                              restarts the transmit side of every lane and tx_pace.
 tx_rst_n        tx_clk       in the top on tx_clk, combined with the core reset brought into tx_clk, then
-                             RESET_STAGES registers to each lane's tx_srst_n and to tx_pace
+                             RESET_STAGES registers to each lane's tx_srst_n and to tx_pace. It must be held
+                             low for at least 5 tx_clk cycles.
 rx_rst_n<k>     rx_clk<k>    passed straight to lane k and synchronized there on its rx_clk
 apb_rst_n       apb_clk      in the top on apb_clk
 ==============  ===========  ===================================================================================
 
-Each synchronizer has two capture flops with an asynchronous reset and two plain stages behind them. The capture
-flops keep a pulse of any width, with or without a running clock. The domain's logic uses the result as a synchronous
-clear, so it sees the reset two clock cycles after the port falls and four after it rises, plus the three pipeline
-stages for the lanes. The chip must therefore keep a domain's clock running for its logic to be cleared and released.
-The chip holds test_mode low in function. With test_mode high the synchronizers pass their ports through, and the
-reset ports drive the flops directly (section 8).
+Each synchronizer has two capture flops with an asynchronous reset and two plain stages behind them. The capture flops
+keep a pulse of any width, with or without a running clock. The domain's logic uses the result as a synchronous clear,
+so it sees the reset two clock cycles after the port falls and four after it rises, plus the three pipeline stages for
+the lanes. The chip must therefore keep a domain's clock running for its logic to be cleared and released. At power-up
+apb_clk and tx_clk each run for at least eight cycles with their resets asserted before core_rst_n is released. The
+chip holds test_mode low in function. With test_mode high the synchronizers pass their ports through, and the reset
+ports drive the flops directly (section 8).
 
 Test
 ====

@@ -158,13 +158,16 @@ The access ends with apb_pslverr high, and with no effect, in the cases below.
 
 - The address is unmapped.
 - A write is made to the accepted, candidate or extract memory rows.
-- A lane register write has apb_pstrb[1:0] other than 2'b11.
-- The core side is in reset when the access starts, or a core reset starts while it is in flight.
+- A write into a lane window has apb_pstrb[1:0] other than 2'b11, at any offset.
+- The APB side sees the core side in reset when it takes the access.
 
-Each error also sets ALARM.apb_error, except one caused by a core reset. A write to a read-only register is ignored
-without error. apb_pstrb is honoured on the top registers and on the memories, which apply it by read-modify-write.
-Lane registers are 16 bits wide in bits 15 to 0 of the APB word, bits 31 to 16 read as 0, and apb_pstrb is ignored on
-lane register reads.
+An access in flight when a core reset starts also ends with apb_pslverr high, unless its response reached the APB side
+before the reset did, and a memory write in flight may complete (section 7.1).
+
+Each error also sets ALARM.apb_error, except one caused by a core reset. A write to a read-only or clear-on-read
+register is ignored without error. apb_pstrb is honoured on the top registers and on the memories, which apply it by
+read-modify-write. Lane registers are 16 bits wide in bits 15 to 0 of the APB word, bits 31 to 16 read as 0, and
+apb_pstrb is ignored on lane register reads.
 
 Address map
 -----------
@@ -403,15 +406,20 @@ The outcome of an access during and right after each reset is given in the next 
 ============  =====================================================  ====================================================
 Reset         During                                                 First access after release
 ============  =====================================================  ====================================================
-core_rst_n    Every APB access ends with PSLVERR in its first        An access whose setup cycle comes before the
-              access cycle. An access in flight when the reset       release has passed the APB side's synchronizer
-              starts ends with PSLVERR, and a memory write in        ends with PSLVERR. That is up to 3 apb_clk cycles
-              flight either completes or is lost.                    after the top's core logic leaves reset, which is
-                                                                     5 core cycles after core_rst_n rises. Later
-                                                                     accesses are served and read reset values.
+core_rst_n    The reset reaches the APB side 6 core cycles and 2     The core side is released 10 core cycles after
+              to 3 apb_clk edges after core_rst_n falls. An access   core_rst_n rises at the earliest (7 until the
+              that the APB side takes while it sees the core side    top's core logic leaves reset, then 3 to see the
+              in reset ends with PSLVERR in its first access         APB side inactive), and the APB side sees the
+              cycle. An access in flight when the reset starts       release 2 to 3 apb_clk edges later. An access
+              ends with PSLVERR, unless its response reached the     whose setup cycle ends at or before that edge
+              APB side before the reset did, in which case it ends   ends with PSLVERR. An access whose setup cycle
+              normally. Either way the registers return to their     ends later is served and reads reset values, after
+              reset values, and a memory write in flight may         one more wait cycle if it ends at the next edge.
+              complete.
 rx_rst_n<k>   Accesses are served. Lane k's registers keep their     Served normally.
               values, and ALARM.rx_loss records discarded words.
-tx_rst_n      Accesses are served. ALARM.tx_loss records words       Served normally.
+tx_rst_n      tx_rst_n is held low for at least 5 tx_clk cycles.     Served normally.
+              Accesses are served. ALARM.tx_loss records words
               discarded in each lane.
 apb_rst_n     apb_pready and apb_pslverr are low. A transfer in      Served normally. For 2 apb_clk cycles after the
               flight is abandoned. A request that had reached the    release the state of the core reset crosses to the

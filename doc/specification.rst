@@ -126,8 +126,8 @@ it is raised. LOF is timed in frame periods of 1,308 core cycles (1.163 us), so 
 Defect          Raised and cleared
 ==============  =====================================================================================================
 OOF             raised when the core side leaves frame, cleared when it enters frame again
-LOF             raised after LOF_FRAMES frame periods out of frame (reset value 2,580, which is 3 ms), cleared
-                after as many periods in frame
+LOF             raised after LOF_FRAMES frame periods in a row out of frame (reset value 2,580, which is 3 ms),
+                cleared after as many periods in a row in frame
 LOS             raised after LOS_CYCLES (64) core cycles in frame without a word from the buffer, cleared by the
                 next word
 dBDI            BDI bit set in 5 frames in a row, cleared by 5 frames in a row without it
@@ -171,11 +171,12 @@ ports. The pipeline uses 4.
 Overhead generation
 -------------------
 
-The lane counts frame words from sys_tx_sof. Until the first sof it writes words to the buffer unchanged. A sof out of
-place raises tx_sof_misplaced, restarts the word count at it and makes the lane send IAE in that frame and the next
-15. A frame that starts with a sof takes its MFAS from byte 6 of that word, so the multiframe the lanes send is the
-framer's own. A frame start reached by the count alone sends the previous MFAS plus 1. From the second sof on, an MFAS
-that is not the previous one plus 1 raises tx_mfas_error.
+The lane counts frame words from sys_tx_sof. Until the first sof it writes words to the buffer unchanged, apart from
+AIS or LCK substitution, which then covers every byte. A sof out of place raises tx_sof_misplaced, restarts the word
+count at it and makes the lane send IAE in that frame and the next 15. A frame that starts with a sof takes its MFAS
+from byte 6 of that word, so the multiframe the lanes send is the framer's own. A frame start reached by the count
+alone sends the previous MFAS plus 1. From the second sof on, an MFAS that is not the previous one plus 1 raises
+tx_mfas_error.
 
 The overhead bytes of row 0 are built as follows.
 
@@ -192,9 +193,10 @@ Byte       Sent
 =========  ==================================================================================================
 
 BEI is taken from the error accumulator, which banks the receive side's BIP-8 errors (saturating at 255) and gives at
-most 8 to each transmit frame. While the receive side saw IAE in its last frame, the lane sends BIAE (1011b) instead
-and leaves the accumulator untouched. BDI is sent while the receive side is out of frame, in LOF or in LOS, and while
-LANE_CTRL.tx_bdi_force is set. IAE is sent while LANE_CTRL.tx_iae_force is set and after a realignment as above.
+most 8 to each transmit frame. While the receive side is in frame and saw IAE in its last frame, the lane sends BIAE
+(1011b) instead and leaves the accumulator untouched. BDI is sent while the receive side is out of frame, in LOF or in
+LOS, and while LANE_CTRL.tx_bdi_force is set. IAE is sent while LANE_CTRL.tx_iae_force is set and after a realignment
+as above.
 
 LANE_CTRL.tx_ais substitutes all-ones and LANE_CTRL.tx_lck substitutes 0x55 for every byte of the frame except bytes 0
 to 13 of word 0 of row 0, so the ODU overhead of rows 1 to 3 is replaced as well. tx_ais wins when both are set. The
