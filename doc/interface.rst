@@ -43,7 +43,7 @@ oduc_tx_valid           1      in    core_clk      445 ps      transmit word val
 oduc_tx_sof             1      in    core_clk      445 ps      transmit word is word 0 of a frame
 oduc_tx_ready           1      out   core_clk      400 ps      block takes a transmit word in this cycle
 apb_psel                1      in    apb_clk       4.0 ns      APB select
-apb_penable             1      in    apb_clk       4.0 ns      APB enable, not used (section 3.1)
+apb_penable             1      in    apb_clk       4.0 ns      APB enable
 apb_pwrite              1      in    apb_clk       4.0 ns      APB write
 apb_paddr               16     in    apb_clk       4.0 ns      byte address
 apb_pwdata              32     in    apb_clk       4.0 ns      write data
@@ -111,7 +111,7 @@ Line ports
 
 A line word is taken in each rx_clk cycle in which line_rx<k>_valid is high. The line does not wait for the block. On
 transmit, line_tx<k>_valid is high in each tx_clk cycle from the lane's first buffer read until the next transmit
-reset, unless an underflow has stopped it.
+or core reset, unless an underflow has stopped it.
 
 ODUCn receive
 -------------
@@ -151,8 +151,9 @@ lasts until apb_pready is high. apb_prdata and apb_pslverr are valid in the cycl
 crosses to core_clk and back by handshake, so the access phase has wait states. An access refused because the core
 side is in reset ends in its first access cycle. apb_pprot is ignored.
 
-The slave does not use apb_penable. It takes an access in its setup cycle, the first cycle of apb_psel after the
-previous access has ended, and relies on the master to hold every signal until apb_pready.
+The slave takes an access in its setup cycle, the first cycle of apb_psel after the previous access has ended, and
+relies on the master to hold every signal until apb_pready. An access that the master leaves earlier (apb_psel or
+apb_penable low) is dropped without apb_pready, so its response never ends a later access.
 
 The access ends with apb_pslverr high, and with no effect, in the cases below.
 
@@ -421,13 +422,16 @@ rx_rst_n<k>   Accesses are served. Lane k's registers keep their     Served norm
 tx_rst_n      tx_rst_n is held low for at least 5 tx_clk cycles.     Served normally.
               Accesses are served. ALARM.tx_loss records words
               discarded in each lane.
-apb_rst_n     apb_pready and apb_pslverr are low. A transfer in      Served normally. For 2 apb_clk cycles after the
-              flight is abandoned. A request that had reached the    release the state of the core reset crosses to the
-              core side completes there and its response is          APB side again. An access in those cycles waits
-              dropped.                                               with apb_pready low and is then served, instead of
-                                                                     ending with PSLVERR. An access whose setup cycle
-                                                                     fell inside the reset is taken in its access
-                                                                     phase.
+apb_rst_n     The APB side acts on the reset at the third apb_clk    The APB side leaves reset 4 apb_clk edges after
+              edge after apb_rst_n falls, and apb_pready and         apb_rst_n rises and becomes active once it has seen
+              apb_pslverr are low from that edge until the reset     the core side inactive, at the 8th apb_clk edge
+              ends. A request that had reached the core side         after the release at the earliest. An access in that
+              completes there and its response is dropped. An        time waits with apb_pready low and is then served,
+              access still in flight at that edge, which can be one  and ends with PSLVERR only while the core side is in
+              whose setup cycle ends at the first or second edge     reset. An access whose setup cycle fell inside the
+              after the fall, is taken again after the reset if the  reset is taken in its access phase.
+              master still holds it. A clear-on-read counter read
+              that way is cleared once more.
 ============  =====================================================  ====================================================
 
 The ring counts and the trace comparison state return to 0 on a core reset, so both GCC0 rings restart empty and a

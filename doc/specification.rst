@@ -214,10 +214,12 @@ Line output
 The transmit elastic buffer is the same unit as the receive buffer, written on core_clk and read on tx_clk. Its read
 side decodes the write pointer straight from the synchronizer, without the decode register, to leave room for the read
 start count (section 8.2). The lane starts reading at tx_clk count TX_START after its tx_srst_n is released and reads
-one word a cycle from then on. line_tx_valid is low until the first read. An empty buffer at a read is an underflow,
-which raises tx_underflow and holds line_tx_valid low until the next transmit reset. An occupancy above EB_DEPTH on
-the read side restarts the buffer and raises tx_loss. The line word and valid leave through a register at the south
-edge.
+one word a cycle from then on. line_tx_valid is low until the first read. A read cycle that finds the buffer empty
+while the read side sees the write side active is an underflow, which raises tx_underflow and holds line_tx_valid low
+until the next transmit reset. While the read side sees the write side inactive, as when a core reset is on its way to
+the transmit side, no word is read and no underflow is recorded, and the transmit reset that follows restarts the
+line. An occupancy above EB_DEPTH on the read side restarts the buffer and raises tx_loss. The line word and valid
+leave through a register at the south edge.
 
 Top units
 =========
@@ -381,14 +383,25 @@ Crossings
 
 Every crossing (both elastic buffers in each lane, the tx_pace Gray bus and the APB handshake) is reset as one unit
 from both sides. Each side brings the other side's reset into its domain through a two-flop synchronizer, used as a
-synchronous clear. In the elastic buffers a side also stays inactive until it has seen the other side go inactive, so
-that a reset shorter than the synchronizer delay is not missed.
+synchronous clear. In the elastic buffers and the APB handshake a side also stays inactive until it has seen the other
+side go inactive, so that a reset shorter than the synchronizer delay is not missed. Two paths take a reset as a
+synchronized level, and each level lasts longer than a period of the clock that samples it: the top's core reset into
+tx_clk (at least 2 core cycles, 1.78 ns, against 1,216 ps) and the transmit tap of tx_pace into core_clk (at least one
+tx_clk cycle, 1,216 ps, against 888.9 ps).
 
 While either side is in reset, both pointers and both synchronizer banks are held at zero, the read side holds its
 valid low and the write side discards writes. Each side keeps a sticky loss bit for discarded data (rx_loss, tx_loss).
 A reset of one domain alone therefore empties the buffers that it touches, and traffic restarts from empty. Multi-bit
 values cross only as Gray pointers, bit by bit, or behind a handshake. Every Gray pointer bus must reach its first
 synchronizer stage within 600 ps of its source flop, with at most 150 ps between its earliest and latest bit.
+
+The APB handshake has a release flag and an active flag on each side, as the elastic buffers have (section 5.4). A
+side that leaves reset keeps its release flag low until it has seen the other side inactive. The APB side becomes
+active once it also sees the core side released, and the core side once it sees the APB side active, which is after
+the APB side has cleared its request toggle. An inactive APB side holds its request toggle and its acknowledge
+synchronizer clear, and an inactive core side holds its request synchronizer clear and its response registers at a
+failed access. The APB side learns of a core reset from the core side's release flag, so it sees a core reset of any
+width.
 
 Elastic buffer handshake
 ------------------------
