@@ -425,11 +425,11 @@ tx_rst_n      tx_rst_n is held low for at least 5 tx_clk cycles.     Served norm
 apb_rst_n     The APB side acts on the reset at the third apb_clk    The APB side leaves reset 4 apb_clk edges after
               edge after apb_rst_n falls, and apb_pready and         apb_rst_n rises and becomes active once it has seen
               apb_pslverr are low from that edge until the reset     the core side inactive, at the 8th apb_clk edge
-              ends. A request that had reached the core side         after the release at the earliest. An access in that
-              completes there and its response is dropped. An        time waits with apb_pready low and is then served,
-              access still in flight at that edge, which can be one  and ends with PSLVERR only while the core side is in
-              whose setup cycle ends at the first or second edge     reset. An access whose setup cycle fell inside the
-              after the fall, is taken again after the reset if the  reset is taken in its access phase.
+              ends. A request that had reached the core side         after apb_rst_n rises at the earliest. An access in
+              completes there and its response is dropped. An        that time waits with apb_pready low and is then
+              access still in flight at that edge, which can be one  served, and ends with PSLVERR only while the core
+              whose setup cycle ends at the first or second edge     side is in reset. An access whose setup cycle fell
+              after the fall, is taken again after the reset if the  inside the reset is taken in its access phase.
               master still holds it. A clear-on-read counter read
               that way is cleared once more.
 ============  =====================================================  ====================================================
