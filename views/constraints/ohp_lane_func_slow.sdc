@@ -29,8 +29,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks tx_clk]
 # The port budgets count from register clock pins of the built tree, so
 # every clock is propagated. Each clock's budgets refer to the register
 # nearest its mean clock arrival with the parasitics named above:
-#   core_clk   u_tx.u_buffer.g_entry[1].entry_data[32]$_DFF_P_/CLK
-#   tx_clk     u_tx.u_line.line_tx_data[13]$_DFF_P_/CLK
+#   core_clk   u_tx.u_buffer.g_entry[4].entry_data[84]$_DFF_P_/CLK
+#   tx_clk     u_tx.u_line.start_count[1]$_SDFFE_PP0P_/CLK
 set_propagated_clock [get_clocks {core_clk rx_clk tx_clk}]
 
 # ============================================================================
@@ -59,10 +59,10 @@ set_load 4.0 [all_outputs]
 # take the specification's budgets at the same share of the period in shift.
 
 # ---------------------------------------------------------------- core_clk
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tx.u_buffer.g_entry[1].entry_data[32]$_DFF_P_/CLK}] -max 488.895 [get_ports {sys_tx_data* sys_tx_valid sys_tx_sof reg_req reg_write reg_addr* reg_wdata* core_srst_n scan_in[0]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tx.u_buffer.g_entry[1].entry_data[32]$_DFF_P_/CLK}] -min 20.0 [get_ports {sys_tx_data* sys_tx_valid sys_tx_sof reg_req reg_write reg_addr* reg_wdata* core_srst_n scan_in[0]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tx.u_buffer.g_entry[1].entry_data[32]$_DFF_P_/CLK}] -max 488.895 [get_ports {sys_rx_data* sys_rx_valid sys_rx_sof sys_rx_inframe reg_ack reg_rdata* reg_irq oh_req scan_out[0]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tx.u_buffer.g_entry[1].entry_data[32]$_DFF_P_/CLK}] -min 0.0 [get_ports {sys_rx_data* sys_rx_valid sys_rx_sof sys_rx_inframe reg_ack reg_rdata* reg_irq oh_req scan_out[0]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tx.u_buffer.g_entry[4].entry_data[84]$_DFF_P_/CLK}] -max 488.895 [get_ports {sys_tx_data* sys_tx_valid sys_tx_sof reg_req reg_write reg_addr* reg_wdata* core_srst_n scan_in[0]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_tx.u_buffer.g_entry[4].entry_data[84]$_DFF_P_/CLK}] -min 20.0 [get_ports {sys_tx_data* sys_tx_valid sys_tx_sof reg_req reg_write reg_addr* reg_wdata* core_srst_n scan_in[0]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tx.u_buffer.g_entry[4].entry_data[84]$_DFF_P_/CLK}] -max 488.895 [get_ports {sys_rx_data* sys_rx_valid sys_rx_sof sys_rx_inframe reg_ack reg_rdata* reg_irq oh_req scan_out[0]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_tx.u_buffer.g_entry[4].entry_data[84]$_DFF_P_/CLK}] -min 0.0 [get_ports {sys_rx_data* sys_rx_valid sys_rx_sof sys_rx_inframe reg_ack reg_rdata* reg_irq oh_req scan_out[0]}]
 
 # ---------------------------------------------------------------- rx_clk
 # The top has no register on a receive clock, so its budgets on these ports
@@ -79,13 +79,13 @@ set_output_delay -clock rx_clk -max 668.8 [get_ports {scan_out[1]}]
 set_output_delay -clock rx_clk -min 0.0 [get_ports {scan_out[1]}]
 
 # ---------------------------------------------------------------- tx_clk
-set_output_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.line_tx_data[13]$_DFF_P_/CLK}] -max 490.0 [get_ports {line_tx_data* line_tx_valid}]
-set_output_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.line_tx_data[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {line_tx_data* line_tx_valid}]
+set_output_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.start_count[1]$_SDFFE_PP0P_/CLK}] -max 490.0 [get_ports {line_tx_data* line_tx_valid}]
+set_output_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.start_count[1]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {line_tx_data* line_tx_valid}]
 
-set_input_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.line_tx_data[13]$_DFF_P_/CLK}] -max 668.855 [get_ports {tx_srst_n scan_in[2]}]
-set_input_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.line_tx_data[13]$_DFF_P_/CLK}] -min 20.0 [get_ports {tx_srst_n scan_in[2]}]
-set_output_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.line_tx_data[13]$_DFF_P_/CLK}] -max 668.855 [get_ports {scan_out[2]}]
-set_output_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.line_tx_data[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
+set_input_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.start_count[1]$_SDFFE_PP0P_/CLK}] -max 668.855 [get_ports {tx_srst_n scan_in[2]}]
+set_input_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.start_count[1]$_SDFFE_PP0P_/CLK}] -min 20.0 [get_ports {tx_srst_n scan_in[2]}]
+set_output_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.start_count[1]$_SDFFE_PP0P_/CLK}] -max 668.855 [get_ports {scan_out[2]}]
+set_output_delay -clock tx_clk -reference_pin [get_pins {u_tx.u_line.start_count[1]$_SDFFE_PP0P_/CLK}] -min 0.0 [get_ports {scan_out[2]}]
 
 # ---------------------------------------------------------------- receive reset
 # rx_rst_n is asserted asynchronously and released through the lane's own
