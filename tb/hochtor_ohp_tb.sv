@@ -254,6 +254,7 @@ module hochtor_ohp_tb;
   int          tx_realigns   [LANES];
   int          tx_bei_sum    [LANES];
   int          tx_heads      [LANES];
+  int          tx_bip_checks [LANES];
   logic [15:0] tx_head_gcc0  [LANES];
   logic [7:0]  tx_head_status[LANES];
   logic        tx_strict     [LANES];
@@ -322,6 +323,7 @@ module hochtor_ohp_tb;
       .tx_realigns      (tx_realigns[k]),
       .tx_bei_sum       (tx_bei_sum[k]),
       .tx_heads         (tx_heads[k]),
+      .tx_bip_checks    (tx_bip_checks[k]),
       .tx_head_gcc0     (tx_head_gcc0[k]),
       .tx_head_status   (tx_head_status[k]),
       .tx_strict        (tx_strict[k]),
@@ -389,6 +391,7 @@ module hochtor_ohp_tb;
   int  framer_idle_mode;
   int  framer_gap_cycles;
   int  framer_short_frame;
+  bit  framer_short_idle;
   int  core_cycle;
   int  framer_idle_cycles;
   bit  framer_stale;
@@ -405,11 +408,14 @@ module hochtor_ohp_tb;
     int  frame;
     int  index;
     bit  idle;
+    bit  short_start;
     core_cycle <= core_cycle + 1;
 
     frame = framer_frame;
     index = framer_index;
+    short_start = 1'b0;
     if (oduc_tx_valid && oduc_tx_ready && reset_done) begin
+      short_start = index == 0 && framer_short_frame != 0;
       index++;
       if (index == FRAME_WORDS || (framer_short_frame != 0 && index == framer_short_frame)) begin
         index = 0;
@@ -418,7 +424,7 @@ module hochtor_ohp_tb;
       end
     end
 
-    idle = !framer_enable;
+    idle = !framer_enable || (short_start && framer_short_idle);
     if (framer_idle_mode == IDLE_SINGLE && core_cycle % 20 == 0) begin
       idle = 1'b1;
     end
@@ -659,10 +665,17 @@ module hochtor_ohp_tb;
   // APB master
   // ==========================================================================
 
+  // Edge that took the last access's setup cycle, and accesses made since the
+  // start of the run
+  longint apb_setup_ps;
+  int     apb_accesses;
+
   // Signals change 1 ps after the apb_clk edge, so no simulator sees them at the
-  // edge that launches them.
-  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                            input logic [3:0] strobe, output logic [31:0] rdata, output bit error);
+  // edge that launches them. A chained transfer starts its setup cycle at once,
+  // from the edge that ended the transfer before it.
+  task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [3:0] strobe, input bit chained, output logic [31:0] rdata,
+                              output bit error);
     int    waited;
     string kind;
     if (write) begin
@@ -671,8 +684,10 @@ module hochtor_ohp_tb;
       kind = "read";
     end
 
-    @(posedge apb_clk);
-    #1;
+    if (!chained) begin
+      @(posedge apb_clk);
+      #1;
+    end
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -682,6 +697,8 @@ module hochtor_ohp_tb;
     apb_pprot   = 3'b010;
 
     @(posedge apb_clk);
+    apb_setup_ps = longint'($time);
+    apb_accesses++;
     #1;
     apb_penable = 1'b1;
 
@@ -703,6 +720,11 @@ module hochtor_ohp_tb;
     #1;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output bit error);
+    apb_transfer(write, address, wdata, strobe, 1'b0, rdata, error);
   endtask
 
   task automatic apb_write(input logic [15:0] address, input logic [31:0] wdata);
@@ -3164,6 +3186,465 @@ module hochtor_ohp_tb;
   endtask
 
   // ==========================================================================
+  // Register access around short resets
+  // ==========================================================================
+
+  // The lines stay silent and the transmit side stays in reset with tx_clk
+  // stopped, so that only the register paths run
+  task automatic start_quiet();
+    lanes_running = '0;
+    hold_tx_reset = 1'b1;
+    configure_clocks();
+    release_resets();
+    tx_clock_enable = 1'b0;
+  endtask
+
+  // A core reset pulse that starts a given fraction of a core period after a
+  // core edge
+  task automatic core_pulse_at(input int phase, input int phases, input longint width_ps,
+                               output longint rise_ps);
+    @(posedge core_clk);
+    #(core_period_ps * phase / phases + 37);
+    core_rst_n = 1'b0;
+    #(width_ps);
+    core_rst_n = 1'b1;
+    rise_ps = longint'($time);
+  endtask
+
+  // Last setup edge that may still be refused after a core reset that rose at
+  // rise_ps: the top's core logic leaves reset CORE_RELEASE_EDGES core edges
+  // after the rise, and the APB side can take three apb_clk cycles to see it
+  function automatic longint refusal_end(input longint rise_ps);
+    longint edge_ps;
+    edge_ps = rise_ps;
+    for (int n = 0; n < CORE_RELEASE_EDGES; n++) begin
+      edge_ps = core_rise_after(edge_ps);
+    end
+    return edge_ps + 3 * APB_PERIOD_FS / 1000;
+  endfunction
+
+  // ==========================================================================
+  // Run: apb_core_reset_replay
+  // ==========================================================================
+
+  localparam logic [15:0] REPLAY_VALUE   = 16'h004D;
+  localparam logic [15:0] LOF_FRAMES_RESET = 16'd2580;
+  localparam int          REPLAY_WAIT_NS = 500;
+
+  // One write taken and ended, the bus idle, a core reset pulse and a read
+  // with the bus idle again. With odd set, the write is an odd access since
+  // the APB reset.
+  task automatic replay_trial(input longint width_ps, input bit odd, input int phase, input string what);
+    logic [31:0] rdata;
+    longint      rise_ps;
+    if ((apb_accesses % 2 == 0) != odd) begin
+      apb_read(TOP_ID, rdata);
+    end
+    lane_write(2, LOF_FRAMES, REPLAY_VALUE);
+    wait_ns(REPLAY_WAIT_NS);
+    core_pulse_at(phase, 8, width_ps, rise_ps);
+    wait_ns(REPLAY_WAIT_NS);
+    expect_lane(2, LOF_FRAMES, 16'hFFFF, LOF_FRAMES_RESET, $sformatf("LOF_FRAMES after %s", what));
+  endtask
+
+  task automatic test_apb_core_reset_replay();
+    longint widths [6];
+    start_quiet();
+    widths = '{110, 470, 1_333, 4_000, 10_500, 17_800};
+    foreach (widths[n]) begin
+      replay_trial(widths[n], 1'b1, n + 2, $sformatf("a %0d ps core reset, odd access count", widths[n]));
+    end
+    replay_trial(widths[0], 1'b0, 3, $sformatf("a %0d ps core reset, even access count", widths[0]));
+    replay_trial(widths[2], 1'b0, 6, $sformatf("a %0d ps core reset, even access count", widths[2]));
+  endtask
+
+  // ==========================================================================
+  // Run: apb_core_reset_access
+  // ==========================================================================
+
+  // Delays of 3 to 17 core cycles from the setup edge in quarter cycles, widths
+  // of 8 to 16 in half cycles, an odd or even number of accesses before, and
+  // apb_clk moved against core_clk in ninths of a core period
+  localparam int ACCESS_WRITE_CASES = 45;
+  localparam int ACCESS_READ_CASES  = 45;
+  localparam int ACCESS_REFUSALS    = 8;
+  localparam int ACCESS_PHASES      = 9;
+
+  // apb_clk is 11.25 core periods, so it meets core_clk at four phases only.
+  // Its next low phase is stretched by a fraction of a core period to reach
+  // the others.
+  task automatic shift_apb_clock(input int phase);
+    longint rise_ps;
+    rise_ps = u_apb_clock.rise_at_or_after(longint'($time) + APB_PERIOD_FS / 1000);
+    u_apb_clock.retime(APB_PERIOD_FS, 0, rise_ps * 1000 + longint'(phase) * core_period_ps * 1000 / ACCESS_PHASES);
+    @(posedge apb_clk);
+  endtask
+
+  // An access with a core reset pulse that falls a while after its setup
+  // edge, and reads of check_address back to back after it until one is
+  // served. A refusal is allowed only inside the window after the reset.
+  task automatic reset_in_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                                 input logic [15:0] check_address, input int item, input string what,
+                                 output bit error, output logic [31:0] rdata, output logic [31:0] check_data);
+    longint delay_ps;
+    longint width_ps;
+    longint rise_ps;
+    longint refused_ps;
+    int     refused;
+    bit     check_error;
+
+    delay_ps = longint'(12 + (23 * item) % 57) * core_period_ps / 4;
+    width_ps = longint'(16 + (7 * item) % 17) * core_period_ps / 2;
+    shift_apb_clock((4 * item) % ACCESS_PHASES);
+    if (item % 2 == 1) begin
+      apb_read(TOP_ID, rdata);
+    end
+
+    fork
+      begin
+        apb_access(write, address, wdata, 4'hF, rdata, error);
+        refused = 0;
+        do begin
+          apb_transfer(1'b0, check_address, 32'h0, 4'h0, 1'b1, check_data, check_error);
+          if (check_error) begin
+            refused++;
+            refused_ps = apb_setup_ps;
+          end
+        end while (check_error && refused < ACCESS_REFUSALS);
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b0);
+        @(posedge apb_clk);
+        #(delay_ps);
+        core_rst_n = 1'b0;
+        #(width_ps);
+        core_rst_n = 1'b1;
+        rise_ps = longint'($time);
+      end
+    join
+
+    if (check_error) begin
+      fail($sformatf("%s: %0d reads of %h after the core reset all ended with PSLVERR", what, refused,
+                     check_address));
+    end else if (refused > 0 && refused_ps > refusal_end(rise_ps)) begin
+      fail($sformatf("%s: read of %h set up %0d ps after the rise ended with PSLVERR (reset at %0d ps, %0d ps wide)",
+                     what, check_address, refused_ps - rise_ps, delay_ps, width_ps));
+    end
+  endtask
+
+  task automatic test_apb_core_reset_access();
+    logic [31:0] rdata;
+    logic [31:0] check_data;
+    bit          error;
+    int          errors_seen;
+    string       what;
+
+    start_quiet();
+    expect_lane(7, LANE_CTRL, 16'hFFFF, 16'h0000, "LANE_CTRL before the resets");
+
+    // a write of lane 7 LANE_CTRL in flight
+    errors_seen = 0;
+    for (int item = 0; item < ACCESS_WRITE_CASES; item++) begin
+      what = $sformatf("LANE_CTRL write, case %0d", item);
+      reset_in_access(1'b1, lane_address(7, LANE_CTRL), 32'h0000_0010, lane_address(7, LANE_CTRL), item, what,
+                      error, rdata, check_data);
+      errors_seen += int'(error);
+      if (check_data !== 32'h0) begin
+        fail($sformatf("%s: LANE_CTRL reads %h right after the core reset", what, check_data));
+      end
+      wait_ns(100);
+      expect_lane(7, LANE_CTRL, 16'hFFFF, 16'h0000, $sformatf("%s: LANE_CTRL 100 ns later", what));
+    end
+    $display("- LANE_CTRL writes: %0d of %0d ended with PSLVERR", errors_seen, ACCESS_WRITE_CASES);
+
+    // a read of lane 7 RX_STATUS in flight, with the read of ID after it
+    errors_seen = 0;
+    for (int item = 0; item < ACCESS_READ_CASES; item++) begin
+      what = $sformatf("RX_STATUS read, case %0d", item);
+      reset_in_access(1'b0, lane_address(7, RX_STATUS), 32'h0, TOP_ID, item, what, error, rdata, check_data);
+      errors_seen += int'(error);
+      if (!error && rdata !== 32'h0000_0002) begin
+        fail($sformatf("%s: read %h, RX_STATUS of a silent lane is 0002", what, rdata));
+      end
+      if (check_data !== ID_VALUE) begin
+        fail($sformatf("%s: the next read of ID returned %h", what, check_data));
+      end
+    end
+    $display("- RX_STATUS reads: %0d of %0d ended with PSLVERR", errors_seen, ACCESS_READ_CASES);
+  endtask
+
+  // ==========================================================================
+  // Run: apb_short_reset
+  // ==========================================================================
+
+  localparam int     ABANDON_PHASES  = 4;
+  localparam int     ABANDON_CYCLES  = 16;
+  localparam longint APB_PULSE_PS    = 12;
+
+  // An access that the master leaves in its wait cycle wait_cycle at an APB
+  // reset pulse, counting the first access cycle as 1. The master drops psel
+  // with the pulse and sets up a read of ID at the next edge. apb_pready is
+  // read 1 ps into each cycle, which is the value the cycle's end edge sees.
+  task automatic abandon_trial(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                               input int wait_cycle, input longint offset_ps, input string what,
+                               output bit pulsed);
+    bit error;
+    int waited;
+
+    @(posedge apb_clk);
+    #1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? wdata : 32'h0;
+    apb_pstrb   = write ? 4'hF : 4'h0;
+    @(posedge apb_clk);
+    #1;
+    apb_penable = 1'b1;
+
+    // wait cycles before the pulse
+    pulsed = 1'b0;
+    for (int cycle = 1; cycle <= wait_cycle; cycle++) begin
+      if (cycle > 1) begin
+        @(posedge apb_clk);
+        #1;
+      end
+      if (apb_pready === 1'b1) begin
+        @(posedge apb_clk);
+        #1;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        return;
+      end
+    end
+
+    // pulse, access left, read of ID at the next edge
+    #(offset_ps);
+    apb_rst_n = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    #(APB_PULSE_PS);
+    apb_rst_n = 1'b1;
+    pulsed = 1'b1;
+
+    @(posedge apb_clk);
+    #1;
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("%s: apb_pready %b at the setup edge of the read of ID", what, apb_pready));
+    end
+    apb_psel    = 1'b1;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = TOP_ID;
+    apb_pwdata  = 32'h0;
+    apb_pstrb   = 4'h0;
+    @(posedge apb_clk);
+    #1;
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("%s: apb_pready %b at the first access edge of the read of ID", what, apb_pready));
+    end
+    apb_penable = 1'b1;
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < APB_TIMEOUT) begin
+      @(posedge apb_clk);
+      #1;
+      waited++;
+    end
+    if (waited >= APB_TIMEOUT) begin
+      fail($sformatf("%s: read of ID without pready", what));
+    end else if (apb_prdata !== ID_VALUE || apb_pslverr !== 1'b0) begin
+      fail($sformatf("%s: read of ID ended with %h, PSLVERR %b, %0d cycles after its setup", what, apb_prdata,
+                     apb_pslverr, waited + 1));
+    end
+    @(posedge apb_clk);
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Every wait cycle of the access in turn, at four phases of apb_clk to
+  // core_clk, until the access ends before the pulse
+  task automatic abandon_sweep(input bit write, input logic [15:0] address, input string kind);
+    bit pulsed;
+    int trials;
+    trials = 0;
+    for (int phase = 0; phase < ABANDON_PHASES; phase++) begin
+      pulsed = 1'b1;
+      for (int cycle = 1; cycle <= ABANDON_CYCLES && pulsed; cycle++) begin
+        repeat (phase) @(posedge apb_clk);
+        abandon_trial(write, address, 32'h0000_0010 * (cycle % 2), cycle,
+                      1_500 + 1_700 * ((phase + cycle) % 5),
+                      $sformatf("%s left in wait cycle %0d, phase %0d", kind, cycle, phase), pulsed);
+        trials += int'(pulsed);
+        wait_ns(40);
+      end
+      if (pulsed) begin
+        fail($sformatf("%s: still waiting after %0d cycles", kind, ABANDON_CYCLES));
+      end
+    end
+    $display("- %s: %0d APB reset pulses", kind, trials);
+  endtask
+
+  task automatic test_apb_short_reset();
+    start_quiet();
+    abandon_sweep(1'b1, TOP_IRQ_ENABLE, "IRQ_ENABLE write");
+    abandon_sweep(1'b0, lane_address(1, BIP_ERR_CNT), "lane 1 BIP_ERR_CNT read");
+    expect_read(TOP_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the APB resets");
+  endtask
+
+  // ==========================================================================
+  // Run: bip_short_frame
+  // ==========================================================================
+
+  // Core cycles between the last two frame starts taken at the transmit port
+  int framer_sof_cycle;
+  int framer_sof_gap;
+
+  always @(posedge core_clk) begin
+    if (oduc_tx_valid === 1'b1 && oduc_tx_ready === 1'b1 && oduc_tx_sof === 1'b1 && reset_done) begin
+      framer_sof_gap   <= core_cycle - framer_sof_cycle;
+      framer_sof_cycle <= core_cycle;
+    end
+  end
+
+  // Frames of 1 word, of 2 words and of 1 word with the framer idle before
+  // the next frame start, each right after a whole frame. The lane checker
+  // computes the BIP-8 of every frame from the words on the line, a short one
+  // included, and compares byte 8 two frames on.
+  task automatic test_bip_short_frame();
+    int         words [3];
+    bit         gap [3];
+    int         heads [LANES];
+    int         checks [LANES];
+    int         realigns;
+    string      what;
+
+    // transmit only, the receive side out of frame and sending BDI
+    lanes_running = '0;
+    configure_clocks();
+    framer_enable = 1'b1;
+    release_resets();
+    wait_tx_strict(4, "first transmit frame");
+    set_expect_all(loose_expect());
+    wait_heads(0, 1);
+    set_expect_all(steady_expect());
+    for (int k = 0; k < LANES; k++) begin
+      tx_expect[k].bdi = 2'(EXPECT_ANY);
+      tx_expect[k].iae = 2'(EXPECT_ANY);
+      lane_write(k, LANE_ALARM, 16'hFFFF);
+    end
+    wait_heads(0, 2);
+    for (int k = 0; k < LANES; k++) begin
+      heads[k] = tx_heads[k];
+      checks[k] = tx_bip_checks[k];
+    end
+    realigns = tx_realigns[0];
+
+    words = '{1, 2, 1};
+    gap = '{1'b0, 1'b0, 1'b1};
+    // The framer ends its count at every frame end, so the short frame is set
+    // while its word 0 waits at the port
+    foreach (words[n]) begin
+      wait_inside_framer_frame();
+      wait (framer_index == 0);
+      framer_short_idle = gap[n];
+      framer_short_frame = words[n];
+      wait (framer_short_frame == 0);
+      wait (framer_index >= 3);
+      what = gap[n] ? ", the framer idle after word 0" : "";
+      $display("- %0d-word frame%s: frame starts %0d core cycles apart", words[n], what, framer_sof_gap);
+      if (n == 0 && framer_sof_gap != 1) begin
+        fail($sformatf("frame of one word: frame starts %0d core cycles apart, not in a row", framer_sof_gap));
+      end
+    end
+    framer_short_idle = 1'b0;
+    wait_heads(0, 3);
+
+    // every head after the first two was checked, those right after a short frame included
+    for (int k = 0; k < LANES; k++) begin
+      if (tx_bip_checks[k] - checks[k] != tx_heads[k] - heads[k]) begin
+        fail($sformatf("lane %0d: BIP-8 checked in %0d of %0d frames", k, tx_bip_checks[k] - checks[k],
+                       tx_heads[k] - heads[k]));
+      end
+    end
+    if (tx_realigns[0] - realigns != 3) begin
+      fail($sformatf("%0d transmit realignments for 3 short frames", tx_realigns[0] - realigns));
+    end
+    for (int k = 0; k < LANES; k++) begin
+      expect_lane(k, LANE_ALARM, 16'h0C00, 16'h0400, "ALARM tx_sof_misplaced set, tx_mfas_error clear");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: tx_alarm_short_reset
+  // ==========================================================================
+
+  localparam logic [15:0] ALARM_TX_UNDERFLOW = 16'h0200;
+
+  // Bits that a core reset in clean traffic has no cause to set: receive
+  // defects and errors, receive overflow, transmit underflow and both
+  // transmit framer alarms
+  localparam logic [15:0] ALARM_NO_CAUSE = 16'h0FFF;
+
+  bit irq_watch;
+  bit irq_seen;
+
+  always @(posedge apb_clk) begin
+    if (irq_watch && irq !== 1'b0 && !irq_seen) begin
+      fail($sformatf("irq %b with only IRQ_ENABLE.tx_underflow set in the lanes", irq));
+      irq_seen = 1'b1;
+    end
+  end
+
+  task automatic test_tx_alarm_short_reset();
+    longint      widths [2];
+    longint      rise_ps;
+    logic [15:0] value;
+
+    rx_phases_common = 1'b1;
+    start_traffic();
+    widths = '{110, 1_333};
+    foreach (widths[n]) begin
+      apb_write(TOP_ALARM, 32'hFFFF_FFFF);
+      for (int k = 0; k < LANES; k++) begin
+        lane_write(k, LANE_ALARM, 16'hFFFF);
+      end
+      resync_transmit();
+      wait_inside_frame(0);
+      core_pulse_at(3 + 2 * n, 8, widths[n], rise_ps);
+      mark_core_reset();
+
+      // the core reset clears IRQ_ENABLE
+      wait_ns(100);
+      for (int k = 0; k < LANES; k++) begin
+        lane_write(k, LANE_IRQ_ENABLE, ALARM_TX_UNDERFLOW);
+      end
+      irq_seen = 1'b0;
+      irq_watch = 1'b1;
+      wait_frames(1);
+      for (int k = 0; k < LANES; k++) begin
+        lane_read(k, LANE_ALARM, value);
+        $display("- %0d ps core reset: lane %0d ALARM %h", widths[n], k, value);
+        if (value & ALARM_NO_CAUSE) begin
+          fail($sformatf("lane %0d ALARM %h a frame after a %0d ps core reset, bits %h without a cause", k, value,
+                         widths[n], value & ALARM_NO_CAUSE));
+        end
+      end
+      expect_read(TOP_LANE_IRQ, 32'hFFFF_FFFF, 32'h0, "LANE_IRQ with IRQ_ENABLE.tx_underflow set");
+
+      // line output back, every lane in step
+      wait_aligned(8, $sformatf("alignment after a %0d ps core reset", widths[n]));
+      wait_tx_strict(4, $sformatf("transmit after a %0d ps core reset", widths[n]));
+      set_expect_all(steady_expect());
+      wait_frames(1);
+      irq_watch = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        lane_write(k, LANE_IRQ_ENABLE, 16'h0000);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3203,6 +3684,10 @@ module hochtor_ohp_tb;
     first_hold_offset = -1;
     first_holds_done = 0;
     deficit_check    = 1'b0;
+    irq_watch        = 1'b0;
+    irq_seen         = 1'b0;
+    framer_sof_cycle = 0;
+    framer_sof_gap   = 0;
     align_end_allowed = 0;
     rx_deficit       = 0.0;
     rx_deficit_max   = 0.0;
@@ -3220,6 +3705,7 @@ module hochtor_ohp_tb;
     framer_idle_mode = IDLE_NONE;
     framer_gap_cycles = 0;
     framer_short_frame = 0;
+    framer_short_idle = 1'b0;
     framer_frame     = 0;
     framer_index     = 0;
     framer_mfas_base = 8'h5A;
@@ -3239,6 +3725,7 @@ module hochtor_ohp_tb;
     resync_request   = 0;
     latency_clear    = 0;
     bench_errors     = 0;
+    apb_accesses     = 0;
     for (int k = 0; k < LANES; k++) begin
       line_ctrl[k] = '0;
       line_ctrl[k].fas_error_first = 32'hFFFF_FFFF;
@@ -3302,6 +3789,11 @@ module hochtor_ohp_tb;
       "bip_fas_errors":  test_bip_fas_errors();
       "trace_tim":       test_trace_tim();
       "gcc0_apb":        test_gcc0_apb();
+      "apb_core_reset_replay": test_apb_core_reset_replay();
+      "apb_core_reset_access": test_apb_core_reset_access();
+      "apb_short_reset":       test_apb_short_reset();
+      "bip_short_frame":       test_bip_short_frame();
+      "tx_alarm_short_reset":  test_tx_alarm_short_reset();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -69,6 +69,7 @@ module ohp_tb_lane
   output int          tx_realigns,
   output int          tx_bei_sum,
   output int          tx_heads,
+  output int          tx_bip_checks,
   output logic [15:0] tx_head_gcc0,
   output logic [7:0]  tx_head_status,
   output logic        tx_strict,
@@ -393,6 +394,7 @@ module ohp_tb_lane
     tx_realigns = 0;
     tx_bei_sum = 0;
     tx_heads = 0;
+    tx_bip_checks = 0;
     tx_strict = 1'b0;
     tx_started = 1'b0;
     tx_bip_running = 1'b0;
@@ -451,6 +453,7 @@ module ohp_tb_lane
     end
     if (tx_expect.bip_check && tx_bip_valid[(lane_frame + 2) % 4]) begin
       bip_expected = tx_bip_history[(lane_frame + 2) % 4] ^ {8{tx_expect.bip_invert}};
+      tx_bip_checks++;
       if (get_byte(seen, BYTE_SM_BIP) !== bip_expected) begin
         tx_fail($sformatf("frame %0d: BIP-8 %h, expected %h", lane_frame, get_byte(seen, BYTE_SM_BIP),
                           bip_expected));
@@ -562,8 +565,14 @@ module ohp_tb_lane
       return;
     end
 
+    // A sof out of place ends the frame in progress, which is then as short as
+    // it came and has its BIP-8 sent two frames on like any other
     if (framer_head && lane_index != 0) begin
       tx_realigns++;
+      if (tx_bip_running) begin
+        tx_bip_history[lane_frame % 4] = tx_bip_accumulator;
+        tx_bip_valid[lane_frame % 4] = 1'b1;
+      end
       lane_index = 0;
       tx_bip_running = 1'b0;
     end
