@@ -55,34 +55,25 @@ module reset_ctrl
   // ==========================================================================
 
   logic tx_sync_srst_n;
-  logic core_in_tx_srst_n;
-  logic tx_combined_srst_n;
+  logic tx_capture_rst_n;
+
+  // The core reset joins tx_rst_n ahead of the capture flops, so a core reset
+  // alone restarts the transmit side of every lane and tx_pace in one tx_clk
+  // cycle, and is kept even while tx_clk is stopped
+  assign tx_capture_rst_n = tx_rst_n & top_core_srst_n;
 
   ohp_reset_sync u_tx_sync (
     .clk       (tx_clk),
-    .rst_n     (tx_rst_n),
+    .rst_n     (tx_capture_rst_n),
     .test_mode (test_mode),
     .srst_n    (tx_sync_srst_n)
   );
-
-  // The core reset is brought into tx_clk once here, so a core reset alone
-  // restarts the transmit side of every lane and tx_pace in one tx_clk cycle
-  ohp_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_core_to_tx (
-    .clk      (tx_clk),
-    .srst_n   (tx_sync_srst_n),
-    .async_in (top_core_srst_n),
-    .sync_out (core_in_tx_srst_n)
-  );
-
-  assign tx_combined_srst_n = tx_sync_srst_n & core_in_tx_srst_n;
 
   logic [RESET_STAGES-1:0] tx_pipe [LANES+1];
 
   for (genvar tap = 0; tap <= LANES; tap++) begin : g_tx_pipe
     always_ff @(posedge tx_clk) begin
-      tx_pipe[tap] <= {tx_pipe[tap][RESET_STAGES-2:0], tx_combined_srst_n};
+      tx_pipe[tap] <= {tx_pipe[tap][RESET_STAGES-2:0], tx_sync_srst_n};
     end
   end
 

@@ -71,13 +71,16 @@ module tx_pace
   // ==========================================================================
 
   // The core side holds its bank and its counts at zero until it has seen the
-  // transmit tap released
+  // transmit tap released. After its own reset it also waits to see the tap
+  // low, since every core reset reaches the tap and the count before that
+  // belongs to the old transmit start.
   logic                  tx_released;
+  logic                  tx_reset_seen;
   logic                  core_run_n;
   logic [COUNT_BITS-1:0] count_gray_seen;
 
   ohp_sync #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_release_sync (
     .clk      (core_clk),
     .srst_n   (core_srst_n),
@@ -85,7 +88,15 @@ module tx_pace
     .sync_out (tx_released)
   );
 
-  assign core_run_n = core_srst_n & tx_released;
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      tx_reset_seen <= 1'b0;
+    end else if (!tx_released) begin
+      tx_reset_seen <= 1'b1;
+    end
+  end
+
+  assign core_run_n = core_srst_n & tx_released & tx_reset_seen;
 
   ohp_gray_sync #(
     .WIDTH       (COUNT_BITS),
