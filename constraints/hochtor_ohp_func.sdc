@@ -144,11 +144,11 @@ set_false_path -hold -from [get_ports {core_rst_n tx_rst_n apb_rst_n rx_rst_n*}]
 # bounds every bit.
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
-# Responses, lane interrupts and the core reset return to apb_clk the same way
+# Responses, lane interrupts and the core side's reset handshake flags return
+# to apb_clk the same way
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# The core reset and the tx_pace reset handshake enter tx_clk through two-flop
-# synchronizers
+# The core reset enters tx_clk at the transmit reset's capture flops
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # The tx_pace Gray count is the only bus from tx_clk to core_clk. Its limit is

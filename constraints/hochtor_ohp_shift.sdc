@@ -111,18 +111,13 @@ for {set chain 0} {$chain < 27} {incr chain} {
 # The crossing paths stay in the netlist during shift. They keep the
 # functional bounds, because the wires are the same in both modes.
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks apb_clk]  -to [get_clocks core_clk]
-# Responses, interrupt and core reset into apb_clk
+# Responses, interrupt and the core side's reset handshake flags into apb_clk
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks apb_clk]
-# Core reset and reset handshake into tx_clk
+# Core reset into tx_clk
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # The tx_pace Gray count keeps its 600 ps limit in every mode
 set_max_delay -ignore_clock_latency 600.0 -from [get_clocks tx_clk] -to [get_clocks core_clk]
-
-# In shift the tester changes the APB reset once per pattern, and with the
-# synchronizers bypassed the port reaches the core side's synchronizer of
-# that reset. The shift period bounds this path.
-set_max_delay -ignore_clock_latency 10000.0 -from [get_ports apb_rst_n] -to [get_clocks core_clk]
 
 # The receive resets are asynchronous in every mode, as the lanes take them
 # (their own constraints bound them and give them no hold check)

@@ -114,9 +114,15 @@ modes  = ["func"]
 reason = "each reset is captured asynchronously and reaches its domain through two plain synchronizer stages and the reset pipelines"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_reset_ctrl.core_pipe[8][2]"]
+modes  = ["shift"]
+reason = "in shift mode the transmit reset synchronizer is bypassed, so the top's core reset tap reaches the tx_clk logic through its bypass, as the reset ports do"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_reset_ctrl.core_pipe[8][2]", "u_reset_ctrl.tx_pipe[8][2]"]
-reason = "the top's own synchronized resets, brought into the other side of each crossing through a synchronizer there"
+reason = "the top's own synchronized resets, each brought into the other side of its crossing through capture flops or a synchronizer there"
 
 [[crossing]]
 scheme = "other"
