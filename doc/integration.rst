@@ -355,9 +355,9 @@ Port            Domain       Synchronized
 core_rst_n      core_clk     in the top on core_clk, then RESET_STAGES (3) registers to each lane's core_srst_n
                              and to the top's own core logic, which leave reset in the same core cycle. It also
                              restarts the transmit side of every lane and tx_pace.
-tx_rst_n        tx_clk       in the top on tx_clk, combined with the core reset brought into tx_clk, then
-                             RESET_STAGES registers to each lane's tx_srst_n and to tx_pace. It must be held
-                             low for at least 5 tx_clk cycles.
+tx_rst_n        tx_clk       in the top on tx_clk, together with the core reset at the synchronizer's capture
+                             flops, then RESET_STAGES registers to each lane's tx_srst_n and to tx_pace. It
+                             must be held low for at least 5 tx_clk cycles.
 rx_rst_n<k>     rx_clk<k>    passed straight to lane k and synchronized there on its rx_clk
 apb_rst_n       apb_clk      in the top on apb_clk
 ==============  ===========  ===================================================================================

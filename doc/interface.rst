@@ -407,16 +407,19 @@ The outcome of an access during and right after each reset is given in the next 
 ============  =====================================================  ====================================================
 Reset         During                                                 First access after release
 ============  =====================================================  ====================================================
-core_rst_n    The reset reaches the APB side 6 core cycles and 2     The core side is released 10 core cycles after
-              to 3 apb_clk edges after core_rst_n falls. An access   core_rst_n rises at the earliest (7 until the
-              that the APB side takes while it sees the core side    top's core logic leaves reset, then 3 to see the
-              in reset ends with PSLVERR in its first access         APB side inactive), and the APB side sees the
-              cycle. An access in flight when the reset starts       release 2 to 3 apb_clk edges later. An access
-              ends with PSLVERR, unless its response reached the     whose setup cycle ends at or before that edge
-              APB side before the reset did, in which case it ends   ends with PSLVERR. An access whose setup cycle
-              normally. Either way the registers return to their     ends later is served and reads reset values, after
-              reset values, and a memory write in flight may         one more wait cycle if it ends at the next edge.
-              complete.
+core_rst_n    The reset reaches the APB side 6 core cycles and 2 to  The core side is released 10 core cycles after
+              3 apb_clk edges after core_rst_n falls. An access      core_rst_n rises (7 until the top's core logic
+              that the APB side takes while it sees the core side    leaves reset, then 3 to see the APB side inactive),
+              in reset ends with PSLVERR in its first access cycle.  or 3 core cycles after the APB side has gone
+              An access in flight when the reset starts ends with    inactive, one apb_clk edge after the reset reaches
+              PSLVERR, unless its response reached the APB side      it, if that is later. The APB side sees the release
+              before the reset did, in which case it ends normally.  2 to 3 apb_clk edges later. An access whose setup
+              Either way the registers return to their reset         cycle ends at or before that edge ends with PSLVERR,
+              values, and a memory write in flight may complete.     so accesses are served again from 10 core cycles and
+                                                                     3 apb_clk cycles after core_rst_n rises, or 9 core
+                                                                     cycles and 7 apb_clk cycles after it falls if that
+                                                                     is later. They read reset values, after one more
+                                                                     wait cycle if the setup cycle ends at the next edge.
 rx_rst_n<k>   Accesses are served. Lane k's registers keep their     Served normally.
               values, and ALARM.rx_loss records discarded words.
 tx_rst_n      tx_rst_n is held low for at least 5 tx_clk cycles.     Served normally.

@@ -364,10 +364,10 @@ follows.
 - core_rst_n passes through one reset synchronizer on core_clk and then through a pipeline of RESET_STAGES (3)
   registers per lane to each lane's core_srst_n. The top's core logic is reset from a tap of the same depth, so
   the top and all lanes leave reset in the same core cycle.
-- tx_rst_n passes through a reset synchronizer on tx_clk. The synchronized core reset is brought into tx_clk once,
-  through one two-flop synchronizer (both edges synchronous), and the two are combined. The result passes through a
-  pipeline of RESET_STAGES registers per lane to each lane's tx_srst_n, and tx_pace takes a tap of the same depth. A
-  core reset therefore also restarts the transmit side of all lanes and tx_pace in the same tx_clk cycle.
+- tx_rst_n and the synchronized core reset are combined ahead of the capture flops of one reset synchronizer on
+  tx_clk, so a core reset is kept even while tx_clk is stopped. The result passes through a pipeline of RESET_STAGES
+  registers per lane to each lane's tx_srst_n, and tx_pace takes a tap of the same depth. A core reset therefore also
+  restarts the transmit side of all lanes and tx_pace in the same tx_clk cycle.
 - rx_rst_n0 to rx_rst_n7 go straight to lane k's rx_rst_n port, and the lane synchronizes it on rx_clk.
 - apb_rst_n passes through a reset synchronizer on apb_clk.
 
@@ -375,7 +375,7 @@ Only the two capture flops of each reset synchronizer have an asynchronous reset
 with or without a running clock, and two plain stages behind them carry both edges of the reset to the domain's
 logic, which uses it as a synchronous clear. The logic therefore sees the reset two clock cycles after the port
 falls and four after it rises, and no data pin sees it change between clock edges. All other flops are reset
-synchronously or, in the datapath, not at all. In test_mode the reset synchronizers pass their port through, so the
+synchronously or, in the datapath, not at all. In test_mode the reset synchronizers pass their input through, so the
 reset ports control the flops directly during scan.
 
 Crossings
@@ -383,11 +383,12 @@ Crossings
 
 Every crossing (both elastic buffers in each lane, the tx_pace Gray bus and the APB handshake) is reset as one unit
 from both sides. Each side brings the other side's reset into its domain through a two-flop synchronizer, used as a
-synchronous clear. In the elastic buffers and the APB handshake a side also stays inactive until it has seen the other
-side go inactive, so that a reset shorter than the synchronizer delay is not missed. Two paths take a reset as a
-synchronized level, and each level lasts longer than a period of the clock that samples it: the top's core reset into
-tx_clk (at least 2 core cycles, 1.78 ns, against 1,216 ps) and the transmit tap of tx_pace into core_clk (at least one
-tx_clk cycle, 1,216 ps, against 888.9 ps).
+synchronous clear. In the elastic buffers and the APB handshake a side also stays inactive until it has seen the
+other side go inactive, so that a reset shorter than the synchronizer delay is not missed. The transmit side takes
+the core reset at the capture flops of its reset synchronizer instead (section 5.2). The core side of tx_pace takes
+the transmit tap through a two-flop synchronizer. The tap stays low for at least one tx_clk cycle (1,216 ps), longer
+than a core period, and after its own reset the core side waits until it has seen the tap low, since every core
+reset reaches the tap.
 
 While either side is in reset, both pointers and both synchronizer banks are held at zero, the read side holds its
 valid low and the write side discards writes. Each side keeps a sticky loss bit for discarded data (rx_loss, tx_loss).

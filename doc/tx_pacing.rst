@@ -127,8 +127,9 @@ Resets and idle slots
 ~~~~~~~~~~~~~~~~~~~~~
 
 The count of tx_pace is held only by its tap of the transmit reset pipeline. That tap already carries the core
-reset, which the top synchronizes into tx_clk once, and a second synchronizer in tx_pace could release the count one
-cycle apart from the lanes' read counts.
+reset, which joins tx_rst_n at the top's transmit reset synchronizer, and a second synchronizer in tx_pace could
+release the count one cycle apart from the lanes' read counts. After a core reset the core side of tx_pace waits
+until it has seen its tap low, so that no slot comes from the count of the previous transmit start.
 
 Slots stop while the transmit side is in reset. Slots arrive at most two core cycles apart while tx_clk counts, so
 tx_dist drops its pending slots when none has arrived for three cycles. A pending slot from before a transmit reset
