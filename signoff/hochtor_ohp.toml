@@ -147,8 +147,8 @@ reason = "each lane synchronizes its own receive reset, which the lane's sign-of
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_slave.acknowledge_toggle", "u_apb_slave.request_toggle", "u_reg_master.core_irq", "u_tx_pace.count_gray"]
-gated_by = ["u_apb_slave.apb_active", "u_apb_slave.core_active"]
-reason = "APB handshake toggles and the interrupt level, one synchronizer each, each toggle's bank held clear by its side's registered active flag; the tx_pace count in a Gray code that changes one bit per tx_clk cycle"
+gated_by = ["u_apb_slave.apb_active", "u_apb_slave.core_active", "u_tx_pace.tx_reset_seen"]
+reason = "APB handshake toggles and the interrupt level, one synchronizer each, each toggle's bank held clear by its side's registered active flag; the tx_pace count in a Gray code that changes one bit per tx_clk cycle, its bank held clear until the core side has seen the transmit tap low"
 
 [[crossing]]
 scheme = "synchroniser"
