@@ -69,11 +69,26 @@ module reset_ctrl
     .srst_n    (tx_sync_srst_n)
   );
 
+  // Two more stages after the synchronizer release the transmit side at the
+  // cycle that the transmit pacing derivation assumes
+  logic [1:0] tx_release_delay;
+  logic       tx_combined_srst_n;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_sync_srst_n) begin
+      tx_release_delay <= '0;
+    end else begin
+      tx_release_delay <= {tx_release_delay[0], 1'b1};
+    end
+  end
+
+  assign tx_combined_srst_n = tx_sync_srst_n & tx_release_delay[1];
+
   logic [RESET_STAGES-1:0] tx_pipe [LANES+1];
 
   for (genvar tap = 0; tap <= LANES; tap++) begin : g_tx_pipe
     always_ff @(posedge tx_clk) begin
-      tx_pipe[tap] <= {tx_pipe[tap][RESET_STAGES-2:0], tx_sync_srst_n};
+      tx_pipe[tap] <= {tx_pipe[tap][RESET_STAGES-2:0], tx_combined_srst_n};
     end
   end
 
