@@ -365,9 +365,10 @@ follows.
   registers per lane to each lane's core_srst_n. The top's core logic is reset from a tap of the same depth, so
   the top and all lanes leave reset in the same core cycle.
 - tx_rst_n and the synchronized core reset are combined ahead of the capture flops of one reset synchronizer on
-  tx_clk, so a core reset is kept even while tx_clk is stopped. The result passes through a pipeline of RESET_STAGES
-  registers per lane to each lane's tx_srst_n, and tx_pace takes a tap of the same depth. A core reset therefore also
-  restarts the transmit side of all lanes and tx_pace in the same tx_clk cycle.
+  tx_clk, so a core reset is kept even while tx_clk is stopped. The result is held two more tx_clk cycles and passes
+  through a pipeline of RESET_STAGES registers per lane to each lane's tx_srst_n, and tx_pace takes a tap of the
+  same depth. A core reset therefore also restarts the transmit side of all lanes and tx_pace in the same tx_clk
+  cycle.
 - rx_rst_n0 to rx_rst_n7 go straight to lane k's rx_rst_n port, and the lane synchronizes it on rx_clk.
 - apb_rst_n passes through a reset synchronizer on apb_clk.
 
