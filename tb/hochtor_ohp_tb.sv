@@ -3211,16 +3211,18 @@ module hochtor_ohp_tb;
     rise_ps = longint'($time);
   endtask
 
-  // Last setup edge that may still be refused after a core reset that rose at
-  // rise_ps: the top's core logic leaves reset CORE_RELEASE_EDGES core edges
-  // after the rise, and the APB side can take three apb_clk cycles to see it
-  function automatic longint refusal_end(input longint rise_ps);
-    longint edge_ps;
-    edge_ps = rise_ps;
-    for (int n = 0; n < CORE_RELEASE_EDGES; n++) begin
-      edge_ps = core_rise_after(edge_ps);
-    end
-    return edge_ps + 3 * APB_PERIOD_FS / 1000;
+  // Accesses are served again from the later of two bounds after a core reset:
+  // 10 core and 3 apb_clk cycles after core_rst_n rises, and 9 core and 7
+  // apb_clk cycles after it falls. An access whose setup cycle ends at or before
+  // the bound may still be refused.
+  function automatic longint served_from_fs(input longint fall_ps, input longint rise_ps);
+    longint core_fs;
+    longint after_rise_fs;
+    longint after_fall_fs;
+    core_fs = longint'(period_ns * 1.0e6 + 0.5);
+    after_rise_fs = rise_ps * 1000 + 10 * core_fs + 3 * APB_PERIOD_FS;
+    after_fall_fs = fall_ps * 1000 + 9 * core_fs + 7 * APB_PERIOD_FS;
+    return after_rise_fs > after_fall_fs ? after_rise_fs : after_fall_fs;
   endfunction
 
   // ==========================================================================
@@ -3270,6 +3272,16 @@ module hochtor_ohp_tb;
   localparam int ACCESS_REFUSALS    = 8;
   localparam int ACCESS_PHASES      = 9;
 
+  // Each apb_clk cycle in a case moves the later cases a quarter core period
+  // against core_clk. The wait between the two reads of LANE_CTRL is 2 cycles
+  // modulo 4, which keeps the phases that the cases were chosen at.
+  localparam int ACCESS_LATER_NS    = 20;
+
+  // Refused reads after the resets, and the least time from a refused read's
+  // setup edge to its bound
+  int     access_refused;
+  longint access_margin_fs;
+
   // apb_clk is 11.25 core periods, so it meets core_clk at four phases only.
   // Its next low phase is stretched by a fraction of a core period to reach
   // the others.
@@ -3282,15 +3294,17 @@ module hochtor_ohp_tb;
 
   // An access with a core reset pulse that falls a while after its setup
   // edge, and reads of check_address back to back after it until one is
-  // served. A refusal is allowed only inside the window after the reset.
+  // served. A read may be refused only if its setup cycle ends at or before
+  // the bound of served_from_fs.
   task automatic reset_in_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                                  input logic [15:0] check_address, input int item, input string what,
                                  output bit error, output logic [31:0] rdata, output logic [31:0] check_data);
     longint delay_ps;
     longint width_ps;
+    longint fall_ps;
     longint rise_ps;
-    longint refused_ps;
-    int     refused;
+    longint bound_fs;
+    longint refused_ps [$];
     bit     check_error;
 
     delay_ps = longint'(12 + (23 * item) % 57) * core_period_ps / 4;
@@ -3303,32 +3317,41 @@ module hochtor_ohp_tb;
     fork
       begin
         apb_access(write, address, wdata, 4'hF, rdata, error);
-        refused = 0;
+        refused_ps.delete();
         do begin
           apb_transfer(1'b0, check_address, 32'h0, 4'h0, 1'b1, check_data, check_error);
           if (check_error) begin
-            refused++;
-            refused_ps = apb_setup_ps;
+            refused_ps.push_back(apb_setup_ps);
           end
-        end while (check_error && refused < ACCESS_REFUSALS);
+        end while (check_error && refused_ps.size() < ACCESS_REFUSALS);
       end
       begin
         wait (apb_psel === 1'b1 && apb_penable === 1'b0);
         @(posedge apb_clk);
         #(delay_ps);
         core_rst_n = 1'b0;
+        fall_ps = longint'($time);
         #(width_ps);
         core_rst_n = 1'b1;
         rise_ps = longint'($time);
       end
     join
 
+    // every refused read judged against the bound
+    bound_fs = served_from_fs(fall_ps, rise_ps);
+    foreach (refused_ps[n]) begin
+      access_refused++;
+      if (refused_ps[n] * 1000 > bound_fs) begin
+        fail($sformatf("%s: read of %h set up %0d ps after the rise ended with PSLVERR, %0d ps past the bound%s",
+                       what, check_address, refused_ps[n] - rise_ps, (refused_ps[n] * 1000 - bound_fs) / 1000,
+                       $sformatf(" (reset at %0d ps, %0d ps wide)", delay_ps, width_ps)));
+      end else if (bound_fs - refused_ps[n] * 1000 < access_margin_fs) begin
+        access_margin_fs = bound_fs - refused_ps[n] * 1000;
+      end
+    end
     if (check_error) begin
-      fail($sformatf("%s: %0d reads of %h after the core reset all ended with PSLVERR", what, refused,
+      fail($sformatf("%s: %0d reads of %h after the core reset all ended with PSLVERR", what, refused_ps.size(),
                      check_address));
-    end else if (refused > 0 && refused_ps > refusal_end(rise_ps)) begin
-      fail($sformatf("%s: read of %h set up %0d ps after the rise ended with PSLVERR (reset at %0d ps, %0d ps wide)",
-                     what, check_address, refused_ps - rise_ps, delay_ps, width_ps));
     end
   endtask
 
@@ -3340,6 +3363,8 @@ module hochtor_ohp_tb;
     string       what;
 
     start_quiet();
+    access_refused = 0;
+    access_margin_fs = 64'h7FFF_FFFF_FFFF_FFFF;
     expect_lane(7, LANE_CTRL, 16'hFFFF, 16'h0000, "LANE_CTRL before the resets");
 
     // a write of lane 7 LANE_CTRL in flight
@@ -3352,8 +3377,8 @@ module hochtor_ohp_tb;
       if (check_data !== 32'h0) begin
         fail($sformatf("%s: LANE_CTRL reads %h right after the core reset", what, check_data));
       end
-      wait_ns(100);
-      expect_lane(7, LANE_CTRL, 16'hFFFF, 16'h0000, $sformatf("%s: LANE_CTRL 100 ns later", what));
+      wait_ns(ACCESS_LATER_NS);
+      expect_lane(7, LANE_CTRL, 16'hFFFF, 16'h0000, $sformatf("%s: LANE_CTRL %0d ns later", what, ACCESS_LATER_NS));
     end
     $display("- LANE_CTRL writes: %0d of %0d ended with PSLVERR", errors_seen, ACCESS_WRITE_CASES);
 
@@ -3371,6 +3396,10 @@ module hochtor_ohp_tb;
       end
     end
     $display("- RX_STATUS reads: %0d of %0d ended with PSLVERR", errors_seen, ACCESS_READ_CASES);
+    if (access_refused > 0) begin
+      $display("- reads after the resets: %0d refused, the latest set up %0d ps before its bound", access_refused,
+               access_margin_fs / 1000);
+    end
   endtask
 
   // ==========================================================================
@@ -3496,28 +3525,62 @@ module hochtor_ohp_tb;
   // Run: bip_short_frame
   // ==========================================================================
 
-  // Core cycles between the last two frame starts taken at the transmit port
+  // Core cycles between the last two frame starts taken at the transmit port,
+  // whether a slot was pending in a framer idle cycle between them, and the
+  // core cycles from the last frame start to each of the next two transfers
   int framer_sof_cycle;
   int framer_sof_gap;
+  bit framer_sof_held;
+  bit slot_held;
+  int transfer_cycle;
+  int sof_steps [2];
+  int sof_steps_seen;
 
   always @(posedge core_clk) begin
-    if (oduc_tx_valid === 1'b1 && oduc_tx_ready === 1'b1 && oduc_tx_sof === 1'b1 && reset_done) begin
-      framer_sof_gap   <= core_cycle - framer_sof_cycle;
-      framer_sof_cycle <= core_cycle;
+    if (oduc_tx_ready === 1'b1 && reset_done) begin
+      if (oduc_tx_valid === 1'b1) begin
+        if (oduc_tx_sof === 1'b1) begin
+          framer_sof_gap   <= core_cycle - framer_sof_cycle;
+          framer_sof_cycle <= core_cycle;
+          framer_sof_held  <= slot_held;
+          slot_held        <= 1'b0;
+          sof_steps_seen   <= 0;
+        end else if (sof_steps_seen < 2) begin
+          sof_steps[sof_steps_seen] <= core_cycle - transfer_cycle;
+          sof_steps_seen <= sof_steps_seen + 1;
+        end
+        transfer_cycle <= core_cycle;
+      end else begin
+        slot_held <= 1'b1;
+      end
     end
   end
+
+  localparam int SHORT_FRAME_TRIES = 16;
 
   // Frames of 1 word, of 2 words and of 1 word with the framer idle before
   // the next frame start, each right after a whole frame. The lane checker
   // computes the BIP-8 of every frame from the words on the line, a short one
   // included, and compares byte 8 two frames on.
+  //
+  // A short frame counts only when its transfers and the next frame start
+  // come in consecutive core cycles, and in the idle case when a slot waits
+  // through the idle cycle. Slots follow tx_clk and drift against the frame
+  // starts by a fraction of a core cycle per frame, so the short frame is sent
+  // after a whole frame whose first transfers came that way, and again at a
+  // later frame until one counts.
   task automatic test_bip_short_frame();
     int         words [3];
     bit         gap [3];
     int         heads [LANES];
     int         checks [LANES];
     int         realigns;
+    int         shorts;
+    int         frames;
+    bit         due;
+    bit         counted;
     string      what;
+    string      held;
 
     // transmit only, the receive side out of frame and sending BDI
     lanes_running = '0;
@@ -3542,19 +3605,33 @@ module hochtor_ohp_tb;
 
     words = '{1, 2, 1};
     gap = '{1'b0, 1'b0, 1'b1};
+    shorts = 0;
     // The framer ends its count at every frame end, so the short frame is set
     // while its word 0 waits at the port
     foreach (words[n]) begin
-      wait_inside_framer_frame();
-      wait (framer_index == 0);
-      framer_short_idle = gap[n];
-      framer_short_frame = words[n];
-      wait (framer_short_frame == 0);
-      wait (framer_index >= 3);
       what = gap[n] ? ", the framer idle after word 0" : "";
-      $display("- %0d-word frame%s: frame starts %0d core cycles apart", words[n], what, framer_sof_gap);
-      if (n == 0 && framer_sof_gap != 1) begin
-        fail($sformatf("frame of one word: frame starts %0d core cycles apart, not in a row", framer_sof_gap));
+      counted = 1'b0;
+      frames = 0;
+      while (!counted && frames < SHORT_FRAME_TRIES) begin
+        wait_inside_framer_frame();
+        due = sof_steps[0] == 1 && (words[n] == 1 || sof_steps[1] == 1);
+        wait (framer_index == 0);
+        frames++;
+        if (due) begin
+          framer_short_idle = gap[n];
+          framer_short_frame = words[n];
+          wait (framer_short_frame == 0);
+          wait (framer_index >= 3);
+          shorts++;
+          counted = framer_sof_gap == words[n] + int'(gap[n]) && (!gap[n] || framer_sof_held);
+          held = gap[n] && framer_sof_held ? ", a slot held in the idle cycle" : "";
+          $display("- %0d-word frame%s, frame %0d of the search: frame starts %0d core cycles apart%s", words[n],
+                   what, frames, framer_sof_gap, held);
+        end
+      end
+      if (!counted) begin
+        fail($sformatf("%0d-word frame%s: no frame start within %0d frames with its transfers in a row", words[n],
+                       what, SHORT_FRAME_TRIES));
       end
     end
     framer_short_idle = 1'b0;
@@ -3567,8 +3644,8 @@ module hochtor_ohp_tb;
                        tx_heads[k] - heads[k]));
       end
     end
-    if (tx_realigns[0] - realigns != 3) begin
-      fail($sformatf("%0d transmit realignments for 3 short frames", tx_realigns[0] - realigns));
+    if (tx_realigns[0] - realigns != shorts) begin
+      fail($sformatf("%0d transmit realignments for %0d short frames", tx_realigns[0] - realigns, shorts));
     end
     for (int k = 0; k < LANES; k++) begin
       expect_lane(k, LANE_ALARM, 16'h0C00, 16'h0400, "ALARM tx_sof_misplaced set, tx_mfas_error clear");
@@ -3580,6 +3657,7 @@ module hochtor_ohp_tb;
   // ==========================================================================
 
   localparam logic [15:0] ALARM_TX_UNDERFLOW = 16'h0200;
+  localparam logic [15:0] ALARM_TX_LOSS      = 16'h2000;
 
   // Bits that a core reset in clean traffic has no cause to set: receive
   // defects and errors, receive overflow, transmit underflow and both
@@ -3596,14 +3674,17 @@ module hochtor_ohp_tb;
     end
   end
 
+  // A core reset restarts transmit as a transmit reset does, so no word taken
+  // from the framer after it may be lost and tx_loss stays clear. rx_loss may
+  // be set by receive words that arrived while the core side was in reset.
   task automatic test_tx_alarm_short_reset();
-    longint      widths [2];
+    longint      widths [3];
     longint      rise_ps;
     logic [15:0] value;
 
     rx_phases_common = 1'b1;
     start_traffic();
-    widths = '{110, 1_333};
+    widths = '{110, 1_333, 5 * core_period_ps};
     foreach (widths[n]) begin
       apb_write(TOP_ALARM, 32'hFFFF_FFFF);
       for (int k = 0; k < LANES; k++) begin
@@ -3628,6 +3709,10 @@ module hochtor_ohp_tb;
         if (value & ALARM_NO_CAUSE) begin
           fail($sformatf("lane %0d ALARM %h a frame after a %0d ps core reset, bits %h without a cause", k, value,
                          widths[n], value & ALARM_NO_CAUSE));
+        end
+        if (value & ALARM_TX_LOSS) begin
+          fail($sformatf("lane %0d ALARM %h a frame after a %0d ps core reset: tx_loss, transmit words lost", k,
+                         value, widths[n]));
         end
       end
       expect_read(TOP_LANE_IRQ, 32'hFFFF_FFFF, 32'h0, "LANE_IRQ with IRQ_ENABLE.tx_underflow set");
@@ -3688,6 +3773,11 @@ module hochtor_ohp_tb;
     irq_seen         = 1'b0;
     framer_sof_cycle = 0;
     framer_sof_gap   = 0;
+    framer_sof_held  = 1'b0;
+    slot_held        = 1'b0;
+    transfer_cycle   = 0;
+    sof_steps        = '{0, 0};
+    sof_steps_seen   = 2;
     align_end_allowed = 0;
     rx_deficit       = 0.0;
     rx_deficit_max   = 0.0;
