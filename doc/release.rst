@@ -17,10 +17,10 @@ Summary
 
 Release 1.2 is a new RTL freeze, for three reasons: the clock report of release 1.1, whose core_clk skew missed 100 ps
 because the deskew skid clock gates took their enable from oduc_rx_ready in the same cycle; the unit simulation of the
-elastic buffer, which read stale words after some resets; and the mutant report, with two survivors. Its RTL is
-frozen at commit ``0cd71b9``, and lane run 18 and top run 50 lay it out; both gave SIGNOFF PASS in whole sign-off
-runs (the lane at commit ``1e35c21``, the top at ``5bba7f6``). It is not yet released: its release run has not been
-made, and three of its targets are missed (see below).
+elastic buffer, which read stale words after some resets; and the mutant report, with two survivors. The freeze was
+reopened for five defects around short resets and short frames, found at the ports in RTL simulation, and its RTL is
+now frozen at commit ``22eb8b8``. Lane run 19 and top run 54 lay it out. It is not yet released: its release run
+has not been made (see below).
 
 - The deskew's ODUCn receive output is a ring of four entries a lane (specification, sections 4.1 and 8.10).
   oduc_rx_ready reaches 43 registers only, and no clock gate, macro or datapath enable depends on it in the same
@@ -29,7 +29,7 @@ made, and three of its targets are missed (see below).
   held word.
 - The elastic buffer's read side becomes active only after it has seen the write side active (specification, section
   5.4). A stopped or slow write clock is part of operation, and a slow core_clk is recovered by a core reset.
-- The testbench keeps twelve runs, reaches nothing inside the design and now checks every delivered word at the
+- The testbench reaches nothing inside the design and now checks every delivered word at the
   ODUCn receive port against the line. A unit testbench of the elastic buffer runs in continuous integration.
 - The router's own commands of the top's layout scripts are tool hooks (``tools/tree_balance.tcl``,
   ``tools/routed_repair.tcl``). The skid clock-delay buffers are gone. The top's tree is built to a 60 ps bound and
@@ -40,6 +40,20 @@ made, and three of its targets are missed (see below).
 - An M5 obstruction covers the track 44 nm inside each east memory pin edge, where the router had dropped vias onto
   the pins of the mirrored deskew memories from above and padded them into the memories' own supply stripes
   (specification, section 7.2). The top's first detailed route has closed in every run since (top runs 44 to 50).
+- The APB handshake is reset as one unit from both sides (specification, section 5.3). Each side keeps a release
+  flag low until it has seen the other side inactive, so a core reset shorter than an apb_clk period no longer
+  replays the last request, and a reset inside an access leaves no stale toggle or response. An access that the
+  master leaves before its response is dropped, so its response never ends the next access. The interface gives the
+  new windows: after a core reset, accesses are served again from 10 core and 3 apb_clk cycles after core_rst_n
+  rises, or 9 core and 7 apb_clk cycles after it falls; after an APB reset, the APB side acts on the reset at the
+  third apb_clk edge and is active again at the 8th after apb_rst_n rises.
+- Byte 8 of a frame carries the BIP-8 of the frame two earlier also when the frame between is one or two words long.
+- A transmit read that finds the write side in reset is not an underflow, so a short core reset no longer sets
+  ALARM.tx_underflow.
+- The core reset joins tx_rst_n at the capture flops of the transmit reset synchronizer, and tx_pace's core side
+  waits after a core reset until it has seen its tap low, so a short core reset no longer loses words taken from the
+  framer (ALARM.tx_loss).
+- The testbench has five more runs, one for each of these cases, and each failed on the RTL before its repair.
 - The layout flow times oduc_rx_ready 100 ps past its budget (``constraints/hochtor_ohp_flow.sdc``), so that its
   repairs keep the 100 ps that flat timing must show on those paths. Sign-off keeps the budget.
 - The routed hold stage gives the paths from a port into a lane pin on the mean-arrival clocks 55 ps, keeps 30 ps

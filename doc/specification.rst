@@ -1176,36 +1176,47 @@ Verification
 A Python reference model gives the expected overhead, defects, counters and words. The self-checking testbench drives
 the top from this specification and runs in the simulator and in Verilator. Its runs are listed below.
 
-=================  ===============================================================================================
-Run                Checks
-=================  ===============================================================================================
-workload           all lanes at line rate, receive clocks at independent phases with one ppm offset, tx_clk at
-                   another, 120 ns of skew, throughput and dropped words
-lane_reset_lead    a leading lane reset alone at 120 ns of skew, then oduc_rx_ready stalls: low in one of the first
-                   8 cycles of an alignment, for 2 to 40 cycles after full rate (alignment must hold up to 35),
-                   toggling, every third cycle and random, with every word checked in order, alignment ending
-                   only past the deficit, ALIGN_CNT against the alignments seen and full rate afterwards
-bring_up           lanes brought up one at a time, the last one leading, then every lane's receive write side
-                   released just before its core side, and core resets of three cycles in traffic with the
-                   receive clocks at the line rate, at 4.0 ns and at 2.5 ns, with no word from before a reset
-                   at the ODUCn port and no receive overflow or BIP-8 error afterwards
-tx_reset_phase     transmit reset released at varied phases, buffer level of each lane, then core resets
-                   released at 8 phases to tx_clk with the shortest tx_rst_n pulse after them, and that pulse in
-                   traffic at 32 phases with the last slots before it unused, every lane sending the same
-                   transfer in each cycle and no word from before the reset on the line
-tx_idle            idle ODUCn transmit source for short and long gaps, fill words and buffer levels
-reset_each         each reset alone in mid-traffic, an access in the first cycle after it ends, then a core reset
-                   with oduc_rx_ready stalling and a word held at the port, oduc_rx_valid low within six core
-                   cycles and a refused write in the first APB cycle after the reset
-line_silent        valid low and rx_clk stopped on one lane, LOS and realignment, then every rx_clk stopped for
-                   20 ns and 200 ns and back at 4.0 ns before its rate, with every word checked at the ODUCn port,
-                   and core_clk stopped and slow, flagged by rx_overflow and recovered by a core reset
-mfas_takeover      framer starting at a nonzero MFAS, sent MFAS and PSI position
-ais_lck            AIS and LCK substitution
-bip_fas_errors     BIP-8 and FAS errors, BEI and BIAE
-trace_tim          trace acceptance and TIM
-gcc0_apb           GCC0 rings and APB errors
-=================  ===============================================================================================
+=====================  =============================================================================================
+Run                    Checks
+=====================  =============================================================================================
+workload               all lanes at line rate, receive clocks at independent phases with one ppm offset, tx_clk at
+                       another, 120 ns of skew, throughput and dropped words
+lane_reset_lead        a leading lane reset alone at 120 ns of skew, then oduc_rx_ready stalls: low in one of the
+                       first 8 cycles of an alignment, for 2 to 40 cycles after full rate (alignment must hold up to
+                       35), toggling, every third cycle and random, with every word checked in order, alignment
+                       ending only past the deficit, ALIGN_CNT against the alignments seen and full rate afterwards
+bring_up               lanes brought up one at a time, the last one leading, then every lane's receive write side
+                       released just before its core side, and core resets of three cycles in traffic with the
+                       receive clocks at the line rate, at 4.0 ns and at 2.5 ns, with no word from before a reset at
+                       the ODUCn port and no receive overflow or BIP-8 error afterwards
+tx_reset_phase         transmit reset released at varied phases, buffer level of each lane, then core resets
+                       released at 8 phases to tx_clk with the shortest tx_rst_n pulse after them, and that pulse in
+                       traffic at 32 phases with the last slots before it unused, every lane sending the same
+                       transfer in each cycle and no word from before the reset on the line
+tx_idle                idle ODUCn transmit source for short and long gaps, fill words and buffer levels
+reset_each             each reset alone in mid-traffic, an access in the first cycle after it ends, then a core
+                       reset with oduc_rx_ready stalling and a word held at the port, oduc_rx_valid low within six
+                       core cycles and a refused write in the first APB cycle after the reset
+line_silent            valid low and rx_clk stopped on one lane, LOS and realignment, then every rx_clk stopped for
+                       20 ns and 200 ns and back at 4.0 ns before its rate, with every word checked at the ODUCn
+                       port, and core_clk stopped and slow, flagged by rx_overflow and recovered by a core reset
+mfas_takeover          framer starting at a nonzero MFAS, sent MFAS and PSI position
+ais_lck                AIS and LCK substitution
+bip_fas_errors         BIP-8 and FAS errors, BEI and BIAE
+trace_tim              trace acceptance and TIM
+gcc0_apb               GCC0 rings and APB errors
+apb_core_reset_replay  core resets under one core cycle to 20 cycles after a write with an odd and an even count of
+                       requests, no write served without an APB access and LOF_FRAMES reading its reset value
+apb_core_reset_access  a core reset 3 to 17 core cycles into a LANE_CTRL write and an RX_STATUS read, at nine phases
+                       to apb_clk, refusals only inside the window of section 7.1 of the interface specification,
+                       LANE_CTRL at its reset value and the next read of ID right
+apb_short_reset        apb_rst_n under one apb_clk cycle in the last wait cycles of a write and of a read, then a
+                       read of ID at once, with apb_pready never ending it with the abandoned response
+bip_short_frame        frames of one and two words between framer frame starts, with the BIP-8 of the frame two
+                       earlier in byte 8 on every lane
+tx_alarm_short_reset   core resets of 110 ps, 1.33 ns and about 5 core cycles in traffic, with tx_underflow, tx_loss
+                       and the interrupt low in every lane and the line restarting
+=====================  =============================================================================================
 
 The testbench observes only the ports and the registers. Every word delivered at oduc_rx_data is compared, lane by
 lane and in order, with the words sent on the line, and every word at line_tx with the words taken at the ODUCn
@@ -1214,7 +1225,7 @@ transmit port.
 The workload prints the figures rx_words_pct and tx_words_pct (words per lane per core cycle, in percent, from
 alignment onward), which must reach 73.0, and dropped_words, which must be 0.
 
-All twelve runs pass at EB_DEPTH 12 in Verilator and in the sign-off bench check, where the workload gave 73.121 on
+All seventeen runs pass at EB_DEPTH 12 in Verilator and in the sign-off bench check, where the workload gave 73.121 on
 receive, 73.101 on transmit and no dropped words. They also pass at depths 6 and 8. Those two depths are a step of
 the project's continuous integration rather than extra benches of sign-off, because the sign-off mutant check reads the
 RTL without an extra bench's macro definitions. On the RTL of release 1.2, the benches catch 30 of 30 mutants and
