@@ -176,12 +176,7 @@
       "+test=ais_lck",
       "+test=bip_fas_errors",
       "+test=trace_tim",
-      "+test=gcc0_apb",
-      "+test=apb_core_reset_replay",
-      "+test=apb_core_reset_access",
-      "+test=apb_short_reset",
-      "+test=bip_short_frame",
-      "+test=tx_alarm_short_reset"
+      "+test=gcc0_apb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,9 +39,11 @@ lane_flow() {
   step lane_views make --no-print-directory lane-ci-views
 }
 
-# The benches at depths 6 and 8, outside sign-off: its mutant check reads the
-# RTL without an extra bench's macro definitions, so it cannot hold them
+# Every run of the bench at depths 12, 6 and 8, outside sign-off. Its mutant
+# check reads the RTL without an extra bench's macro definitions, and its
+# bench takes twelve runs at most, so it holds the first twelve at depth 12.
 depth_benches() {
+  step bench_depth12 tb/run_bench.sh &&
   step bench_depth6 tb/run_bench.sh -D OHP_EB_DEPTH=6 &&
   step bench_depth8 tb/run_bench.sh -D OHP_EB_DEPTH=8
 }
@@ -72,6 +74,6 @@ wait
 top_flow
 
 # ---------------------------------------------------------------- tally
-expected="model_tests model_vectors floorplan_check_tests scan_shift_tests xcheck_tests xcheck_rtl flat_tests handoff_tests buffer_unit lane_signoff top_signoff bench_depth6 bench_depth8
+expected="model_tests model_vectors floorplan_check_tests scan_shift_tests xcheck_tests xcheck_rtl flat_tests handoff_tests buffer_unit lane_signoff top_signoff bench_depth12 bench_depth6 bench_depth8
           lane_flow_gp lane_early lane_floorplan lane_views top_synth top_early"
 tally "$expected"
