@@ -2,7 +2,7 @@ name,figure,value
 hochtor_ohp,bench_cycles,10309
 hochtor_ohp,bench_dropped_words,0
 hochtor_ohp,bench_first_stall_ending_alignment,40
-hochtor_ohp,bench_line_tx_words_across_core_clk_restarts,1454
+hochtor_ohp,bench_line_tx_words_across_core_clk_restarts,1450
 hochtor_ohp,bench_rx_words_pct,73.121
 hochtor_ohp,bench_rx_words_pct_after_stalls,73.12
 hochtor_ohp,bench_tx_latency_max_ps,15013
@@ -10,19 +10,19 @@ hochtor_ohp,bench_tx_latency_min_ps,13766
 hochtor_ohp,bench_tx_level_max,9
 hochtor_ohp,bench_tx_level_min,8
 hochtor_ohp,bench_tx_words_pct,73.101
-hochtor_ohp,cell_area_um2,5720.14
+hochtor_ohp,cell_area_um2,5685.88
 hochtor_ohp,core_area_um2,170439
 hochtor_ohp,die_area_um2,170439
-hochtor_ohp,excepted_endpoints,485
-hochtor_ohp,exceptions,27
-hochtor_ohp,hold_slack_ns,0.005556
+hochtor_ohp,excepted_endpoints,530
+hochtor_ohp,exceptions,26
+hochtor_ohp,hold_slack_ns,0.006867
 hochtor_ohp,max_delays_ns,13.921
 hochtor_ohp,period_ns,0.8889
-hochtor_ohp,power_mw,268.207
-hochtor_ohp,setup_slack_ns,0.036981
-hochtor_ohp,synth_cells,23025
-hochtor_ohp,timed_endpoints,47501
-hochtor_ohp,wire_length_um,850949
+hochtor_ohp,power_mw,267.702
+hochtor_ohp,setup_slack_ns,0.033531
+hochtor_ohp,synth_cells,22878
+hochtor_ohp,timed_endpoints,47534
+hochtor_ohp,wire_length_um,841070
 ohp_lane,bench_cycles,10309
 ohp_lane,bench_dropped_words,0
 ohp_lane,bench_first_stall_ending_alignment,40
