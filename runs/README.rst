@@ -74,6 +74,7 @@ top_36   sign-off PASS, release          core +30.2 ps   0         +15.8 ps  6,1
 lane_16  sign-off, buffer handshake      core +81.5 ps   0         +26.9 ps  n/r         0        66.3 x 72.4 um, 65%
 lane_17  sign-off, port buffer kept      core +97.7 ps   0         +27.8 ps  n/r         0        66.3 x 72.4 um, 64%
 lane_18  sign-off, signal ports only     core +96.1 ps   0         +11.5 ps  n/r         0        66.3 x 72.4 um, 64%
+lane_19  sign-off, reset repairs         core +89.8 ps   0         +12.1 ps  1 track     0        66.3 x 72.4 um, 64%
 top_37   final, first output ring        core -5.0 ps    see       +10.0 ps  8,898       0        die 67,967 um2
                                                          record
 top_38   final, second output ring       core -38.9 ps   see       +10.1 ps  5,990       0        die 67,967 um2
@@ -92,6 +93,10 @@ top_47   final, hold setup margin        core -37.9 ps   -58.8 ps  +2.0 ps   6,5
 top_48   final, drivers kept in hold     core -37.3 ps   -59.6 ps  +2.3 ps   6,551       0        die 67,967 um2
 top_49   final, drivers kept in stage    core +10.6 ps   0         +2.9 ps   6,551       0        die 67,967 um2
 top_50   sign-off, last routed repair    core +37.0 ps   0         +5.6 ps   6,551       0        die 67,967 um2
+top_51   final, APB handshake reset      core +41.6 ps   0         +16.8 ps  7,169       0        die 67,967 um2
+top_52   final, request stage            core +50.1 ps   0         +12.1 ps  8,853       0        die 67,967 um2
+top_53   final, transmit reset capture   core +47.2 ps   0         +11.2 ps  4,441       0        die 67,967 um2
+top_54   sign-off, transmit release      core +33.5 ps   0         +6.9 ps   5,442       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 to 22 is the placed figure after the flow's repair,
@@ -124,3 +129,9 @@ flow's own figure after that stage, since the run was stopped before its
 report. Top runs 45, 47, 48, 49 and 50 route the global route of top run 44
 (run 45) or 46 (the others) again, so they share its overflow. Top run 50's
 WNS and hold are sign-off's slack check at SS and over every corner.
+
+Lane run 19 and top runs 51 to 54 lay out the RTL of the reset and BIP-8
+repairs (``lane_19_reset_repairs.rst``, ``top_54_reset_repairs.rst``). Lane
+run 19's WNS and hold are sign-off's; those of top runs 51 to 53 are the
+flow's final report (setup at SS, hold at the end of the routed hold stage),
+and top run 54's are sign-off's slack check at SS and over every corner.
