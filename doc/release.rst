@@ -62,10 +62,9 @@ has not been made (see below).
 
 Open in release 1.2 so far:
 
-- Flat timing misses hold at SS on five paths from oduc_rx_ready into the deskew's ring control registers, by up to
-  7.8 ps; the top's own sign-off and flat timing at FF pass.
-- The top's cell area and power are 4.3% and 0.6% over release 1.1's, mostly for the output ring's 4,096 entry
+- The top's cell area and power are 3.7% and 0.4% over release 1.1's, mostly for the output ring's 4,096 entry
   flops.
+- Two mutants survive the top's sign-off mutant check, and the five new bench runs lie outside sign-off's twelve.
 
 The figures of the latest layouts, each with its run, and every open item are in the README.
 

@@ -1225,14 +1225,14 @@ transmit port.
 The workload prints the figures rx_words_pct and tx_words_pct (words per lane per core cycle, in percent, from
 alignment onward), which must reach 73.0, and dropped_words, which must be 0.
 
-All seventeen runs pass at EB_DEPTH 12 in Verilator and in the sign-off bench check, where the workload gave 73.121 on
-receive, 73.101 on transmit and no dropped words. They also pass at depths 6 and 8. Those two depths are a step of
-the project's continuous integration rather than extra benches of sign-off, because the sign-off mutant check reads the
-RTL without an extra bench's macro definitions. On the RTL of release 1.2, the benches catch 30 of 30 mutants and
-20 of 20 in control logic at both levels (lane run 18's whole sign-off, and the top's mutant check at commit
-``1e35c21``), against bars of 85% and 70%. The top's tx_idle run aligns the lanes again, with lane 5 and then lane 2
-as the latest lane, until that lane's age, worked out from the first ODUCn sof after the alignment, has bit 2 set, so
-that its age-spread check catches that bit lost at its pair's minimum at every seed.
+All seventeen runs pass at EB_DEPTH 12, 6 and 8 in Verilator, a step of the project's continuous integration. The
+sign-off bench check takes twelve runs at most and runs the first twelve at depth 12, where the workload gave 73.121
+on receive, 73.101 on transmit and no dropped words. The other depths stay outside sign-off, because its mutant
+check reads the RTL without an extra bench's macro definitions. On the RTL of release 1.2, the twelve runs catch 30
+of 30 mutants and 20 of 20 in control logic at the lane and 29 of 30 and 19 of 20 at the top (whole sign-off runs at
+commit ``4ddd4e6``), against bars of 85% and 70%. The top's tx_idle run aligns the lanes again, with lane 5 and then
+lane 2 as the latest lane, until that lane's age, worked out from the first ODUCn sof after the alignment, has bit 2
+set, so that its age-spread check catches that bit lost at its pair's minimum at every seed.
 
 A unit testbench of the elastic buffer alone (``tb/unit``) resets each side alone and in pairs at 16 clock phases,
 stops the write clock and restarts it at 4.0 ns or at its rate, in the receive and the transmit configuration at
