@@ -152,8 +152,9 @@ crosses to core_clk and back by handshake, so the access phase has wait states. 
 side is in reset ends in its first access cycle. apb_pprot is ignored.
 
 The slave takes an access in its setup cycle, the first cycle of apb_psel after the previous access has ended, and
-relies on the master to hold every signal until apb_pready. An access that the master leaves earlier (apb_psel or
-apb_penable low) is dropped without apb_pready, so its response never ends a later access.
+relies on the master to hold every signal until apb_pready. Its request leaves for the core side two apb_clk edges
+after the setup cycle ends. An access that the master leaves earlier (apb_psel or apb_penable low) is dropped without
+apb_pready, so its response never ends a later access.
 
 The access ends with apb_pslverr high, and with no effect, in the cases below.
 
@@ -428,13 +429,13 @@ tx_rst_n      tx_rst_n is held low for at least 5 tx_clk cycles.     Served norm
 apb_rst_n     The APB side acts on the reset at the third apb_clk    The APB side leaves reset 4 apb_clk edges after
               edge after apb_rst_n falls, and apb_pready and         apb_rst_n rises and becomes active once it has seen
               apb_pslverr are low from that edge until the reset     the core side inactive, at the 8th apb_clk edge
-              ends. A request that had reached the core side         after apb_rst_n rises at the earliest. An access in
-              completes there and its response is dropped. An        that time waits with apb_pready low and is then
-              access still in flight at that edge, which can be one  served, and ends with PSLVERR only while the core
-              whose setup cycle ends at the first or second edge     side is in reset. An access whose setup cycle fell
-              after the fall, is taken again after the reset if the  inside the reset is taken in its access phase.
-              master still holds it. A clear-on-read counter read
-              that way is cleared once more.
+              ends. Only an access whose setup cycle ended before    after apb_rst_n rises at the earliest. An access in
+              the fall can have reached the core side. It completes  that time waits with apb_pready low and is then
+              there, its response is dropped, and it is executed     served, and ends with PSLVERR only while the core
+              again if the master still holds it after the reset.    side is in reset. An access whose setup cycle fell
+              An access set up at a later edge is dropped before     inside the reset is taken in its access phase.
+              its request leaves, and is executed once, after the
+              reset, if the master still holds it.
 ============  =====================================================  ====================================================
 
 The ring counts and the trace comparison state return to 0 on a core reset, so both GCC0 rings restart empty and a

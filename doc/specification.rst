@@ -403,7 +403,9 @@ active once it also sees the core side released, and the core side once it sees 
 the APB side has cleared its request toggle. An inactive APB side holds its request toggle and its acknowledge
 synchronizer clear, and an inactive core side holds its request synchronizer clear and its response registers at a
 failed access. The APB side learns of a core reset from the core side's release flag, so it sees a core reset of any
-width.
+width. Its own logic sees apb_rst_n two apb_clk edges after the port, so the request toggle that crosses to the core
+side follows the access's own toggle two edges later. An access taken in those two edges is cleared with it before
+the core side can see it.
 
 Elastic buffer handshake
 ------------------------

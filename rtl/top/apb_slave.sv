@@ -111,6 +111,8 @@ module apb_slave (
   apb_state_t  apb_state;
   logic [1:0]  status_settle;
   logic        status_valid;
+  logic        access_toggle;
+  logic        request_staged;
   logic        request_toggle;
   logic        ack_seen;
   logic        setup_phase;
@@ -175,13 +177,13 @@ module apb_slave (
   always_ff @(posedge apb_clk) begin
     if (!apb_srst_n) begin
       apb_state      <= APB_IDLE;
-      request_toggle <= 1'b0;
+      access_toggle  <= 1'b0;
       pready         <= 1'b0;
       pslverr        <= 1'b0;
       prdata         <= '0;
     end else begin
       if (!apb_active) begin
-        request_toggle <= 1'b0;
+        access_toggle <= 1'b0;
       end
       case (apb_state)
         APB_IDLE: begin
@@ -191,8 +193,8 @@ module apb_slave (
             pslverr   <= 1'b1;
             prdata    <= '0;
           end else if (capture) begin
-            apb_state      <= APB_WAIT;
-            request_toggle <= !request_toggle;
+            apb_state     <= APB_WAIT;
+            access_toggle <= !access_toggle;
           end
         end
         APB_WAIT: begin
@@ -203,7 +205,7 @@ module apb_slave (
             prdata    <= '0;
           end else if (!(psel && penable)) begin
             apb_state <= APB_DRAIN;
-          end else if (ack_seen == request_toggle) begin
+          end else if (ack_seen == access_toggle) begin
             apb_state <= APB_DONE;
             pready    <= 1'b1;
             pslverr   <= result_error;
@@ -211,7 +213,7 @@ module apb_slave (
           end
         end
         APB_DRAIN: begin
-          if (!apb_active || ack_seen == request_toggle) begin
+          if (!apb_active || ack_seen == access_toggle) begin
             apb_state <= APB_IDLE;
           end
         end
@@ -221,6 +223,19 @@ module apb_slave (
           pslverr   <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // The logic sees apb_rst_n two edges after the port, so a request leaves
+  // two edges after its capture. An access taken after apb_rst_n falls is
+  // then cleared with the request before the core side can see it.
+  always_ff @(posedge apb_clk) begin
+    if (!apb_srst_n || !apb_active) begin
+      request_staged <= 1'b0;
+      request_toggle <= 1'b0;
+    end else begin
+      request_staged <= access_toggle;
+      request_toggle <= request_staged;
     end
   end
 
