@@ -1469,8 +1469,9 @@ module hochtor_ohp_tb;
 
   // APB edge that starts the CTRL write to the take, less the line edge that
   // drives a frame start to its write into the deskew ring, with an average
-  // wait for the engine
-  localparam longint SPREAD_LATENCY_PS = 7_800;
+  // wait for the engine. The request leaves for the core side two apb_clk
+  // edges after the setup cycle ends, which gives 20,000 ps of the sum.
+  localparam longint SPREAD_LATENCY_PS = 7_800 + 2 * APB_PERIOD_FS / 1000;
 
   // Line edge of a frame start to a take at age 0, which puts the age
   // estimate's error between -0.5 and +0.5 words, and the take to the ODUCn
