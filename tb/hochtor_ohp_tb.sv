@@ -504,6 +504,7 @@ module hochtor_ohp_tb;
   bit  deficit_check;
   int  align_end_allowed;
   real line_rate;
+  bit  deficit_rebase;
   real rx_deficit;
   real rx_deficit_max;
   real deficit_at_valid;
@@ -529,6 +530,10 @@ module hochtor_ohp_tb;
     // that oduc_rx_ready has held back
     deficit = rx_deficit + line_rate - (pop ? 1.0 : 0.0);
     deficit = deficit < 0.0 ? 0.0 : deficit;
+    if (deficit_rebase) begin
+      deficit = 0.0;
+      deficit_rebase = 1'b0;
+    end
 
     // alignment end
     if (in_alignment && oduc_rx_valid !== 1'b1 && valid_low_run + 1 == START_GAP) begin
@@ -3121,6 +3126,12 @@ module hochtor_ohp_tb;
       rx_retime(k, RX_PERIOD_FS, rx_ppm, (longint'($time) + 2_000) * 1000);
     end
     clear_rx_faults();
+
+    // The retime delays each line by up to 1,392 ps (1.1 words), which the
+    // deficit, counted against the line rate, would keep to the end of the
+    // alignment with ready high. It counts again from 0 once the new phases
+    // have reached the port.
+    deficit_rebase = 1'b1;
     deficit_check = 1'b1;
     first_hold_offset = 0;
     settle_receive(20);
@@ -3782,6 +3793,7 @@ module hochtor_ohp_tb;
     align_end_allowed = 0;
     rx_deficit       = 0.0;
     rx_deficit_max   = 0.0;
+    deficit_rebase   = 1'b0;
     core_reset_held  = 1'b0;
     oduc_barrier_ps  = -1;
     oduc_barrier_arm = 0;
