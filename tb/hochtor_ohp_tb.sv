@@ -3534,6 +3534,123 @@ module hochtor_ohp_tb;
   endtask
 
   // ==========================================================================
+  // Run: apb_reset_read_once
+  // ==========================================================================
+
+  // Three idle frames keep the lowest count allowed at 2, so a read that is
+  // executed twice, which returns 0 or 1, always fails
+  localparam int READ_ONCE_IDLE_FRAMES = 3;
+
+  // An RX_FRAME_CNT read that the master sets up at an apb_clk edge and holds
+  // until apb_pready, with the lane's frame count taken at its setup edge and
+  // at the edge that ends it
+  task automatic held_count_read(input int lane, output logic [31:0] rdata, output bit error,
+                                 output int setup_frames, output int end_frames);
+    int waited;
+
+    #1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = lane_address(lane, RX_FRAME_CNT);
+    apb_pwdata  = 32'h0;
+    apb_pstrb   = 4'h0;
+    apb_pprot   = 3'b010;
+
+    @(posedge apb_clk);
+    setup_frames = gen_frame[lane];
+    #1;
+    apb_penable = 1'b1;
+
+    waited = 0;
+    @(posedge apb_clk);
+    while (apb_pready !== 1'b1 && waited < APB_TIMEOUT) begin
+      waited++;
+      @(posedge apb_clk);
+    end
+    end_frames = gen_frame[lane];
+    if (waited >= APB_TIMEOUT) begin
+      fail($sformatf("lane %0d RX_FRAME_CNT read: no pready after %0d cycles", lane, waited));
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr !== 1'b0;
+
+    #1;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // A read of the counter, an idle bus for a few frames, and a read set up so
+  // that its setup cycle ends at edge setup_edge after apb_rst_n falls, the
+  // fall coming fall_ps after the edge before. The counter is read and
+  // cleared exactly once, so it returns the frames since the previous read.
+  // The lane's receive latency is the same at both reads and frames come at a
+  // fixed period, so it moves the count by one frame at most against the
+  // frames that the line sent between the two reads.
+  task automatic read_once_trial(input int lane, input int setup_edge, input longint fall_ps, input longint width_ps);
+    logic [31:0] rdata;
+    bit          error;
+    int          before_setup;
+    int          before_end;
+    int          setup_frames;
+    int          end_frames;
+    int          low;
+    int          high;
+    string       what;
+
+    what = $sformatf("lane %0d RX_FRAME_CNT set up at edge %0d after a %0d ps apb_rst_n falling %0d ps into the cycle",
+                     lane, setup_edge, width_ps, fall_ps);
+
+    // previous read and idle bus
+    @(posedge apb_clk);
+    held_count_read(lane, rdata, error, before_setup, before_end);
+    wait (gen_frame[lane] >= before_end + READ_ONCE_IDLE_FRAMES);
+
+    // reset pulse and the read held through it
+    @(posedge apb_clk);
+    fork
+      begin
+        #(fall_ps);
+        apb_rst_n = 1'b0;
+        #(width_ps);
+        apb_rst_n = 1'b1;
+      end
+      begin
+        if (setup_edge == 2) begin
+          @(posedge apb_clk);
+        end
+        held_count_read(lane, rdata, error, setup_frames, end_frames);
+      end
+    join
+
+    low = setup_frames - before_end - 1;
+    high = end_frames - before_setup + 1;
+    $display("- %s: %0d, %0d to %0d frames", what, rdata, low, high);
+    if (error) begin
+      fail($sformatf("%s: PSLVERR", what));
+    end
+    if (int'(rdata) < low || int'(rdata) > high) begin
+      fail($sformatf("%s: read %0d, the line sent %0d to %0d frames since the previous read", what, rdata, low,
+                     high));
+    end
+  endtask
+
+  // Pulses under one cycle with the read set up at the first and the second
+  // edge, then resets of four and five cycles, each on its own lane and at its
+  // own phase
+  task automatic test_apb_reset_read_once();
+    start_traffic();
+    read_once_trial(7, 2, 7_485, 79);
+    read_once_trial(2, 1, 2_510, 79);
+    read_once_trial(5, 1, 9_130, 3_000);
+    read_once_trial(1, 2, 420, 9_200);
+    read_once_trial(3, 1, 5_650, 12);
+    read_once_trial(0, 2, 7_485, 36_830);
+    read_once_trial(6, 1, 3_330, 36_830);
+    read_once_trial(4, 1, 8_740, 52_400);
+  endtask
+
+  // ==========================================================================
   // Run: bip_short_frame
   // ==========================================================================
 
@@ -3895,6 +4012,7 @@ module hochtor_ohp_tb;
       "apb_core_reset_replay": test_apb_core_reset_replay();
       "apb_core_reset_access": test_apb_core_reset_access();
       "apb_short_reset":       test_apb_short_reset();
+      "apb_reset_read_once":   test_apb_reset_read_once();
       "bip_short_frame":       test_bip_short_frame();
       "tx_alarm_short_reset":  test_tx_alarm_short_reset();
       default:           fail($sformatf("unknown test %s", test_name));

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 # ---------------------------------------------------------------- settings
 RUNS_ALL="workload lane_reset_lead bring_up tx_reset_phase tx_idle reset_each line_silent mfas_takeover ais_lck
           bip_fas_errors trace_tim gcc0_apb apb_core_reset_replay apb_core_reset_access apb_short_reset
-          bip_short_frame tx_alarm_short_reset"
+          bip_short_frame tx_alarm_short_reset apb_reset_read_once"
 PERIOD_NS=0.8889
 THREADS=${THREADS:-3}
 ICG_MODEL=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
