@@ -504,11 +504,14 @@ module hochtor_ohp_tb;
   bit  deficit_check;
   int  align_end_allowed;
   real line_rate;
-  bit  deficit_rebase;
   real rx_deficit;
   real rx_deficit_max;
   real deficit_at_valid;
   real deficit_at_end;
+  int  port_position;
+  bit  retime_loss_pending;
+  int  retime_loss_position;
+  real retime_loss_words;
 
   // ready is held low in cycle first_hold_offset of the next alignment, cycle 0
   // being its first word
@@ -529,11 +532,21 @@ module hochtor_ohp_tb;
     // Deficit against the line rate, as the specification counts the words
     // that oduc_rx_ready has held back
     deficit = rx_deficit + line_rate - (pop ? 1.0 : 0.0);
-    deficit = deficit < 0.0 ? 0.0 : deficit;
-    if (deficit_rebase) begin
-      deficit = 0.0;
-      deficit_rebase = 1'b0;
+
+    // line position of the word taken
+    if (pop) begin
+      port_position = oduc_rx_sof === 1'b1 ? g_lane[0].u_lane.frame_from_tag(oduc_rx_data[15:0]) * FRAME_WORDS
+                                           : port_position + 1;
     end
+
+    // A retime's line loss comes off once, at the pop of the first word that the
+    // limiting lane sent at its new phase. The deficit has taken up the loss by
+    // then, so the clamp at 0 does not cut it.
+    if (pop && retime_loss_pending && port_position >= retime_loss_position) begin
+      deficit = deficit - retime_loss_words;
+      retime_loss_pending = 1'b0;
+    end
+    deficit = deficit < 0.0 ? 0.0 : deficit;
 
     // alignment end
     if (in_alignment && oduc_rx_valid !== 1'b1 && valid_low_run + 1 == START_GAP) begin
@@ -2660,6 +2673,40 @@ module hochtor_ohp_tb;
     endcase
   endtask
 
+  function automatic longint rx_rise_at_or_after(input int lane, input longint time_ps);
+    case (lane)
+      0: return g_lane[0].u_lane.u_rx_clock.rise_at_or_after(time_ps);
+      1: return g_lane[1].u_lane.u_rx_clock.rise_at_or_after(time_ps);
+      2: return g_lane[2].u_lane.u_rx_clock.rise_at_or_after(time_ps);
+      3: return g_lane[3].u_lane.u_rx_clock.rise_at_or_after(time_ps);
+      4: return g_lane[4].u_lane.u_rx_clock.rise_at_or_after(time_ps);
+      5: return g_lane[5].u_lane.u_rx_clock.rise_at_or_after(time_ps);
+      6: return g_lane[6].u_lane.u_rx_clock.rise_at_or_after(time_ps);
+      default: return g_lane[7].u_lane.u_rx_clock.rise_at_or_after(time_ps);
+    endcase
+  endfunction
+
+  // Rising edge that a retime made now replaces, the first after the next falling
+  // edge. The level of the free clock says which edge comes next, also when one is
+  // due in this time step and has not yet been taken.
+  function automatic longint rx_retimed_rise(input int lane);
+    logic high;
+    case (lane)
+      0: high = g_lane[0].u_lane.rx_clk_free;
+      1: high = g_lane[1].u_lane.rx_clk_free;
+      2: high = g_lane[2].u_lane.rx_clk_free;
+      3: high = g_lane[3].u_lane.rx_clk_free;
+      4: high = g_lane[4].u_lane.rx_clk_free;
+      5: high = g_lane[5].u_lane.rx_clk_free;
+      6: high = g_lane[6].u_lane.rx_clk_free;
+      default: high = g_lane[7].u_lane.rx_clk_free;
+    endcase
+    if (high) begin
+      return rx_rise_at_or_after(lane, longint'($time) + 1);
+    end
+    return rx_rise_at_or_after(lane, rx_rise_at_or_after(lane, longint'($time)) + 1);
+  endfunction
+
   // The n-th rising edge after a time, counting the first as 1
   function automatic longint tx_rise_nth(input longint time_ps, input int count);
     longint edge_ps;
@@ -3110,6 +3157,42 @@ module hochtor_ohp_tb;
     $display("- %s for %0d cycles: %0d alignments", what, cycles, align_starts - starts);
   endtask
 
+  // The port keeps the pace of the latest lane, so a retime delays it by that
+  // lane's loss. Lanes at one position share the new phase, and the one with the
+  // least loss had the latest old edge, which held the port back before.
+  task automatic retime_loss_at_port(input longint rise_ps, input longint loss_ps [LANES]);
+    int    position [LANES];
+    int    latest;
+    string losses;
+
+    // line positions after the common edge
+    wait_until(rise_ps + 1);
+    for (int k = 0; k < LANES; k++) begin
+      position[k] = gen_frame[k] * FRAME_WORDS + gen_index[k];
+    end
+
+    // latest lane
+    latest = 0;
+    for (int k = 1; k < LANES; k++) begin
+      if (position[k] < position[latest] || (position[k] == position[latest] && loss_ps[k] < loss_ps[latest])) begin
+        latest = k;
+      end
+    end
+
+    // limiting lane's loss in words
+    retime_loss_words = real'(loss_ps[latest]) * 1000.0 / real'(RX_PERIOD_FS) * (1.0 + real'(rx_ppm) / 1.0e6);
+    retime_loss_position = position[latest];
+    retime_loss_pending = 1'b1;
+
+    // report
+    losses = "";
+    for (int k = 0; k < LANES; k++) begin
+      losses = {losses, $sformatf(" %0d", loss_ps[k])};
+    end
+    $display("retime to one phase: line losses%s ps, lane %0d limits the port, deficit less %0.3f words",
+             losses, latest, retime_loss_words);
+  endtask
+
   task automatic scenario_rx_ready_stall();
     logic [31:0] count;
     int          starts;
@@ -3120,18 +3203,19 @@ module hochtor_ohp_tb;
     int          jumps;
     real         rate;
     bit          lost;
+    longint      rise_ps;
+    longint      loss_ps [LANES];
 
     // every rx_clk at one phase, and a fresh alignment for the first hold
+    rise_ps = longint'($time) + 2_000;
     for (int k = 0; k < LANES; k++) begin
-      rx_retime(k, RX_PERIOD_FS, rx_ppm, (longint'($time) + 2_000) * 1000);
+      loss_ps[k] = rise_ps - rx_retimed_rise(k);
+      rx_retime(k, RX_PERIOD_FS, rx_ppm, rise_ps * 1000);
     end
+    fork
+      retime_loss_at_port(rise_ps, loss_ps);
+    join_none
     clear_rx_faults();
-
-    // The retime delays each line by up to 1,392 ps (1.1 words), which the
-    // deficit, counted against the line rate, would keep to the end of the
-    // alignment with ready high. It counts again from 0 once the new phases
-    // have reached the port.
-    deficit_rebase = 1'b1;
     deficit_check = 1'b1;
     first_hold_offset = 0;
     settle_receive(20);
@@ -3910,7 +3994,8 @@ module hochtor_ohp_tb;
     align_end_allowed = 0;
     rx_deficit       = 0.0;
     rx_deficit_max   = 0.0;
-    deficit_rebase   = 1'b0;
+    retime_loss_pending = 1'b0;
+    port_position    = 0;
     core_reset_held  = 1'b0;
     oduc_barrier_ps  = -1;
     oduc_barrier_arm = 0;
