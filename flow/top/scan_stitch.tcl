@@ -162,9 +162,11 @@ foreach clock [array names chain_of_clock] {
   }
 
   # A chain must not end on a synchronizer's first stage, because its scan
-  # output would then carry a foreign clock's data
+  # output would then carry a foreign clock's data. Sign-off's crossing check
+  # takes the first flop of each reset pipeline as such a stage too.
   for {set index [expr {[llength $chain_insts] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *stage1* [[lindex $chain_insts $index] getName]]} {
+    set name [[lindex $chain_insts $index] getName]
+    if {![string match *stage1* $name] && ![string match {*_pipe\[*\]\[0\]*} $name]} {
       break
     }
   }
