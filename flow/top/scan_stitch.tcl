@@ -166,7 +166,7 @@ foreach clock [array names chain_of_clock] {
   # takes the first flop of each reset pipeline as such a stage too.
   for {set index [expr {[llength $chain_insts] - 1}]} {$index >= 0} {incr index -1} {
     set name [[lindex $chain_insts $index] getName]
-    if {![string match *stage1* $name] && ![string match {*_pipe\[*\]\[0\]*} $name]} {
+    if {![string match *stage1* $name] && ![regexp {_pipe\\?\[[0-9]+\\?\]\\?\[0\\?\]} $name]} {
       break
     }
   }
