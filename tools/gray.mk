@@ -8,7 +8,7 @@ GRAY_THREADS ?= 1
 GRAY_TIMEOUT ?= 1200
 GRAY_CORNERS ?= slow fast
 GRAY_RECORD  ?= runs/gray_report.txt
-GRAY_LAYOUT  ?= lane run 18 and top run 50 sign-off layouts
+GRAY_LAYOUT  ?= lane run 19 and top run 57 sign-off layouts
 
 # Sign-off netlists and parasitics, the same that flat timing reads
 GRAY_LANE_NETLIST ?= $(FLAT_LANE_NETLIST)

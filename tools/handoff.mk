@@ -4,8 +4,8 @@
 
 HANDOFF          := $(abspath $(BUILD))/handoff
 HANDOFF_SIGNOFF  := $(BUILD)/signoff
-HANDOFF_LANE_RUN ?= lane run 18
-HANDOFF_TOP_RUN  ?= top run 50
+HANDOFF_LANE_RUN ?= lane run 19
+HANDOFF_TOP_RUN  ?= top run 57
 HANDOFF_RC       ?= SS TT FF
 
 VIEWS_BUILT     := $(abspath $(BUILD))/views

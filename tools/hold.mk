@@ -13,7 +13,7 @@ HOLD_CORNER      ?= fast
 HOLD_MAIN_MODE   ?= func
 HOLD_SCAN_MODE   ?= shift
 HOLD_RECORD      ?= runs/hold_classes.txt
-HOLD_LAYOUT      ?= lane run 18 and top run 50 sign-off layouts
+HOLD_LAYOUT      ?= lane run 19 and top run 57 sign-off layouts
 
 # Repair names each buffer hold<number>. Paths to each endpoint are searched
 # up to HOLD_PATHS deep for one through the chain.
