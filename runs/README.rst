@@ -97,6 +97,9 @@ top_51   final, APB handshake reset      core +41.6 ps   0         +16.8 ps  7,1
 top_52   final, request stage            core +50.1 ps   0         +12.1 ps  8,853       0        die 67,967 um2
 top_53   final, transmit reset capture   core +47.2 ps   0         +11.2 ps  4,441       0        die 67,967 um2
 top_54   sign-off, transmit release      core +33.5 ps   0         +6.9 ps   5,442       0        die 67,967 um2
+top_55   sign-off partial, APB request   core +28.5 ps   0         +3.2 ps   7,316       0        die 67,967 um2
+top_56   final, chain end rule           core +36.6 ps   0         +17.7 ps  7,316       0        die 67,967 um2
+top_57   sign-off, chain end escaped     core +37.6 ps   0         +5.4 ps   7,713       0        die 67,967 um2
 =======  ==============================  ==============  ========  ========  ==========  =======  =====================
 
 The WNS of top runs 08 to 22 is the placed figure after the flow's repair,
@@ -135,3 +138,9 @@ repairs (``lane_19_reset_repairs.rst``, ``top_54_reset_repairs.rst``). Lane
 run 19's WNS and hold are sign-off's; those of top runs 51 to 53 are the
 flow's final report (setup at SS, hold at the end of the routed hold stage),
 and top run 54's are sign-off's slack check at SS and over every corner.
+
+Top runs 55 to 57 lay out the RTL of commit 0cd3a2a, whose APB request
+leaves two apb_clk edges after its capture, on lane run 19's views
+(``top_57_apb_request_stages.rst``). Top run 55's WNS and hold are sign-off's
+slack check, those of top run 56 the flow's final report, and top run 57's
+sign-off's whole run.
