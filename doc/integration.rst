@@ -333,9 +333,8 @@ scan_in, scan_out                      chain       both       200 ps            
 The handshake signals that run against the data (oduc_rx_ready and oduc_tx_ready) take the budget of the framer's
 direction. In release 1.1 oduc_rx_ready had the least margin: the worst setup path of top run 26 ran from it to the
 clock gate of a deskew skid stage, with +18.0 ps at sign-off (func, SS) and +7.2 ps in flat timing. From release 1.2
-it reaches only the 43 registers of the receive output stage (specification, section 8.10), with +129.0 ps in flat
-timing on the layout of top run 50. Flat timing of that layout misses hold at SS on five of these paths by up to
-7.8 ps, which stays open; the top's own sign-off meets hold on them at every corner.
+it reaches only the 43 registers of the receive output stage (specification, section 8.10), with +152.6 ps in flat
+timing on the layout of top run 57, where these paths also have the worst flat hold at SS (+10.7 ps).
 
 The reset ports carry no clock in function. Their assertion is bounded inside the block to one period of their domain,
 and they have no hold check. In shift every port has 2.0 ns outside, which is 20% of the 10 ns period each way, from

@@ -18,8 +18,8 @@ Summary
 Release 1.2 is a new RTL freeze, for three reasons: the clock report of release 1.1, whose core_clk skew missed 100 ps
 because the deskew skid clock gates took their enable from oduc_rx_ready in the same cycle; the unit simulation of the
 elastic buffer, which read stale words after some resets; and the mutant report, with two survivors. The freeze was
-reopened for five defects around short resets and short frames, found at the ports in RTL simulation, and its RTL is
-now frozen at commit ``22eb8b8``. Lane run 19 and top run 54 lay it out. It is not yet released: its release run
+reopened for six defects around short resets and short frames, found at the ports in RTL simulation, and its RTL is
+now frozen at commit ``0cd3a2a``. Lane run 19 and top run 55 lay it out. It is not yet released: its release run
 has not been made (see below).
 
 - The deskew's ODUCn receive output is a ring of four entries a lane (specification, sections 4.1 and 8.10).
@@ -47,13 +47,17 @@ has not been made (see below).
   new windows: after a core reset, accesses are served again from 10 core and 3 apb_clk cycles after core_rst_n
   rises, or 9 core and 7 apb_clk cycles after it falls; after an APB reset, the APB side acts on the reset at the
   third apb_clk edge and is active again at the 8th after apb_rst_n rises.
+- The APB request leaves for the core side two apb_clk edges after the access is taken, so an access taken at the
+  first or second edge after apb_rst_n falls is cleared by the reset before the core side sees it. If the master
+  still holds it, it is executed once, after the reset (interface, section 7.1). Every access has two more wait
+  cycles than before.
 - Byte 8 of a frame carries the BIP-8 of the frame two earlier also when the frame between is one or two words long.
 - A transmit read that finds the write side in reset is not an underflow, so a short core reset no longer sets
   ALARM.tx_underflow.
 - The core reset joins tx_rst_n at the capture flops of the transmit reset synchronizer, and tx_pace's core side
   waits after a core reset until it has seen its tap low, so a short core reset no longer loses words taken from the
   framer (ALARM.tx_loss).
-- The testbench has five more runs, one for each of these cases, and each failed on the RTL before its repair.
+- The testbench has six more runs, one for each of these cases, and each failed on the RTL before its repair.
 - The layout flow times oduc_rx_ready 100 ps past its budget (``constraints/hochtor_ohp_flow.sdc``), so that its
   repairs keep the 100 ps that flat timing must show on those paths. Sign-off keeps the budget.
 - The routed hold stage gives the paths from a port into a lane pin on the mean-arrival clocks 55 ps, keeps 30 ps
@@ -64,7 +68,7 @@ Open in release 1.2 so far:
 
 - The top's cell area and power are 3.7% and 0.4% over release 1.1's, mostly for the output ring's 4,096 entry
   flops.
-- Two mutants survive the top's sign-off mutant check, and the five new bench runs lie outside sign-off's twelve.
+- Two mutants survive the top's sign-off mutant check, and the six new bench runs lie outside sign-off's twelve.
 
 The figures of the latest layouts, each with its run, and every open item are in the README.
 

@@ -1218,6 +1218,9 @@ bip_short_frame        frames of one and two words between framer frame starts, 
                        earlier in byte 8 on every lane
 tx_alarm_short_reset   core resets of 110 ps, 1.33 ns and about 5 core cycles in traffic, with tx_underflow, tx_loss
                        and the interrupt low in every lane and the line restarting
+apb_reset_read_once    apb_rst_n under one apb_clk cycle and of four and five cycles, with a read of a lane's
+                       RX_FRAME_CNT set up at the first or second edge after the fall and held through the reset, on
+                       eight lanes at eight phases, each value against the frames sent since the previous read
 =====================  =============================================================================================
 
 The testbench observes only the ports and the registers. Every word delivered at oduc_rx_data is compared, lane by
@@ -1227,12 +1230,12 @@ transmit port.
 The workload prints the figures rx_words_pct and tx_words_pct (words per lane per core cycle, in percent, from
 alignment onward), which must reach 73.0, and dropped_words, which must be 0.
 
-All seventeen runs pass at EB_DEPTH 12, 6 and 8 in Verilator, a step of the project's continuous integration. The
+All eighteen runs pass at EB_DEPTH 12, 6 and 8 in Verilator, a step of the project's continuous integration. The
 sign-off bench check takes twelve runs at most and runs the first twelve at depth 12, where the workload gave 73.121
 on receive, 73.101 on transmit and no dropped words. The other depths stay outside sign-off, because its mutant
 check reads the RTL without an extra bench's macro definitions. On the RTL of release 1.2, the twelve runs catch 30
 of 30 mutants and 20 of 20 in control logic at the lane and 29 of 30 and 19 of 20 at the top (whole sign-off runs at
-commit ``4ddd4e6``), against bars of 85% and 70%. The top's tx_idle run aligns the lanes again, with lane 5 and then
+commits ``511b8ac`` and ``b5bdde9``), against bars of 85% and 70%. The top's tx_idle run aligns the lanes again, with lane 5 and then
 lane 2 as the latest lane, until that lane's age, worked out from the first ODUCn sof after the alignment, has bit 2
 set, so that its age-spread check catches that bit lost at its pair's minimum at every seed.
 
