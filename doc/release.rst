@@ -19,7 +19,7 @@ Release 1.2 is a new RTL freeze, for three reasons: the clock report of release 
 because the deskew skid clock gates took their enable from oduc_rx_ready in the same cycle; the unit simulation of the
 elastic buffer, which read stale words after some resets; and the mutant report, with two survivors. The freeze was
 reopened for six defects around short resets and short frames, found at the ports in RTL simulation, and its RTL is
-now frozen at commit ``0cd3a2a``. Lane run 19 and top run 55 lay it out. It is not yet released: its release run
+now frozen at commit ``0cd3a2a``. Lane run 19 and top run 57 lay it out. It is not yet released: its release run
 has not been made (see below).
 
 - The deskew's ODUCn receive output is a ring of four entries a lane (specification, sections 4.1 and 8.10).
@@ -66,7 +66,7 @@ has not been made (see below).
 
 Open in release 1.2 so far:
 
-- The top's cell area and power are 3.7% and 0.4% over release 1.1's, mostly for the output ring's 4,096 entry
+- The top's cell area and power are 3.0% and 0.4% over release 1.1's, mostly for the output ring's 4,096 entry
   flops.
 - Two mutants survive the top's sign-off mutant check, and the six new bench runs lie outside sign-off's twelve.
 

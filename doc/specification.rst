@@ -1039,7 +1039,7 @@ Both in one visit      all of the above with one status read and one acknowledge
 =====================  ==================================================================  ======
 
 With both sides served apart, eight lanes take 8 x 122 = 976 cycles a frame, which is 75% of the engine's time. APB
-accesses take turns with the engine, and at the APB rate (one access in about 60 ns) they add at most about 15%. The
+accesses take turns with the engine, and at the APB rate (one access in about 80 ns) they add at most about 11%. The
 copy and check of a newly accepted trace adds 58 cycles for that lane. The engine therefore keeps up in steady
 operation. The margin is thinnest in a frame in which several lanes accept a new trace under heavy APB traffic, and
 tx_late records any miss.
