@@ -1204,7 +1204,9 @@ line_silent            valid low and rx_clk stopped on one lane, LOS and realign
                        port, and core_clk stopped and slow, flagged by rx_overflow and recovered by a core reset
 mfas_takeover          framer starting at a nonzero MFAS, sent MFAS and PSI position
 ais_lck                AIS and LCK substitution
-bip_fas_errors         BIP-8 and FAS errors, BEI and BIAE
+bip_fas_errors         BIP-8 and FAS errors, BEI and BIAE, then BDI and IAE in 5 frames in a row and BIAE in 3
+                       on seven lanes, with RX_STATUS read in each frame, so that dBDI, dIAE and dBIAE must set in
+                       exactly the 5th or 3rd frame with the bit and clear in the 5th or 3rd frame without it
 trace_tim              trace acceptance and TIM
 gcc0_apb               GCC0 rings and APB errors
 apb_core_reset_replay  core resets under one core cycle to 20 cycles after a write with an odd and an even count of

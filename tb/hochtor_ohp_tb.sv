@@ -688,6 +688,9 @@ module hochtor_ohp_tb;
   longint apb_setup_ps;
   int     apb_accesses;
 
+  // Branches of one run that reach registers side by side take turns
+  semaphore apb_bus = new(1);
+
   // Signals change 1 ps after the apb_clk edge, so no simulator sees them at the
   // edge that launches them. A chained transfer starts its setup cycle at once,
   // from the edge that ended the transfer before it.
@@ -696,6 +699,7 @@ module hochtor_ohp_tb;
                               output bit error);
     int    waited;
     string kind;
+    apb_bus.get(1);
     if (write) begin
       kind = "write";
     end else begin
@@ -738,6 +742,7 @@ module hochtor_ohp_tb;
     #1;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
+    apb_bus.put(1);
   endtask
 
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
@@ -2088,8 +2093,82 @@ module hochtor_ohp_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- defect persistence
+  // Frame j of the program carries BDI and IAE for j = 1 to 5 and BIAE for
+  // j = 3 to 5, on every lane but lane 4, so dBDI and dIAE must show in frames
+  // 5 to 9 and dBIAE in frames 5 to 7. The status bytes change while every
+  // lane is in the middle of the frame before, and RX_STATUS is read while
+  // every lane is still in the frame just received, so the skew between the
+  // lanes moves no frame.
+  localparam int PERSIST_LAST   = 10;
+  localparam int PERSIST_SWITCH = FRAME_WORDS / 2;
+  localparam int PERSIST_READ   = 150;
+
+  function automatic bit lanes_reached(input int frame, input int index);
+    for (int k = 0; k < LANES; k++) begin
+      if (k != 4 && (gen_frame[k] < frame || (gen_frame[k] == frame && gen_index[k] < index))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit lanes_within(input int frame);
+    for (int k = 0; k < LANES; k++) begin
+      if (k != 4 && gen_frame[k] != frame) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic check_defect_persistence();
+    int         start;
+    logic [3:0] bei_idle [LANES];
+
+    for (int k = 0; k < LANES; k++) begin
+      bei_idle[k] = line_ctrl[k].bei;
+    end
+    start = gen_frame[0] + 1;
+    wait (gen_frame[0] >= start);
+
+    fork
+      begin : status_bytes
+        for (int j = 1; j <= PERSIST_LAST; j++) begin
+          while (!lanes_reached(start + j - 1, PERSIST_SWITCH)) @(posedge core_clk);
+          if (!lanes_within(start + j - 1)) begin
+            fail($sformatf("persistence frame %0d began on a lane before its status byte was set", j));
+          end
+          for (int k = 0; k < LANES; k++) begin
+            if (k != 4) begin
+              line_ctrl[k].bdi = j <= 5;
+              line_ctrl[k].iae = j <= 5;
+              line_ctrl[k].bei = (j >= 3 && j <= 5) ? BEI_BIAE : bei_idle[k];
+            end
+          end
+        end
+      end
+      begin : status_reads
+        for (int j = 0; j <= PERSIST_LAST; j++) begin
+          logic [15:0] expected;
+          expected = {9'h000, j >= 5 && j <= 7, j >= 5 && j <= 9, j >= 5 && j <= 9, 4'h1};
+          while (!lanes_reached(start + j, PERSIST_READ)) @(posedge core_clk);
+          for (int k = 0; k < LANES; k++) begin
+            if (k != 4) begin
+              expect_lane(k, RX_STATUS, 16'h0071, expected,
+                          $sformatf("RX_STATUS defects in persistence frame %0d", j));
+            end
+          end
+          if (!lanes_within(start + j)) begin
+            fail($sformatf("persistence frame %0d ended on a lane before its reads", j));
+          end
+        end
+      end
+    join
+  endtask
+
   // Lane 2 takes BIP-8 errors and lane 4 FAS errors. Every lane but lane 4
-  // receives BEI values, BDI and IAE.
+  // receives BEI values, then runs the persistence program.
   task automatic test_bip_fas_errors();
     int          first;
     int          bei_before;
@@ -2122,11 +2201,12 @@ module hochtor_ohp_tb;
         line_ctrl[2].bip_mask = 8'h81;
         wait (gen_frame[2] > int'(line_ctrl[2].bip_mask_frame) + 3);
       end
-      begin : far_end_errors
+      begin : far_end_errors_and_defects
         send_bei(4'd3);
         send_bei(4'd8);
         send_bei(4'd9);
         send_bei(BEI_BIAE);
+        check_defect_persistence();
       end
       begin : fas_errors
         first = gen_frame[4] + 2;
@@ -2144,26 +2224,6 @@ module hochtor_ohp_tb;
         wait (gen_frame[4] == first + 15);
         expect_lane(4, RX_STATUS, 16'h0007, 16'h0001, "RX_STATUS in frame, lof cleared");
       end
-      begin : defects
-        for (int k = 0; k < LANES; k++) begin
-          line_ctrl[k].bdi = k != 4;
-          line_ctrl[k].iae = k != 4;
-        end
-        wait_frames(7);
-        for (int k = 0; k < LANES; k++) begin
-          if (k != 4) begin
-            expect_lane(k, RX_STATUS, 16'h0030, 16'h0030, "RX_STATUS dBDI and dIAE");
-          end
-          line_ctrl[k].bdi = 1'b0;
-          line_ctrl[k].iae = 1'b0;
-        end
-        wait_frames(7);
-        for (int k = 0; k < LANES; k++) begin
-          if (k != 4) begin
-            expect_lane(k, RX_STATUS, 16'h0030, 16'h0000, "RX_STATUS dBDI and dIAE cleared");
-          end
-        end
-      end
     join
     wait_aligned(8, "alignment after the FAS burst");
     wait_frames(2);
@@ -2174,15 +2234,15 @@ module hochtor_ohp_tb;
     end
     expect_lane(2, LANE_ALARM, 16'h0040, 16'h0040, "ALARM bip_error");
     expect_lane_counter(3, BEI_CNT, 11, 11, "BEI_CNT");
-    expect_lane_counter(3, BIAE_CNT, 1, 1, "BIAE_CNT");
+    expect_lane_counter(3, BIAE_CNT, 4, 4, "BIAE_CNT");
     expect_lane_counter(3, BIP_ERR_CNT, 0, 0, "BIP_ERR_CNT");
     for (int k = 0; k < LANES; k++) begin
       if (k != 3 && k != 4) begin
         expect_lane(k, BEI_CNT, 16'hFFFF, 16'd11, "BEI_CNT low half");
-        expect_lane(k, BIAE_CNT, 16'hFFFF, 16'd1, "BIAE_CNT low half");
+        expect_lane(k, BIAE_CNT, 16'hFFFF, 16'd4, "BIAE_CNT low half");
       end
       if (k != 4) begin
-        expect_lane(k, LANE_ALARM, 16'h0018, 16'h0018, "ALARM bdi and iae");
+        expect_lane(k, LANE_ALARM, 16'h0038, 16'h0038, "ALARM bdi, iae and biae");
         if (biae_heads[k] == biae_before[k]) begin
           fail($sformatf("lane %0d sent no BIAE while receiving IAE", k));
         end
