@@ -28,7 +28,7 @@ lane_signoff() {
 }
 
 top_signoff() {
-  step top_signoff signoff_partial signoff/hochtor_ohp.toml --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_top"
+  step top_signoff signoff_partial signoff/hochtor_ohp.toml --only lock,design,bench,mutants,coverage,faults --out "$CI_DIR/signoff_top"
 }
 
 lane_flow() {

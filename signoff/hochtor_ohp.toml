@@ -170,3 +170,9 @@ reason = "the APB response, held until the APB side has seen the acknowledge tog
 what   = "unread_input"
 names  = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
 reason = "the block serves every access whatever its protection type, as the interface specification states"
+
+# ---------------------------------------------------------------- faults
+# The defect states must wait for 5 frames in a row (dBDI, dIAE) or 3 (dBIAE)
+[[fault]]
+patch = "tests/cases/faults/persistence_compare_inverted.patch"
+fails = "bench"
