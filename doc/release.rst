@@ -58,6 +58,9 @@ has not been made (see below).
   waits after a core reset until it has seen its tap low, so a short core reset no longer loses words taken from the
   framer (ALARM.tx_loss).
 - The testbench has six more runs, one for each of these cases, and each failed on the RTL before its repair.
+- The run bip_fas_errors checks on seven lanes that dBDI and dIAE set and clear in exactly the 5th frame and dBIAE
+  in the 3rd, with RX_STATUS read in every frame. The top's sign-off plants an inverted end-of-count compare in the
+  persistence counter as a fault, which this run must catch.
 - The layout flow times oduc_rx_ready 100 ps past its budget (``constraints/hochtor_ohp_flow.sdc``), so that its
   repairs keep the 100 ps that flat timing must show on those paths. Sign-off keeps the budget.
 - The routed hold stage gives the paths from a port into a lane pin on the mean-arrival clocks 55 ps, keeps 30 ps

@@ -1237,7 +1237,8 @@ sign-off bench check takes twelve runs at most and runs the first twelve at dept
 on receive, 73.101 on transmit and no dropped words. The other depths stay outside sign-off, because its mutant
 check reads the RTL without an extra bench's macro definitions. On the RTL of release 1.2, the twelve runs catch 30
 of 30 mutants and 20 of 20 in control logic at the lane and 29 of 30 and 19 of 20 at the top (whole sign-off runs at
-commits ``511b8ac`` and ``b5bdde9``), against bars of 85% and 70%. The top's tx_idle run aligns the lanes again, with lane 5 and then
+commits ``4315681`` and ``aeab7ce``), against bars of 85% and 70%. The top's sign-off also plants an inverted
+end-of-count compare in the persistence counter, which bip_fas_errors must catch. The top's tx_idle run aligns the lanes again, with lane 5 and then
 lane 2 as the latest lane, until that lane's age, worked out from the first ODUCn sof after the alignment, has bit 2
 set, so that its age-spread check catches that bit lost at its pair's minimum at every seed.
 

@@ -144,3 +144,7 @@ leaves two apb_clk edges after its capture, on lane run 19's views
 (``top_57_apb_request_stages.rst``). Top run 55's WNS and hold are sign-off's
 slack check, those of top run 56 the flow's final report, and top run 57's
 sign-off's whole run.
+
+``signoff_persistence_bench.rst`` rebuilds lane run 19 and top run 57 from an
+empty build folder and signs them off on the bench that checks defect
+persistence frame by frame.

@@ -30,7 +30,11 @@ order of an access and an APB reset (section 7.1). Six bench runs test these cas
 its repair. The layouts of this RTL are lane run 19 and top run 57. Both are signed off, each by a whole sign-off run
 with `--record`: the lane gave SIGNOFF PASS with 28 checks at commit `511b8ac`, and the top gave SIGNOFF PASS with 30
 checks at commit `b5bdde9` (levels passed on the lane's report). The two commits differ only in the default run names
-of the report headers. Both records were renewed, because the APB latency moved the bench's scenario figures. The
+of the report headers. Both records were renewed, because the APB latency moved the bench's scenario figures. Both
+layouts were then rebuilt from an empty build folder, with every view equal to the committed one, and signed off
+again on the bench whose bip_fas_errors run checks defect persistence frame by frame: whole runs without `--record`
+gave SIGNOFF PASS with 29 checks at the lane (commit `4315681`) and 32 at the top (commit `aeab7ce`, levels and the
+planted persistence fault included), each record within its bars (`runs/signoff_persistence_bench.rst`). The
 release run of 1.2 has not been made. Figures that involve the SRAM macros rest on their typical-only views and are
 estimates.
 
@@ -65,8 +69,8 @@ of every mode and corner.
 | Static IR drop, lane and top | 0.221%, 1.220% | 0.22%, 1.33% | lane run 19, top run 57 | 1%, 2% |
 | Global-route overflow, top | 6,144 tracks | 7,713 tracks | top run 57 | none set |
 | Detailed-route violations, top | 0 | 0 at every route of the run | top run 57 | none set |
-| Mutants caught, lane | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | lane run 19 sign-off | every mutant drawn |
-| Mutants caught, top | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 (open) | top run 57 sign-off | every mutant drawn |
+| Mutants caught, lane | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | lane run 19 sign-off at `4315681` | every mutant drawn |
+| Mutants caught, top | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 (open) | top run 57 sign-off at `aeab7ce` | every mutant drawn |
 | Gray pointer buses, both levels | worst 118.5 ps, 101.8 ps | 56 buses, worst 118.6 ps, 103.3 ps | `make gray-report` on top run 57 and lane run 19, `runs/gray_report.txt` | 600 ps, 150 ps |
 | Throughput, receive and transmit | 73.121%, 73.101% | 73.121%, 73.101% | bench `workload` | at least 73.0% |
 | Transmit latency | 4 core cycles | 4 core cycles | every bench run | at most 7 |
@@ -108,14 +112,13 @@ last change to `rtl/`. Lane run 19 and top run 57 lay out that RTL. Top run 54, 
 - The release run of 1.2 (`make signoff SIGNOFF_ARGS=--release` in a clean clone) and `make handoff` have not been
   made, so the release commit is not yet named and the null ECO has not been applied to the 1.2 layouts.
 - The SLVT share has not been measured again on lane run 19 and top run 57.
-- Both sign-off records were renewed by the whole runs with `--record` at `511b8ac` and `b5bdde9`. No whole run
-  without it has judged lane run 19 or top run 57 against those records yet.
 - The receive deficit of `lane_reset_lead` takes off, once, the line time that its retime of every rx_clk costs the
   latest lane. Without that the run's first settle failed after the APB latency moved the retime.
 - The top's scan stitching keeps the first flop of each reset pipeline off a chain's end by matching its name, as it
   does for synchronizer first stages. A chain that ended on such a flop failed sign-off's crossing check.
-- The benches take about 45 to 50 s together in sign-off against the 40 s that it recommends. Trace acceptance
-  alone needs 234 us of simulated time.
+- The benches take 61 s (lane) and 65 s (top) together in the whole sign-off runs at `4315681` and `aeab7ce`,
+  each run beside other jobs, against the 40 s that sign-off recommends. Trace acceptance alone needs 234 us of
+  simulated time.
 - The end of an alignment can only be seen from the port, so the testbench does not bound the words delivered after
   it (at most four); the bound stands in the specification.
 - The age-spread check of `tx_idle` relies on two constants measured in RTL simulation at the 0.8889 ns clock.
@@ -132,7 +135,7 @@ The test command is:
     make ci
 
 It runs the model tests, the tests of the project's own checks, the four-state check on the RTL, the sign-off
-checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, all eighteen bench runs at depths 12, 6 and
+checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels and the top's `faults`, all eighteen bench runs at depths 12, 6 and
 8, the elastic buffer's unit testbench, the lane flow through global placement with its checks and equivalence proof,
 the early sign-off runs of both levels and the top's synthesis, and prints `N passed, N failed`. The sign-off bench
 holds the first twelve runs, the most that sign-off takes; the six runs on short resets and short frames run in the
