@@ -139,8 +139,9 @@ checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels and th
 8, the elastic buffer's unit testbench, the lane flow through global placement with its checks and equivalence proof,
 the early sign-off runs of both levels and the top's synthesis, and prints `N passed, N failed`. The sign-off bench
 holds the first twelve runs, the most that sign-off takes; the six runs on short resets and short frames run in the
-depth steps. On commit `bb4d2fe`, whose code, constraints, testbench, views and records are those of lane run 19 and
-top run 57, `.ci/run` passed all 20 steps in a clean clone with an empty home folder in 18 minutes.
+depth steps. On commit `49c64e8`, whose code, constraints, testbench, views and records are those of lane run 19 and
+top run 57 with the persistence bench, `.ci/run` passed all 20 steps in a clean clone with an empty home folder in
+24 minutes, the top's planted persistence fault caught by bip_fas_errors.
 
 `make signoff` rebuilds both levels to GDS, builds their views and standalone constraints, applies every ECO under
 `eco/` to copies of the released layouts (the null ECO must give them back unchanged), runs the sign-off command on
